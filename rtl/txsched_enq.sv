@@ -1,0 +1,319 @@
+// Doorbell intake and listed bits
+
+module txsched_enq
+  import txsched_pkg::*;
+#(
+  parameter int BANKS = 8
+) (
+  input  logic                         clk,
+  input  logic                         core_rst_n,
+  input  logic                         clearing,
+  input  logic                         bist_mode,
+  input  logic                         scan_en,
+
+  input  logic                         db_valid,
+  output logic                         db_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0]                  db_data,
+  // verilator lint_on UNUSEDSIGNAL
+
+  output logic                         app_valid,
+  input  logic                         app_ready,
+  output logic [CONN_W-1:0]            app_conn,
+  output logic [GROUP_W-1:0]           app_group,
+  output logic [LEN_W-1:0]             app_length,
+
+  output logic [BANKS-1:0]             dbu_valid,
+  input  logic [BANKS-1:0]             dbu_ready,
+  output logic [CONN_W-1:0]            dbu_conn,
+  output logic [LEN_W-1:0]             dbu_length,
+
+  input  logic [BANKS-1:0]             rm_valid,
+  input  logic [BANKS-1:0][CONN_W-1:0] rm_conn,
+
+  output logic                         wake_db_valid,
+  output logic [GROUP_W-1:0]           wake_db_group,
+
+  input  logic                         reg_sel,
+  input  logic                         reg_valid,
+  input  logic                         reg_write,
+  input  logic [23:0]                  reg_addr,
+  output logic                         reg_done,
+  output logic [31:0]                  reg_rdata,
+  output logic                         reg_error
+);
+
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int ROW_W = CONN_W - BANK_W;
+  localparam int CONNS = 1 << CONN_W;
+  localparam int SLICE_W = 6;
+  localparam int SLICE_BITS = 1 << SLICE_W;
+  localparam int SLICES = CONNS / SLICE_BITS;
+
+  logic running;
+
+  logic               skid_valid;
+  logic [CONN_W-1:0]  skid_conn;
+  logic [GROUP_W-1:0] skid_group;
+  logic [LEN_W-1:0]   skid_length;
+
+  logic               intake_valid;
+  logic [CONN_W-1:0]  intake_conn;
+  logic [GROUP_W-1:0] intake_group;
+  logic [LEN_W-1:0]   intake_length;
+  logic               intake_refused;
+  logic               intake_take;
+  logic               intake_advance;
+  logic               db_fire;
+
+  logic               sorted_valid;
+  logic               sorted_listed;
+  logic [CONN_W-1:0]  sorted_conn;
+  logic [GROUP_W-1:0] sorted_group;
+  logic [LEN_W-1:0]   sorted_length;
+  logic [BANK_W-1:0]  sorted_bank;
+  logic               sorted_fire;
+  logic               sorted_load;
+  logic               app_fire;
+  logic               dbu_fire;
+  logic               sorted_removed;
+
+  logic [CONNS-1:0]   listed;
+  logic               set_valid;
+  logic [CONN_W-1:0]  set_conn;
+  logic [BANKS-1:0]             clear_valid;
+  logic [BANKS-1:0][CONN_W-1:0] clear_conn;
+  logic [CONNS-1:0]   set_bits;
+  logic [CONNS-1:0]   clear_bits;
+  logic [SLICES-1:0]  slice_enable;
+
+  logic [BANK_W-1:0]  intake_bank;
+  logic               intake_lookup;
+  logic               intake_set_late;
+  logic               intake_clear_late;
+  logic               intake_set_now;
+  logic               intake_clear_now;
+  logic               intake_listed;
+
+  logic [31:0]        refused_count;
+  logic               reg_request;
+  logic               reg_legal;
+
+  assign running = core_rst_n & ~clearing & ~bist_mode;
+
+  // Take doorbells into a skid register
+  // db_ready depends on the skid register and the mode inputs only, never
+  // on the readies of the arbiter or the banks.
+  assign db_ready = running & ~skid_valid;
+  assign db_fire = db_valid & db_ready;
+  assign intake_take = ~intake_valid | intake_advance;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (intake_take) begin
+      skid_valid <= 1'b0;
+    end else if (db_fire) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (db_fire && !intake_take) begin
+      skid_conn <= db_data[DB_CONN_LO +: CONN_W];
+      skid_group <= db_data[DB_GROUP_LO +: GROUP_W];
+      skid_length <= db_data[DB_LENGTH_LO +: LEN_W];
+    end
+  end
+
+  // Load the intake register
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      intake_valid <= 1'b0;
+    end else if (intake_take) begin
+      intake_valid <= skid_valid | db_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_take) begin
+      if (skid_valid) begin
+        intake_conn <= skid_conn;
+        intake_group <= skid_group;
+        intake_length <= skid_length;
+      end else begin
+        intake_conn <= db_data[DB_CONN_LO +: CONN_W];
+        intake_group <= db_data[DB_GROUP_LO +: GROUP_W];
+        intake_length <= db_data[DB_LENGTH_LO +: LEN_W];
+      end
+    end
+  end
+
+  // Refuse bad doorbells
+  assign intake_refused = (intake_group[GROUP_W-1 -: 2] != intake_conn[CONN_W-1 -: 2]) | (intake_length == '0);
+  assign intake_advance = intake_valid & (intake_refused | sorted_load);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      refused_count <= '0;
+    end else if (intake_valid && intake_refused) begin
+      refused_count <= refused_count + 1'b1;
+    end
+  end
+
+  // Look up the listed bit
+  // Appends and removals reach the listed bits one cycle late, so the
+  // lookup also applies the registered ones and then those of this cycle,
+  // in that order. One connection never has both kinds in one cycle.
+  assign intake_bank = intake_conn[BANK_W-1:0];
+  assign intake_lookup = listed[intake_conn];
+  assign intake_set_late = set_valid & (set_conn == intake_conn);
+  assign intake_clear_late = clear_valid[intake_bank] & (clear_conn[intake_bank] == intake_conn);
+  assign intake_set_now = app_fire & (sorted_conn == intake_conn);
+  assign intake_clear_now = rm_valid[intake_bank] & (rm_conn[intake_bank] == intake_conn);
+  assign intake_listed = intake_set_now | (~intake_clear_now & (intake_set_late | (intake_lookup & ~intake_clear_late)));
+
+  // Present an append or a doorbell op
+  assign sorted_bank = sorted_conn[BANK_W-1:0];
+  assign app_valid = sorted_valid & ~sorted_listed;
+  assign app_fire = app_valid & app_ready;
+  assign dbu_fire = sorted_valid & sorted_listed & dbu_ready[sorted_bank];
+  assign sorted_fire = app_fire | dbu_fire;
+  assign sorted_load = ~sorted_valid | sorted_fire;
+
+  always_comb begin
+    dbu_valid = '0;
+    dbu_valid[sorted_bank] = sorted_valid & sorted_listed;
+  end
+
+  assign app_conn = sorted_conn;
+  assign app_group = sorted_group;
+  assign app_length = sorted_length;
+  assign dbu_conn = sorted_conn;
+  assign dbu_length = sorted_length;
+
+  // A waiting doorbell op whose connection is removed in this cycle
+  // becomes an append in the next one. The bank only removes when the op
+  // did not enter its queue.
+  assign sorted_removed = rm_valid[sorted_bank] & (rm_conn[sorted_bank] == sorted_conn);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sorted_valid <= 1'b0;
+    end else if (sorted_load) begin
+      sorted_valid <= intake_valid & ~intake_refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sorted_load) begin
+      sorted_listed <= intake_listed;
+      sorted_conn <= intake_conn;
+      sorted_group <= intake_group;
+      sorted_length <= intake_length;
+    end else if (sorted_removed) begin
+      sorted_listed <= 1'b0;
+    end
+  end
+
+  // Wake the group of a listed connection
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      wake_db_valid <= 1'b0;
+    end else begin
+      wake_db_valid <= dbu_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dbu_fire) begin
+      wake_db_group <= sorted_group;
+    end
+  end
+
+  // Register appends and removal notices
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      set_valid <= 1'b0;
+      clear_valid <= '0;
+    end else begin
+      set_valid <= app_fire;
+      clear_valid <= rm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_conn <= sorted_conn;
+    clear_conn <= rm_conn;
+  end
+
+  // Decode set and clear masks
+  always_comb begin
+    set_bits = '0;
+    set_bits[set_conn] = set_valid;
+  end
+
+  always_comb begin
+    clear_bits = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < (1 << ROW_W); row++) begin
+        clear_bits[row * BANKS + bank] = clear_valid[bank] & (clear_conn[bank][CONN_W-1:BANK_W] == ROW_W'(row));
+      end
+    end
+  end
+
+  // Enable a slice only when one of its bits changes
+  always_comb begin
+    slice_enable = '0;
+    slice_enable[set_conn[CONN_W-1:SLICE_W]] = set_valid;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      slice_enable[clear_conn[bank][CONN_W-1:SLICE_W]] = slice_enable[clear_conn[bank][CONN_W-1:SLICE_W]] | clear_valid[bank];
+    end
+    if (!core_rst_n) begin
+      slice_enable = '1;
+    end
+  end
+
+  // Hold listed bits in gated slices
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_listed
+    logic                  gated_clk;
+    logic [SLICE_BITS-1:0] bits;
+
+    txsched_clock_gate u_gate (
+      .clk(clk),
+      .enable(slice_enable[slice]),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!core_rst_n) begin
+        bits <= '0;
+      end else begin
+        bits <= (bits & ~clear_bits[slice * SLICE_BITS +: SLICE_BITS]) | set_bits[slice * SLICE_BITS +: SLICE_BITS];
+      end
+    end
+
+    assign listed[slice * SLICE_BITS +: SLICE_BITS] = bits;
+  end
+
+  // Answer register reads
+  assign reg_request = reg_valid & reg_sel & ~reg_done;
+  assign reg_legal = running & ~reg_write & (reg_addr == REG_DB_REFUSED);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reg_done <= 1'b0;
+    end else begin
+      reg_done <= reg_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_request) begin
+      reg_error <= ~reg_legal;
+      reg_rdata <= reg_legal ? refused_count : '0;
+    end
+  end
+
+endmodule
