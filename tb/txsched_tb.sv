@@ -1,0 +1,2352 @@
+// txsched top-level testbench
+
+module txsched_tb;
+
+  import txsched_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // design ports
+  logic        clk;
+  logic        rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        db_valid;
+  logic        db_ready;
+  logic [63:0] db_data;
+  logic        cc_valid;
+  logic        cc_ready;
+  logic [47:0] cc_data;
+  logic [3:0]  credit_valid;
+  logic        credit_ready;
+  logic [31:0] credit_count;
+  logic        credit_init;
+  logic        grant_valid;
+  logic [47:0] grant_data;
+  logic        head_valid;
+  logic        head_ready;
+  logic [47:0] head_data;
+  logic        ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic        scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+  logic        bist_mode;
+  logic        bist_start;
+  logic        bist_done;
+  logic        bist_fail;
+
+  txsched dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .db_valid      (db_valid),
+    .db_ready      (db_ready),
+    .db_data       (db_data),
+    .cc_valid      (cc_valid),
+    .cc_ready      (cc_ready),
+    .cc_data       (cc_data),
+    .credit_valid  (credit_valid),
+    .credit_ready  (credit_ready),
+    .credit_count  (credit_count),
+    .credit_init   (credit_init),
+    .grant_valid   (grant_valid),
+    .grant_data    (grant_data),
+    .head_valid    (head_valid),
+    .head_ready    (head_ready),
+    .head_data     (head_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .bist_mode     (bist_mode),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // run settings
+  real    period_ns;
+  string  test_name;
+  int     seed;
+  int     errors;
+  longint cycle;
+  longint ring_cycle;
+
+  // clocks
+  initial begin
+    period_ns = 0.8333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts on an even picosecond, so its falling edges never meet those of clk.
+  initial begin
+    ring_clk = 1'b0;
+    #1.3;
+    forever begin
+      #2.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // failure report
+  function automatic void fail(input string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // connection setup
+  int     conn_group [CONNS];
+  int     conn_rate [CONNS];
+  int     conn_burst [CONNS];
+  int     length_min [CONNS];
+  int     length_max [CONNS];
+  bit     conn_used [CONNS];
+  bit     backlogged [CONNS];
+  int     backlog_depth [CONNS];
+  int     doorbells_queued [CONNS];
+  int     head_delay_fixed [CONNS];
+  bit     skip_init [CONNS];
+
+  // engine queues, indexed by packet serial
+  int     packet_length [CONNS][QUEUE_DEPTH];
+  longint packet_doorbell [CONNS][QUEUE_DEPTH];
+  longint packet_named [CONNS][QUEUE_DEPTH];
+  int     serial_head [CONNS];
+  int     serial_tail [CONNS];
+  bit     outstanding [CONNS];
+  int     phantom_length [CONNS][4];
+  int     phantom_count [CONNS];
+
+  // token bounds in 16.18 bytes
+  longint unsigned token_low [CONNS];
+  longint unsigned token_high [CONNS];
+  longint          token_time [CONNS];
+  longint unsigned rate_low [CONNS];
+  longint unsigned rate_high [CONNS];
+  longint unsigned bucket_low [CONNS];
+  longint unsigned bucket_high [CONNS];
+  longint          settle_cycle [CONNS];
+  longint unsigned rate_final [CONNS];
+  longint unsigned bucket_final [CONNS];
+
+  // grant statistics
+  longint conn_bytes [CONNS];
+  longint conn_grants [CONNS];
+  longint conn_last_grant [CONNS];
+  longint group_bytes [GROUPS];
+  longint group_grants [GROUPS];
+  longint group_run_longest [GROUPS];
+  longint port_grants [PORTS];
+  longint total_grants;
+  longint phantom_grants;
+  int     slot_phase;
+  int     run_group [PORTS];
+  int     run_length [PORTS];
+  int     run_longest [PORTS];
+
+  // engine credits
+  int     credit_free [PORTS];
+  int     credit_block [PORTS];
+  longint credit_taken [PORTS];
+  bit     credit_enable [PORTS];
+  int     credit_chunk;
+  int     credit_return_delay;
+  longint credit_transfer_cycle [PORTS];
+  longint credit_first_transfer [PORTS];
+
+  // host and engine pacing
+  bit     host_refill;
+  bit     host_hold;
+  int     refill_delay;
+  int     head_delay_min;
+  int     head_delay_max;
+  int     doorbell_gap_percent;
+  int     rate_window;
+  int     phantom_margin;
+  longint db_refused_expected;
+  longint cc_refused_expected;
+  longint head_stale_expected;
+
+  // port queues
+  typedef struct packed {
+    int     conn;
+    int     group;
+    int     length;
+    longint not_before;
+    bit     refuse;
+    bit     early;
+    int     serial;
+  } doorbell_entry_t;
+
+  typedef struct packed {
+    int     conn;
+    int     group;
+    int     rate;
+    int     burst_code;
+    bit     init;
+    bit     refuse;
+    longint not_before;
+  } rate_entry_t;
+
+  typedef struct packed {
+    int     conn;
+    longint due;
+    bit     stale;
+    int     group;
+    int     serial;
+    bit     named;
+  } head_entry_t;
+
+  typedef struct packed {
+    int     port;
+    longint due;
+  } credit_entry_t;
+
+  doorbell_entry_t doorbell_fifo [$];
+  rate_entry_t     rate_fifo [$];
+  head_entry_t     head_fifo [$];
+  credit_entry_t   return_fifo [$];
+  bit              doorbell_busy;
+  bit              rate_busy;
+  bit              head_busy;
+  head_entry_t     head_current;
+  longint          rate_accept_cycle;
+  longint          head_accept_cycle;
+
+  // reset tracking
+  int     reset_request;
+  int     reset_left;
+  longint reset_assert_cycle;
+  longint reset_release_cycle;
+  longint clear_end_cycle;
+  bit     core_in_reset;
+  bit     credit_init_seen;
+  bit     checks_armed;
+
+  // ready monitors
+  longint db_ready_low;
+  longint cc_ready_low;
+  longint head_ready_low;
+  longint cc_wait_longest;
+  longint cc_wait_start;
+
+  // initial state, set explicitly because gate runs start from random values
+  initial begin
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    db_valid = 1'b0;
+    db_data = '0;
+    cc_valid = 1'b0;
+    cc_data = '0;
+    credit_valid = '0;
+    credit_count = '0;
+    head_valid = 1'b0;
+    head_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bist_mode = 1'b0;
+    bist_start = 1'b0;
+    for (int c = 0; c < CONNS; c++) begin
+      conn_group[c] = 0;
+      conn_rate[c] = 0;
+      conn_burst[c] = 3;
+      length_min[c] = 64;
+      length_max[c] = 64;
+      conn_used[c] = 1'b0;
+      backlogged[c] = 1'b0;
+      backlog_depth[c] = 0;
+      doorbells_queued[c] = 0;
+      head_delay_fixed[c] = -1;
+      skip_init[c] = 1'b0;
+      serial_head[c] = 0;
+      serial_tail[c] = 0;
+      outstanding[c] = 1'b0;
+      phantom_count[c] = 0;
+      token_low[c] = 0;
+      token_high[c] = 0;
+      token_time[c] = 0;
+      rate_low[c] = 0;
+      rate_high[c] = 0;
+      bucket_low[c] = 0;
+      bucket_high[c] = 0;
+      settle_cycle[c] = 0;
+      rate_final[c] = 0;
+      bucket_final[c] = 0;
+      conn_bytes[c] = 0;
+      conn_grants[c] = 0;
+      conn_last_grant[c] = -1;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        packet_length[c][i] = 0;
+        packet_doorbell[c][i] = -1;
+        packet_named[c][i] = -1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        phantom_length[c][i] = 0;
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_bytes[g] = 0;
+      group_grants[g] = 0;
+      group_run_longest[g] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_grants[p] = 0;
+      run_group[p] = -1;
+      run_length[p] = 0;
+      run_longest[p] = 0;
+      credit_free[p] = 0;
+      credit_block[p] = 0;
+      credit_taken[p] = 0;
+      credit_enable[p] = 1'b1;
+      credit_transfer_cycle[p] = -1;
+      credit_first_transfer[p] = -1;
+    end
+    total_grants = 0;
+    phantom_grants = 0;
+    slot_phase = -1;
+    credit_chunk = 4;
+    credit_return_delay = 12;
+    host_refill = 1'b1;
+    host_hold = 1'b0;
+    refill_delay = 1;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    doorbell_gap_percent = 0;
+    rate_window = 96;
+    phantom_margin = 8;
+    db_refused_expected = 0;
+    cc_refused_expected = 0;
+    head_stale_expected = 0;
+    doorbell_busy = 1'b0;
+    rate_busy = 1'b0;
+    head_busy = 1'b0;
+    head_current = '0;
+    rate_accept_cycle = 0;
+    head_accept_cycle = 0;
+    reset_request = 0;
+    reset_left = 1 << 30;
+    reset_assert_cycle = 0;
+    reset_release_cycle = 0;
+    clear_end_cycle = -1;
+    core_in_reset = 1'b1;
+    credit_init_seen = 1'b1;
+    checks_armed = 1'b0;
+    db_ready_low = 0;
+    cc_ready_low = 0;
+    head_ready_low = 0;
+    cc_wait_longest = 0;
+    cc_wait_start = -1;
+    ring_init();
+  end
+
+  // token bounds
+
+  function automatic void token_advance(input int c, input longint when);
+    longint elapsed;
+    if (settle_cycle[c] != 0 && when >= settle_cycle[c]) begin
+      elapsed = settle_cycle[c] - token_time[c];
+      if (elapsed > 0) begin
+        token_low[c] = refill(token_low[c], rate_low[c], elapsed, bucket_low[c]);
+        token_high[c] = refill(token_high[c], rate_high[c], elapsed, bucket_high[c]);
+        token_time[c] = settle_cycle[c];
+      end
+      rate_low[c] = rate_final[c];
+      rate_high[c] = rate_final[c];
+      bucket_low[c] = bucket_final[c];
+      bucket_high[c] = bucket_final[c];
+      if (token_low[c] > bucket_final[c]) token_low[c] = bucket_final[c];
+      if (token_high[c] > bucket_final[c]) token_high[c] = bucket_final[c];
+      settle_cycle[c] = 0;
+    end
+    elapsed = when - token_time[c];
+    if (elapsed > 0) begin
+      token_low[c] = refill(token_low[c], rate_low[c], elapsed, bucket_low[c]);
+      token_high[c] = refill(token_high[c], rate_high[c], elapsed, bucket_high[c]);
+      token_time[c] = when;
+    end
+  endfunction
+
+  function automatic void token_init(input int c, input longint when, input int rate, input int code);
+    settle_cycle[c] = 0;
+    rate_low[c] = rate;
+    rate_high[c] = rate;
+    bucket_low[c] = burst_tokens(code);
+    bucket_high[c] = burst_tokens(code);
+    token_low[c] = burst_tokens(code);
+    token_high[c] = burst_tokens(code);
+    token_time[c] = when;
+  endfunction
+
+  // A rate update lands somewhere in the window, so the bounds take the wider of both settings until it closes.
+  function automatic void token_rate_update(input int c, input longint when, input int rate, input int code);
+    longint unsigned burst;
+    burst = burst_tokens(code);
+    token_advance(c, when);
+    if (rate < rate_low[c]) rate_low[c] = rate;
+    if (rate > rate_high[c]) rate_high[c] = rate;
+    if (burst < bucket_low[c]) bucket_low[c] = burst;
+    if (burst > bucket_high[c]) bucket_high[c] = burst;
+    if (token_low[c] > bucket_low[c]) token_low[c] = bucket_low[c];
+    rate_final[c] = rate;
+    bucket_final[c] = burst;
+    settle_cycle[c] = when + rate_window;
+  endfunction
+
+  // Tokens are unknown after a core reset without init, because the cycle counter restarts.
+  function automatic void token_unknown(input int c, input longint when);
+    settle_cycle[c] = 0;
+    token_low[c] = 0;
+    token_high[c] = burst_tokens(conn_burst[c]);
+    rate_low[c] = conn_rate[c];
+    rate_high[c] = conn_rate[c];
+    bucket_low[c] = burst_tokens(conn_burst[c]);
+    bucket_high[c] = burst_tokens(conn_burst[c]);
+    token_time[c] = when;
+  endfunction
+
+  // engine side of a grant
+
+  function automatic int queue_count(input int c);
+    return serial_tail[c] - serial_head[c];
+  endfunction
+
+  function automatic void push_packet(input int c, input int length, input longint doorbell_cycle);
+    int slot;
+    if (queue_count(c) >= QUEUE_DEPTH) begin
+      fail($sformatf("bench queue of connection %0d overflows", c));
+      return;
+    end
+    slot = serial_tail[c] % QUEUE_DEPTH;
+    packet_length[c][slot] = length;
+    packet_doorbell[c][slot] = doorbell_cycle;
+    packet_named[c][slot] = -1;
+    serial_tail[c]++;
+  endfunction
+
+  function automatic void note_phantom(input int c, input int length);
+    if (phantom_count[c] < 4) begin
+      phantom_length[c][phantom_count[c]] = length;
+      phantom_count[c]++;
+    end
+  endfunction
+
+  // A packet named by a head-length update before its doorbell reached the bank can be granted once more.
+  function automatic bit late_doorbell(input int c, input int slot);
+    if (packet_named[c][slot] < 0) return 1'b0;
+    if (packet_doorbell[c][slot] < 0) return 1'b1;
+    return packet_named[c][slot] < packet_doorbell[c][slot] + phantom_margin;
+  endfunction
+
+  function automatic bit take_phantom(input int c, input int length);
+    for (int i = 0; i < phantom_count[c]; i++) begin
+      if (phantom_length[c][i] == length) begin
+        for (int j = i; j < 3; j++) begin
+          phantom_length[c][j] = phantom_length[c][j + 1];
+        end
+        phantom_count[c]--;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void schedule_head(input int c);
+    head_entry_t entry;
+    int delay;
+    delay = (head_delay_fixed[c] >= 0) ? head_delay_fixed[c]
+                                       : $urandom_range(head_delay_max, head_delay_min);
+    entry.conn = c;
+    entry.due = cycle + delay;
+    entry.stale = 1'b0;
+    entry.group = conn_group[c];
+    entry.serial = 0;
+    entry.named = 1'b0;
+    head_fifo.push_back(entry);
+  endfunction
+
+  function automatic void schedule_refill(input int c);
+    if (host_refill && backlogged[c] && queue_count(c) + doorbells_queued[c] < backlog_depth[c]) begin
+      new_packet(c, $urandom_range(length_max[c], length_min[c]), cycle + refill_delay);
+    end
+  endfunction
+
+  function automatic void check_grant();
+    int c;
+    int group;
+    int length;
+    int port;
+    int slot;
+    bit normal;
+    longint unsigned need;
+    c = int'(grant_data[10:0]);
+    group = int'(grant_data[18:11]);
+    length = int'(grant_data[32:19]);
+    port = int'(grant_data[34:33]);
+
+    // word layout and ownership
+    if (grant_data[47:35] != 0) fail($sformatf("grant reserved bits %h", grant_data[47:35]));
+    if (port != conn_port(c)) fail($sformatf("grant of connection %0d names port %0d", c, port));
+    if ((group >> 6) != port) fail($sformatf("grant group %0d is not on port %0d", group, port));
+    if (!conn_used[c]) begin
+      fail($sformatf("grant of connection %0d, which was never set up", c));
+      return;
+    end
+    if (group != conn_group[c]) fail($sformatf("grant of connection %0d names group %0d, expected %0d",
+                                               c, group, conn_group[c]));
+    if (outstanding[c]) fail($sformatf("connection %0d granted again before its head-length update", c));
+
+    // slot order
+    if (slot_phase < 0) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        if (slot_port(cycle + phase) == port) slot_phase = phase;
+      end
+    end else if (slot_port(cycle + slot_phase) != port) begin
+      fail($sformatf("grant for port %0d outside its slot", port));
+    end
+
+    // credit
+    if (credit_block[port] <= 0) begin
+      fail($sformatf("grant on port %0d without credit", port));
+    end else begin
+      credit_block[port]--;
+    end
+
+    // tokens at the evaluation time
+    token_advance(c, cycle);
+    need = bytes_tokens(length);
+    if (token_high[c] < need) begin
+      fail($sformatf("connection %0d granted %0d bytes with at most %0d.%03d bytes of tokens", c, length,
+                     token_high[c] >> FRACTION, ((token_high[c] & 64'h3FFFF) * 1000) >> FRACTION));
+    end
+    token_low[c] = (token_low[c] > need) ? token_low[c] - need : 0;
+    token_high[c] = (token_high[c] > need) ? token_high[c] - need : 0;
+
+    // packet
+    normal = 1'b0;
+    if (queue_count(c) > 0) begin
+      slot = serial_head[c] % QUEUE_DEPTH;
+      normal = (packet_length[c][slot] == length);
+    end
+    if (normal) begin
+      if (late_doorbell(c, slot)) note_phantom(c, length);
+      serial_head[c]++;
+    end else if (take_phantom(c, length)) begin
+      phantom_grants++;
+      if (queue_count(c) > 0) begin
+        serial_head[c]++;
+      end
+    end else if (queue_count(c) == 0) begin
+      fail($sformatf("grant of connection %0d (%0d bytes) with no packet queued", c, length));
+    end else begin
+      fail($sformatf("grant of connection %0d names %0d bytes, head packet has %0d", c, length,
+                     packet_length[c][slot]));
+      serial_head[c]++;
+    end
+
+    // statistics
+    conn_bytes[c] += length;
+    conn_grants[c]++;
+    conn_last_grant[c] = cycle;
+    group_bytes[group] += length;
+    group_grants[group]++;
+    port_grants[port]++;
+    total_grants++;
+    if (run_group[port] == group) begin
+      run_length[port]++;
+    end else begin
+      run_group[port] = group;
+      run_length[port] = 1;
+    end
+    if (run_length[port] > run_longest[port]) run_longest[port] = run_length[port];
+    if (run_length[port] > group_run_longest[group]) group_run_longest[group] = run_length[port];
+
+    // answer
+    outstanding[c] = 1'b1;
+    schedule_head(c);
+    if (credit_return_delay >= 0) begin
+      return_fifo.push_back('{port: port, due: cycle + credit_return_delay});
+    end
+    schedule_refill(c);
+  endfunction
+
+  // host packets and doorbells
+
+  function automatic void new_packet(input int c, input int length, input longint not_before);
+    doorbell_entry_t entry;
+    entry.conn = c;
+    entry.group = conn_group[c];
+    entry.length = length;
+    entry.not_before = not_before;
+    entry.refuse = 1'b0;
+    entry.early = 1'b0;
+    entry.serial = 0;
+    doorbells_queued[c]++;
+    doorbell_fifo.push_back(entry);
+  endfunction
+
+  // An early packet is visible to the engine now and rings its doorbell later.
+  function automatic void early_packet(input int c, input int length, input longint not_before);
+    doorbell_entry_t entry;
+    entry.conn = c;
+    entry.group = conn_group[c];
+    entry.length = length;
+    entry.not_before = not_before;
+    entry.refuse = 1'b0;
+    entry.early = 1'b1;
+    entry.serial = serial_tail[c];
+    push_packet(c, length, -1);
+    doorbell_fifo.push_back(entry);
+  endfunction
+
+  function automatic void refused_doorbell(input int c, input int group, input int length);
+    doorbell_entry_t entry;
+    entry.conn = c;
+    entry.group = group;
+    entry.length = length;
+    entry.not_before = cycle;
+    entry.refuse = 1'b1;
+    entry.early = 1'b0;
+    entry.serial = 0;
+    doorbell_fifo.push_back(entry);
+  endfunction
+
+  function automatic void send_rate(input int c, input int rate, input int code, input bit init,
+                                    input longint not_before);
+    rate_entry_t entry;
+    entry.conn = c;
+    entry.group = conn_group[c];
+    entry.rate = rate;
+    entry.burst_code = code;
+    entry.init = init;
+    entry.refuse = 1'b0;
+    entry.not_before = not_before;
+    rate_fifo.push_back(entry);
+  endfunction
+
+  function automatic void refused_rate(input int c, input int group, input int code);
+    rate_entry_t entry;
+    entry.conn = c;
+    entry.group = group;
+    entry.rate = 1000;
+    entry.burst_code = code;
+    entry.init = 1'b0;
+    entry.refuse = 1'b1;
+    entry.not_before = cycle;
+    rate_fifo.push_back(entry);
+  endfunction
+
+  function automatic void drive_doorbell();
+    doorbell_entry_t entry;
+    int slot;
+    if (!doorbell_busy && doorbell_fifo.size() > 0 && !host_hold && rst_n) begin
+      if (doorbell_fifo[0].not_before <= cycle && $urandom_range(99, 0) >= doorbell_gap_percent) begin
+        doorbell_busy = 1'b1;
+      end
+    end
+    db_valid = doorbell_busy;
+    if (doorbell_busy) begin
+      entry = doorbell_fifo[0];
+      db_data = doorbell_word(entry.conn, entry.group, entry.length);
+    end else begin
+      db_data = '0;
+    end
+    if (doorbell_busy && rst_n && db_ready === 1'b1) begin
+      entry = doorbell_fifo.pop_front();
+      doorbell_busy = 1'b0;
+      if (entry.refuse) begin
+        db_refused_expected++;
+      end else if (entry.early) begin
+        if (entry.serial >= serial_head[entry.conn]) begin
+          slot = entry.serial % QUEUE_DEPTH;
+          packet_doorbell[entry.conn][slot] = cycle;
+        end
+      end else begin
+        doorbells_queued[entry.conn]--;
+        push_packet(entry.conn, entry.length, cycle);
+      end
+    end
+  endfunction
+
+  function automatic void drive_rate();
+    rate_entry_t entry;
+    if (!rate_busy && rate_fifo.size() > 0 && !host_hold && rst_n) begin
+      if (rate_fifo[0].not_before <= cycle) begin
+        rate_busy = 1'b1;
+        cc_wait_start = cycle;
+      end
+    end
+    cc_valid = rate_busy;
+    if (rate_busy) begin
+      entry = rate_fifo[0];
+      cc_data = rate_word(entry.conn, entry.group, entry.rate, entry.burst_code, entry.init);
+    end else begin
+      cc_data = '0;
+    end
+    if (rate_busy && rst_n && cc_ready === 1'b1) begin
+      entry = rate_fifo.pop_front();
+      rate_busy = 1'b0;
+      rate_accept_cycle = cycle;
+      if (cycle - cc_wait_start > cc_wait_longest) cc_wait_longest = cycle - cc_wait_start;
+      if (entry.refuse) begin
+        cc_refused_expected++;
+      end else if (entry.init) begin
+        conn_rate[entry.conn] = entry.rate;
+        conn_burst[entry.conn] = entry.burst_code;
+        token_init(entry.conn, cycle + 1, entry.rate, entry.burst_code);
+      end else begin
+        conn_rate[entry.conn] = entry.rate;
+        conn_burst[entry.conn] = entry.burst_code;
+        token_rate_update(entry.conn, cycle + 1, entry.rate, entry.burst_code);
+      end
+    end
+  endfunction
+
+  // engine head-length updates and credits
+
+  function automatic void drive_head();
+    int c;
+    int slot;
+    if (!head_busy && head_fifo.size() > 0 && rst_n) begin
+      if (head_fifo[0].due <= cycle) begin
+        head_current = head_fifo[0];
+        head_busy = 1'b1;
+        c = head_current.conn;
+        head_current.named = 1'b0;
+        if (head_current.stale || queue_count(c) == 0) begin
+          head_data = head_word(c, head_current.group, 0, 1'b1);
+        end else begin
+          slot = serial_head[c] % QUEUE_DEPTH;
+          head_current.named = 1'b1;
+          head_current.serial = serial_head[c];
+          head_data = head_word(c, head_current.group, packet_length[c][slot], 1'b0);
+        end
+      end
+    end
+    head_valid = head_busy;
+    if (!head_busy) head_data = '0;
+    if (head_busy && rst_n && head_ready === 1'b1) begin
+      void'(head_fifo.pop_front());
+      head_busy = 1'b0;
+      head_accept_cycle = cycle;
+      c = head_current.conn;
+      if (head_current.stale) begin
+        head_stale_expected++;
+      end else begin
+        outstanding[c] = 1'b0;
+        if (head_current.named && head_current.serial >= serial_head[c]) begin
+          packet_named[c][head_current.serial % QUEUE_DEPTH] = cycle;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_credit();
+    int count;
+    while (return_fifo.size() > 0 && return_fifo[0].due <= cycle) begin
+      credit_free[return_fifo[0].port]++;
+      void'(return_fifo.pop_front());
+    end
+    credit_valid = '0;
+    credit_count = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (credit_enable[p] && credit_free[p] > 0) begin
+        count = (credit_free[p] < credit_chunk) ? credit_free[p] : credit_chunk;
+        credit_valid[p] = 1'b1;
+        credit_count[8*p +: 8] = count[7:0];
+      end
+    end
+    if (rst_n && credit_ready === 1'b1) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (credit_valid[p]) begin
+          count = int'(credit_count[8*p +: 8]);
+          credit_free[p] -= count;
+          credit_block[p] += count;
+          credit_taken[p] += count;
+          credit_transfer_cycle[p] = cycle;
+          if (credit_first_transfer[p] < 0) credit_first_transfer[p] = cycle;
+        end
+      end
+    end
+  endfunction
+
+  // The engine takes back every credit that the block held, because credit_init says it holds none.
+  function automatic void reclaim_credits();
+    for (int p = 0; p < PORTS; p++) begin
+      credit_free[p] += credit_block[p];
+      credit_block[p] = 0;
+      while (return_fifo.size() > 0) begin
+        credit_free[return_fifo[0].port]++;
+        void'(return_fifo.pop_front());
+      end
+    end
+  endfunction
+
+  // reset rules and output checks
+
+  function automatic void check_outputs();
+    bit settled;
+    settled = checks_armed && cycle > reset_assert_cycle;
+    if (!settled) return;
+
+    // no unknown control outputs
+    if ($isunknown({db_ready, cc_ready, credit_ready, credit_init, grant_valid, head_ready, bist_done,
+                    bist_fail})) begin
+      fail("control output unknown");
+    end
+    if (grant_valid === 1'b1 && $isunknown(grant_data)) fail("grant word unknown");
+
+    // reset and clear
+    if (!rst_n && credit_init !== 1'b1) fail("credit_init low during reset");
+    if (credit_init === 1'b1) begin
+      if (db_ready !== 1'b0 || cc_ready !== 1'b0 || credit_ready !== 1'b0 || head_ready !== 1'b0) begin
+        fail("a port is ready while credit_init is high");
+      end
+      if (grant_valid !== 1'b0) fail("grant while credit_init is high");
+    end
+
+    // BIST mode
+    if (bist_mode) begin
+      if (db_ready !== 1'b0 || cc_ready !== 1'b0 || credit_ready !== 1'b0 || head_ready !== 1'b0) begin
+        fail("a port is ready in BIST mode");
+      end
+      if (grant_valid !== 1'b0) fail("grant in BIST mode");
+      if (credit_init !== 1'b1) fail("credit_init low in BIST mode");
+    end
+
+    // end of the flag clear
+    if (rst_n && core_in_reset && !bist_mode && credit_init === 1'b0) begin
+      core_in_reset = 1'b0;
+      clear_end_cycle = cycle;
+      if (credit_ready !== 1'b1) fail("credit_init fell without credit_ready rising");
+      if (cycle < reset_release_cycle + CLEAR_CYCLES) begin
+        fail($sformatf("flag clear ended %0d cycles after reset release", cycle - reset_release_cycle));
+      end
+      if (cycle > reset_release_cycle + CLEAR_CYCLES + 8) begin
+        fail($sformatf("flag clear ended late, %0d cycles after reset release", cycle - reset_release_cycle));
+      end
+    end
+
+    // readiness in normal operation
+    if (rst_n && !core_in_reset && !bist_mode) begin
+      if (db_ready !== 1'b1) db_ready_low++;
+      if (cc_ready !== 1'b1) cc_ready_low++;
+      if (head_ready !== 1'b1) head_ready_low++;
+    end
+  endfunction
+
+  // apply a requested core reset
+  function automatic void drive_reset();
+    if (reset_request > 0) begin
+      rst_n = 1'b0;
+      reset_left = reset_request;
+      reset_request = 0;
+      reset_assert_cycle = cycle;
+      core_in_reset = 1'b1;
+      checks_armed = 1'b1;
+      slot_phase = -1;
+      doorbell_busy = 1'b0;
+      rate_busy = 1'b0;
+      head_busy = 1'b0;
+      doorbell_fifo.delete();
+      rate_fifo.delete();
+      head_fifo.delete();
+      for (int c = 0; c < CONNS; c++) begin
+        outstanding[c] = 1'b0;
+        doorbells_queued[c] = 0;
+        phantom_count[c] = 0;
+      end
+      reclaim_credits();
+      for (int p = 0; p < PORTS; p++) credit_first_transfer[p] = -1;
+      db_refused_expected = 0;
+      cc_refused_expected = 0;
+      head_stale_expected = 0;
+    end else if (!rst_n) begin
+      if (reset_left > 0) reset_left--;
+      if (reset_left == 0) begin
+        rst_n = 1'b1;
+        reset_release_cycle = cycle;
+      end
+    end
+  endfunction
+
+  // per-cycle work at the falling edge, where every output is settled
+  always @(negedge clk) begin
+    cycle++;
+    check_outputs();
+    if (grant_valid === 1'b1 && checks_armed && cycle > reset_assert_cycle) begin
+      if (!rst_n || core_in_reset || bist_mode) begin
+        fail("grant while the core is not running");
+      end else begin
+        check_grant();
+      end
+    end
+    drive_reset();
+    drive_head();
+    drive_credit();
+    drive_doorbell();
+    drive_rate();
+  end
+
+  // ring master
+
+  typedef struct packed {
+    longint due;
+    logic [31:0] word;
+  } forward_entry_t;
+
+  localparam int RING_REQUESTS = 64;
+
+  logic [31:0]    ring_tx [$];
+  forward_entry_t ring_expect [$];
+  int             ring_passthrough_percent;
+  bit             ring_hold;
+  int             ring_reset_request;
+  int             ring_reset_left;
+  bit             ring_in_reset;
+  bit             ring_armed;
+  longint         ring_release_cycle;
+  logic [23:0]    request_address [RING_REQUESTS];
+  bit             request_open [RING_REQUESTS];
+  bit             request_dropped [RING_REQUESTS];
+  logic [1:0]     request_kind [RING_REQUESTS];
+  logic [31:0]    request_data [RING_REQUESTS];
+  int             request_next;
+  bit             response_active;
+  int             response_id;
+  logic [31:0]    response_header;
+  int             passthrough_left;
+  longint         ring_words_forwarded;
+  longint         ring_responses;
+
+  function automatic void ring_init();
+    ring_passthrough_percent = 0;
+    ring_hold = 1'b0;
+    ring_reset_request = 0;
+    ring_reset_left = 1 << 30;
+    ring_in_reset = 1'b1;
+    ring_armed = 1'b0;
+    ring_release_cycle = 0;
+    for (int i = 0; i < RING_REQUESTS; i++) begin
+      request_address[i] = '0;
+      request_open[i] = 1'b0;
+      request_dropped[i] = 1'b0;
+      request_kind[i] = '0;
+      request_data[i] = '0;
+    end
+    request_next = 0;
+    response_active = 1'b0;
+    response_id = -1;
+    response_header = '0;
+    passthrough_left = 0;
+    ring_words_forwarded = 0;
+    ring_responses = 0;
+  endfunction
+
+  function automatic int ring_issue(input bit write, input logic [23:0] address, input logic [31:0] data);
+    int id;
+    id = request_next;
+    request_next = (request_next + 1) % RING_REQUESTS;
+    request_address[id] = address;
+    request_open[id] = 1'b1;
+    request_dropped[id] = 1'b0;
+    request_kind[id] = 2'bxx;
+    request_data[id] = '0;
+    ring_tx.push_back(ring_header(0, write ? KIND_WRITE : KIND_READ, address));
+    if (write) ring_tx.push_back(data);
+    return id;
+  endfunction
+
+  function automatic void ring_response_word(input logic [31:0] word);
+    int id;
+    if (!response_active) begin
+      response_header = word;
+      response_active = 1'b1;
+      response_id = -1;
+      if (word[31:28] != 0 || word[27:26] < KIND_OK) begin
+        fail($sformatf("ring word %h is neither a forward nor a response header", word));
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < RING_REQUESTS; i++) begin
+          id = (request_next + i) % RING_REQUESTS;
+          if (response_id < 0 && request_address[id] == word[23:0]
+              && (pass == 0 ? request_open[id] : request_dropped[id])) begin
+            response_id = id;
+          end
+        end
+      end
+      if (response_id < 0) begin
+        fail($sformatf("ring response %h answers no open request", word));
+      end else if (request_dropped[response_id]) begin
+        fail($sformatf("ring response %h answers a request from before the ring reset", word));
+      end
+    end else begin
+      response_active = 1'b0;
+      ring_responses++;
+      if (response_id >= 0 && request_open[response_id]) begin
+        request_open[response_id] = 1'b0;
+        request_kind[response_id] = response_header[27:26];
+        request_data[response_id] = word;
+        if (response_header[27:26] == KIND_ERROR && word != 0) begin
+          fail($sformatf("error response to %h carries data %h", response_header[23:0], word));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void ring_passthrough();
+    logic [31:0] header;
+    logic [31:0] forwarded;
+    int choice;
+    choice = $urandom_range(3, 0);
+    if (choice == 0) begin
+      header = ring_header($urandom_range(15, 1), KIND_READ, 24'($urandom));
+      forwarded = header;
+      forwarded[31:28] = header[31:28] - 1;
+      passthrough_left = 0;
+    end else if (choice == 1) begin
+      header = ring_header($urandom_range(15, 1), KIND_WRITE, 24'($urandom));
+      forwarded = header;
+      forwarded[31:28] = header[31:28] - 1;
+      passthrough_left = 1;
+    end else begin
+      header = ring_header($urandom_range(15, 0), (choice == 2) ? KIND_OK : KIND_ERROR, 24'($urandom));
+      forwarded = header;
+      passthrough_left = 1;
+    end
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    ring_expect.push_back('{due: ring_cycle + 1, word: forwarded});
+  endfunction
+
+  always @(negedge ring_clk) begin
+    logic [31:0] word;
+    ring_cycle++;
+
+    // output side
+    if (ring_in_reset) begin
+      if (ring_armed && ring_out_valid !== 1'b0) fail("ring_out_valid high during ring reset");
+    end else begin
+      if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      if (ring_expect.size() > 0 && ring_expect[0].due == ring_cycle) begin
+        if (ring_out_valid !== 1'b1 || ring_out_data !== ring_expect[0].word) begin
+          fail($sformatf("ring forward expected %h, saw valid %b word %h", ring_expect[0].word,
+                         ring_out_valid, ring_out_data));
+        end
+        ring_words_forwarded++;
+        void'(ring_expect.pop_front());
+      end else if (ring_out_valid === 1'b1) begin
+        ring_response_word(ring_out_data);
+      end else if (response_active) begin
+        fail("ring response header without its data word");
+        response_active = 1'b0;
+      end
+    end
+
+    // ring reset
+    if (ring_reset_request > 0) begin
+      ring_rst_n = 1'b0;
+      ring_armed = 1'b1;
+      ring_in_reset = 1'b1;
+      ring_reset_left = ring_reset_request;
+      ring_reset_request = 0;
+      ring_expect.delete();
+      ring_tx.delete();
+      response_active = 1'b0;
+      passthrough_left = 0;
+      for (int i = 0; i < RING_REQUESTS; i++) begin
+        if (request_open[i]) begin
+          request_open[i] = 1'b0;
+          request_dropped[i] = 1'b1;
+        end
+      end
+    end else if (!ring_rst_n) begin
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n = 1'b1;
+        ring_in_reset = 1'b0;
+        ring_release_cycle = ring_cycle;
+      end
+    end
+
+    // input side
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    if (ring_rst_n) begin
+      if (passthrough_left > 0) begin
+        word = $urandom;
+        ring_in_valid = 1'b1;
+        ring_in_data = word;
+        ring_expect.push_back('{due: ring_cycle + 1, word: word});
+        passthrough_left--;
+      end else if (ring_tx.size() > 0 && !ring_hold) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_tx.pop_front();
+      end else if (ring_passthrough_percent > 0 && $urandom_range(99, 0) < ring_passthrough_percent) begin
+        ring_passthrough();
+      end
+    end
+  end
+
+  // test steps
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_wait(input int id, output logic [1:0] kind, output logic [31:0] data);
+    longint start;
+    start = ring_cycle;
+    while (request_open[id] && ring_cycle < start + 3000) @(posedge ring_clk);
+    if (request_open[id]) begin
+      fail($sformatf("no ring response to address %h", request_address[id]));
+      request_open[id] = 1'b0;
+      kind = KIND_ERROR;
+      data = '0;
+    end else begin
+      kind = request_kind[id];
+      data = request_data[id];
+    end
+  endtask
+
+  task automatic ring_read(input logic [23:0] address, output logic [1:0] kind, output logic [31:0] data);
+    int id;
+    id = ring_issue(1'b0, address, '0);
+    ring_wait(id, kind, data);
+  endtask
+
+  task automatic ring_write(input logic [23:0] address, input logic [31:0] data, output logic [1:0] kind);
+    int id;
+    logic [31:0] ignored;
+    id = ring_issue(1'b1, address, data);
+    ring_wait(id, kind, ignored);
+  endtask
+
+  task automatic expect_read(input logic [23:0] address, input logic [31:0] value, input string name);
+    logic [1:0] kind;
+    logic [31:0] data;
+    ring_read(address, kind, data);
+    if (kind != KIND_OK) fail($sformatf("read of %s answered with kind %0d", name, kind));
+    else if (data !== value) fail($sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  task automatic expect_write(input logic [23:0] address, input logic [31:0] value, input string name);
+    logic [1:0] kind;
+    ring_write(address, value, kind);
+    if (kind != KIND_OK) fail($sformatf("write of %s answered with kind %0d", name, kind));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [23:0] address, input string name);
+    logic [1:0] kind;
+    logic [31:0] data;
+    if (write) ring_write(address, 32'h1234_5678, kind);
+    else ring_read(address, kind, data);
+    if (kind != KIND_ERROR) fail($sformatf("%s answered with kind %0d, expected an error", name, kind));
+  endtask
+
+  // Assert a core reset and wait until the falling edge has taken it.
+  task automatic request_reset(input int length);
+    reset_request = length;
+    while (reset_request != 0) @(posedge clk);
+  endtask
+
+  task automatic request_ring_reset();
+    ring_reset_request = RING_RESET_CYCLES;
+    while (ring_reset_request != 0) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_clear_end();
+    longint start;
+    start = cycle;
+    while (core_in_reset && cycle < start + 400) @(posedge clk);
+    if (core_in_reset) fail("credit_init never fell after reset");
+  endtask
+
+  // Start both domains from reset.
+  task automatic power_up(input bit bist);
+    bist_mode = bist;
+    ring_reset_request = RING_RESET_CYCLES;
+    request_reset(RESET_CYCLES);
+    while (!rst_n) @(posedge clk);
+    while (!ring_rst_n) @(posedge ring_clk);
+    if (!bist) wait_clear_end();
+  endtask
+
+  // Set up a connection and send its init rate update.
+  task automatic add_conn(input int c, input int group, input int rate, input int code,
+                          input int shortest, input int longest);
+    conn_used[c] = 1'b1;
+    conn_group[c] = group;
+    conn_rate[c] = rate;
+    conn_burst[c] = code;
+    length_min[c] = shortest;
+    length_max[c] = longest;
+    send_rate(c, rate, code, 1'b1, cycle);
+  endtask
+
+  // Wait until the rate updates are taken and have landed.
+  task automatic settle_rates();
+    longint start;
+    start = cycle;
+    while ((rate_fifo.size() > 0 || rate_busy) && cycle < start + 20000) @(posedge clk);
+    if (rate_fifo.size() > 0 || rate_busy) fail("rate updates not taken");
+    wait_cycles(rate_window);
+  endtask
+
+  task automatic backlog(input int c, input int depth);
+    backlogged[c] = 1'b1;
+    backlog_depth[c] = depth;
+    while (queue_count(c) + doorbells_queued[c] < depth) begin
+      new_packet(c, $urandom_range(length_max[c], length_min[c]), cycle);
+    end
+  endtask
+
+  function automatic void set_credits(input int port, input int pool);
+    credit_free[port] = pool;
+  endfunction
+
+  // Stop new packets and wait until every queued packet has been granted.
+  task automatic drain(input int limit);
+    longint start;
+    bit busy;
+    host_refill = 1'b0;
+    start = cycle;
+    busy = 1'b1;
+    while (busy && cycle < start + limit) begin
+      @(posedge clk);
+      busy = doorbell_fifo.size() > 0 || head_fifo.size() > 0 || head_busy;
+      for (int c = 0; c < CONNS && !busy; c++) begin
+        busy = queue_count(c) > 0 || outstanding[c];
+      end
+    end
+    if (busy) begin
+      for (int c = 0; c < CONNS; c++) begin
+        if (queue_count(c) > 0 || outstanding[c]) begin
+          fail($sformatf("connection %0d stranded with %0d packets, update outstanding %0b, tokens %0d..%0d",
+                         c, queue_count(c), outstanding[c], token_low[c] >> FRACTION, token_high[c] >> FRACTION));
+        end
+      end
+    end
+
+    // let late doorbells show their single extra grant
+    wait_cycles(300);
+    $display("drained in %0d cycles, %0d extra grants after late doorbells", cycle - start, phantom_grants);
+    host_refill = 1'b1;
+  endtask
+
+  task automatic check_counters();
+    expect_read(REG_DB_REFUSED, 32'(db_refused_expected), "DB_REFUSED");
+    expect_read(REG_CC_REFUSED, 32'(cc_refused_expected), "CC_REFUSED");
+    expect_read(REG_HEAD_STALE, 32'(head_stale_expected), "HEAD_STALE");
+  endtask
+
+  // Re-initialise every connection in use after a core reset, and ring again for queued packets.
+  task automatic restart_traffic();
+    int slot;
+    for (int c = 0; c < CONNS; c++) begin
+      if (conn_used[c] && !skip_init[c]) send_rate(c, conn_rate[c], conn_burst[c], 1'b1, cycle);
+    end
+    settle_rates();
+    for (int c = 0; c < CONNS; c++) begin
+      if (conn_used[c] && !skip_init[c] && queue_count(c) > 0) begin
+        slot = serial_head[c] % QUEUE_DEPTH;
+        serial_tail[c] = serial_head[c];
+        new_packet(c, packet_length[c][slot], cycle);
+      end
+      if (conn_used[c] && backlogged[c]) backlog(c, backlog_depth[c]);
+      skip_init[c] = 1'b0;
+    end
+  endtask
+
+  task automatic finish();
+    $display("%0d cycles, grants %0d, per port %0d %0d %0d %0d, extra grants %0d", cycle, total_grants, port_grants[0],
+             port_grants[1], port_grants[2], port_grants[3], phantom_grants);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #(400us);
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // tests
+
+  localparam int RATE_MAX = 24'hFF_FFFF;
+
+  // BIST start pulse, driven at the falling edge like every other input
+  bit bist_start_request;
+  longint bist_start_cycle;
+
+  initial begin
+    bist_start_request = 1'b0;
+    bist_start_cycle = 0;
+  end
+
+  always @(negedge clk) begin
+    bist_start = bist_start_request;
+    if (bist_start_request) bist_start_cycle = cycle;
+    bist_start_request = 1'b0;
+  end
+
+  // wait for the next grant of a connection
+  task automatic wait_grant(input int c, input int limit, output longint when);
+    longint start;
+    longint grants;
+    start = cycle;
+    grants = conn_grants[c];
+    while (conn_grants[c] == grants && cycle < start + limit) @(posedge clk);
+    if (conn_grants[c] == grants) begin
+      fail($sformatf("connection %0d not granted within %0d cycles", c, limit));
+      when = -1;
+    end else begin
+      when = conn_last_grant[c];
+    end
+  endtask
+
+  // wait until a connection has nothing queued and nothing outstanding
+  task automatic wait_quiet(input int c, input int limit);
+    longint start;
+    start = cycle;
+    while ((queue_count(c) > 0 || outstanding[c] || doorbells_queued[c] > 0) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (queue_count(c) > 0 || outstanding[c]) fail($sformatf("connection %0d did not empty", c));
+  endtask
+
+  function automatic void check_rate(input string name, input int c, input longint bytes,
+                                     input longint cycles, input longint extra_bytes);
+    real expected;
+    real measured;
+    expected = real'(conn_rate[c]) / 262144.0 * real'(cycles);
+    measured = real'(bytes);
+    $display("%s: connection %0d sent %0d bytes in %0d cycles, %0.1f expected", name, c, bytes, cycles,
+             expected);
+    if (measured > expected * 1.01 + real'(extra_bytes) || measured < expected * 0.99 - real'(extra_bytes)) begin
+      fail($sformatf("%s: rate of connection %0d off by more than 1%%", name, c));
+    end
+  endfunction
+
+  // sustained workload
+
+  task automatic test_workload();
+    longint start;
+    longint grants;
+    longint cycles;
+    int c;
+    int group;
+    power_up(1'b0);
+    $display("core ready at cycle %0d", cycle);
+
+    // four ports, eight groups each, one connection per bank
+    for (int p = 0; p < PORTS; p++) begin
+      set_credits(p, 64);
+    end
+    credit_return_delay = 16;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 8; index++) begin
+        group = group_number(p, index);
+        for (int bank = 0; bank < 8; bank++) begin
+          c = conn_number(p, bank, index);
+          add_conn(c, group, RATE_MAX, 15, 64, 1500);
+        end
+      end
+    end
+
+    // set the group quanta while the rate updates land
+    fork
+      for (int p = 0; p < PORTS; p++) begin
+        for (int index = 0; index < 8; index++) begin
+          expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, index)), 8 + 4 * index, "GROUP_QUANTUM");
+        end
+      end
+      settle_rates();
+    join
+    $display("256 connections set up at cycle %0d", cycle);
+
+    // fill every queue and warm up
+    for (int i = 0; i < CONNS; i++) begin
+      if (conn_used[i]) backlog(i, 4);
+    end
+    wait_cycles(2000);
+
+    // measure
+    start = cycle;
+    grants = total_grants;
+    wait_cycles(6000);
+    grants = total_grants - grants;
+    cycles = cycle - start;
+    $display("%0d grants in %0d cycles", grants, cycles);
+    $display("FIGURE grants_per_cycle %s", ratio_text(grants, cycles));
+    if (grants != cycles) fail($sformatf("workload missed %0d grant slots", cycles - grants));
+
+    drain(4000);
+    check_counters();
+  endtask
+
+  // random traffic against the scoreboard
+
+  task automatic random_setup(input int count);
+    int c;
+    int group;
+    int kind;
+    int shortest;
+    int longest;
+    int rate;
+    int made;
+    made = 0;
+    while (made < count) begin
+      c = $urandom_range(CONNS - 1, 0);
+      if (!conn_used[c]) begin
+        group = group_number(conn_port(c), $urandom_range(3, 0) * 5);
+        kind = $urandom_range(9, 0);
+        if (kind < 4) rate = RATE_MAX;
+        else if (kind < 8) rate = $urandom_range(1 << 21, 1 << 16);
+        else rate = $urandom_range(1 << 15, 1 << 12);
+        kind = $urandom_range(9, 0);
+        if (kind < 5) begin
+          shortest = 64;
+          longest = 256;
+        end else if (kind < 8) begin
+          shortest = 64;
+          longest = 1500;
+        end else begin
+          shortest = 1;
+          longest = 16383;
+        end
+        add_conn(c, group, rate, $urandom_range(15, 3), shortest, longest);
+        made++;
+      end
+    end
+  endtask
+
+  task automatic random_traffic(input int cycles, input int packet_percent, input int update_per_mille);
+    int c;
+    int used [$];
+    for (int i = 0; i < CONNS; i++) begin
+      if (conn_used[i]) used.push_back(i);
+    end
+    repeat (cycles) begin
+      @(posedge clk);
+      if ($urandom_range(99, 0) < packet_percent) begin
+        c = used[$urandom_range(used.size() - 1, 0)];
+        if (queue_count(c) + doorbells_queued[c] < QUEUE_DEPTH - 4) begin
+          if ($urandom_range(19, 0) == 0 && doorbells_queued[c] == 0) begin
+            early_packet(c, $urandom_range(length_max[c], length_min[c]), cycle + $urandom_range(2, 0));
+          end else begin
+            new_packet(c, $urandom_range(length_max[c], length_min[c]), cycle);
+          end
+        end
+      end
+      if ($urandom_range(999, 0) < update_per_mille) begin
+        c = used[$urandom_range(used.size() - 1, 0)];
+        send_rate(c, ($urandom_range(1, 0) == 1) ? RATE_MAX : $urandom_range(1 << 21, 1 << 14),
+                  $urandom_range(15, 3), 1'b0, cycle);
+      end
+      if ($urandom_range(399, 0) == 0) begin
+        c = used[$urandom_range(used.size() - 1, 0)];
+        if ($urandom_range(1, 0) == 1) refused_doorbell(c, group_number((conn_port(c) + 1) % 4, 2), 100);
+        else refused_doorbell(c, conn_group[c], 0);
+      end
+      if ($urandom_range(399, 0) == 0) begin
+        c = used[$urandom_range(used.size() - 1, 0)];
+        if ($urandom_range(1, 0) == 1) refused_rate(c, conn_group[c], $urandom_range(2, 0));
+        else refused_rate(c, group_number((conn_port(c) + 3) % 4, 1), 5);
+      end
+      if ($urandom_range(299, 0) == 0) begin
+        credit_chunk = $urandom_range(8, 1);
+        head_delay_max = $urandom_range(10, 1);
+        doorbell_gap_percent = $urandom_range(30, 0);
+      end
+    end
+  endtask
+
+  // raise every rate so that the queues drain in reasonable time
+  task automatic speed_up_all();
+    for (int c = 0; c < CONNS; c++) begin
+      if (conn_used[c]) send_rate(c, RATE_MAX, 15, 1'b0, cycle);
+    end
+    settle_rates();
+  endtask
+
+  task automatic test_random();
+    logic [31:0] quantum;
+    power_up(1'b0);
+    quantum = $urandom_range(16383, 1024);
+    expect_write(REG_LIST_QUANTUM, quantum, "LIST_QUANTUM");
+    for (int p = 0; p < PORTS; p++) begin
+      set_credits(p, $urandom_range(24, 1));
+      for (int index = 0; index < 4; index++) begin
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, index * 5)), $urandom_range(64, 1),
+                     "GROUP_QUANTUM");
+      end
+    end
+    credit_return_delay = $urandom_range(40, 4);
+    head_delay_min = 1;
+    head_delay_max = 6;
+    random_setup(160);
+    settle_rates();
+    $display("random traffic from cycle %0d, list quantum %0d", cycle, quantum);
+    random_traffic(12000, 70, 20);
+    $display("draining from cycle %0d", cycle);
+    speed_up_all();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // rate updates aimed at heads under visit
+
+  task automatic test_rate();
+    int conns [PORTS];
+    int rates [4];
+    longint start;
+    longint bytes;
+    longint unsigned low;
+    longint restart;
+    power_up(1'b0);
+    rates[0] = 1 << 20;
+    rates[1] = 1 << 18;
+    rates[2] = 3 << 19;
+    rates[3] = 1 << 17;
+    for (int p = 0; p < PORTS; p++) begin
+      conns[p] = conn_number(p, (p * 3 + 1) % 8, 7 + p);
+      add_conn(conns[p], group_number(p, 5 + p), rates[p], 3, 256, 256);
+      set_credits(p, 16);
+    end
+    credit_return_delay = 8;
+    settle_rates();
+    for (int p = 0; p < PORTS; p++) backlog(conns[p], 4);
+
+    // updates with credit
+    wait_cycles(500);
+    for (int k = 0; k < 24; k++) begin
+      wait_cycles($urandom_range(120, 20));
+      for (int p = 0; p < PORTS; p++) begin
+        send_rate(conns[p], rates[(p + k) % 4], $urandom_range(6, 3), 1'b0, cycle + p);
+      end
+    end
+    settle_rates();
+    for (int p = 0; p < PORTS; p++) begin
+      send_rate(conns[p], rates[p], 3, 1'b0, cycle);
+    end
+    settle_rates();
+    wait_cycles(300);
+    start = cycle;
+    for (int p = 0; p < PORTS; p++) conn_bytes[conns[p]] = 0;
+    wait_cycles(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_rate("rate with credit", conns[p], conn_bytes[conns[p]], cycle - start, 2 * 256);
+    end
+
+    // Withhold credit so that every visit holds the eligible head while the updates land.
+    for (int p = 0; p < PORTS; p++) credit_enable[p] = 1'b0;
+    wait_cycles(1200);
+    for (int p = 0; p < PORTS; p++) begin
+      send_rate(conns[p], (p % 2 == 0) ? (rates[p] >> 3) : (rates[p] << 2), 3, 1'b0, cycle);
+    end
+    wait_cycles(1200);
+    if (cc_wait_longest > 64) fail($sformatf("a rate update waited %0d cycles", cc_wait_longest));
+
+    // tokens accrued at the old rate must come out after credit returns
+    restart = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      token_advance(conns[p], cycle);
+      conn_bytes[conns[p]] = 0;
+      credit_enable[p] = 1'b1;
+    end
+    wait_cycles(1500);
+    for (int p = 0; p < PORTS; p++) begin
+      token_advance(conns[p], restart);
+      low = token_low[conns[p]] + rate_low[conns[p]] * longint'(cycle - restart);
+      low = (low >> FRACTION);
+      $display("catch-up of connection %0d: %0d bytes granted, at least %0d due", conns[p],
+               conn_bytes[conns[p]], low);
+      if (conn_bytes[conns[p]] + 2 * 256 < low) begin
+        fail($sformatf("connection %0d lost tokens across a rate update without credit", conns[p]));
+      end
+    end
+    drain(20000);
+    check_counters();
+  endtask
+
+  // doorbell, grant, EMPTY update and removal in every order
+
+  task automatic order_scenario(input int c, input int offset, input bit early, input int delay,
+                                input longint lead, output longint seen);
+    longint start;
+    longint first;
+    int slot;
+    head_delay_fixed[c] = delay;
+    start = cycle;
+    new_packet(c, 200, start);
+    if (early) begin
+      while (queue_count(c) == 0) @(posedge clk);
+      early_packet(c, 300, start + lead + offset);
+    end else begin
+      new_packet(c, 300, start + lead + offset);
+    end
+    wait_grant(c, 400, first);
+    wait_quiet(c, 600);
+    wait_cycles(40);
+    seen = first;
+  endtask
+
+  task automatic test_order();
+    int c;
+    longint lead;
+    longint first;
+    int covered;
+    power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 6;
+    c = conn_number(0, 5, 9);
+    add_conn(c, group_number(0, 9), RATE_MAX, 15, 200, 200);
+    settle_rates();
+
+    // measure the doorbell-to-grant time of an idle connection
+    head_delay_fixed[c] = 2;
+    lead = cycle;
+    new_packet(c, 200, cycle);
+    wait_grant(c, 400, first);
+    lead = first - lead;
+    wait_quiet(c, 600);
+    wait_cycles(40);
+    $display("doorbell to grant of an idle connection: %0d cycles", lead);
+
+    // second doorbell in every cycle around the first grant, its update and the removal
+    covered = 0;
+    for (int early = 0; early < 2; early++) begin
+      for (int delay = 1; delay <= 4; delay += 3) begin
+        for (int offset = -6; offset <= 16; offset++) begin
+          order_scenario(c, offset, early[0], delay, lead, first);
+          covered++;
+        end
+      end
+    end
+    $display("%0d orders run, %0d extra grants after late doorbells", covered, phantom_grants);
+
+    // the same on a connection whose group has company in another bank
+    add_conn(conn_number(0, 6, 9), group_number(0, 9), RATE_MAX, 3, 400, 400);
+    settle_rates();
+    backlog(conn_number(0, 6, 9), 2);
+    for (int offset = -6; offset <= 16; offset += 2) begin
+      order_scenario(c, offset, 1'b0, 1, lead, first);
+    end
+    drain(20000);
+    check_counters();
+  endtask
+
+  // appends to the group under visit, lists of one and two
+
+  task automatic test_lists();
+    int anchor;
+    int empty_list;
+    int shared_list;
+    int second;
+    longint when;
+    longint start;
+    int group;
+    int deficit_conn;
+    power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 32);
+    credit_return_delay = 6;
+    group = group_number(2, 20);
+    anchor = conn_number(2, 4, 1);
+    shared_list = conn_number(2, 4, 2);
+    second = conn_number(2, 4, 3);
+    empty_list = conn_number(2, 5, 1);
+    add_conn(anchor, group, RATE_MAX, 15, 64, 128);
+    add_conn(shared_list, group, RATE_MAX, 15, 64, 128);
+    add_conn(second, group, RATE_MAX, 15, 64, 128);
+    add_conn(empty_list, group, RATE_MAX, 15, 64, 128);
+    settle_rates();
+    backlog(anchor, 3);
+    wait_cycles(100);
+
+    // append to an empty bank list and to a list of one, in each cycle after a grant
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        wait_grant(anchor, 200, when);
+        new_packet(empty_list, 100 + offset, when + offset);
+        new_packet(shared_list, 120 + offset, when + offset + round);
+        wait_quiet(empty_list, 400);
+        wait_quiet(shared_list, 400);
+        wait_cycles(offset + 8);
+      end
+    end
+    $display("appends to the visited group done at cycle %0d", cycle);
+
+    // lists of two with removals while the other entry stays
+    for (int round = 0; round < 12; round++) begin
+      new_packet(shared_list, 64 + round, cycle);
+      new_packet(second, 80 + round, cycle + round % 4);
+      if (round % 3 == 0) new_packet(second, 90, cycle + 6);
+      wait_cycles(round % 5);
+      new_packet(empty_list, 70, cycle);
+      wait_quiet(shared_list, 400);
+      wait_quiet(second, 400);
+      wait_quiet(empty_list, 400);
+    end
+
+    // two appends to one empty list in consecutive cycles
+    backlogged[anchor] = 1'b0;
+    wait_quiet(anchor, 400);
+    wait_cycles(40);
+    for (int round = 0; round < 4; round++) begin
+      new_packet(shared_list, 100, cycle);
+      new_packet(second, 100, cycle + round);
+      wait_quiet(shared_list, 400);
+      wait_quiet(second, 400);
+      wait_cycles(20);
+    end
+
+    // A small list quantum makes a new head wait one visit per 64 bytes of its first packet.
+    expect_write(REG_LIST_QUANTUM, 32'd64, "LIST_QUANTUM");
+    deficit_conn = conn_number(1, 6, 40);
+    add_conn(deficit_conn, group_number(1, 40), RATE_MAX, 15, 8192, 8192);
+    settle_rates();
+    start = cycle;
+    new_packet(deficit_conn, 8192, cycle);
+    wait_grant(deficit_conn, 3000, when);
+    $display("8192-byte head with a 64-byte list quantum granted after %0d cycles", when - start);
+    if (when - start < 4 * 8192 / 64) fail("head granted before its deficit covered the packet");
+    if (when - start > 4 * 8192 / 64 + 200) fail("deficit-short head waited too long");
+    expect_write(REG_LIST_QUANTUM, 32'd16383, "LIST_QUANTUM");
+    drain(20000);
+    check_counters();
+  endtask
+
+  // credit-to-grant latency
+
+  task automatic test_latency();
+    int conns [PORTS];
+    longint when;
+    longint latency;
+    longint longest;
+    longint shortest;
+    power_up(1'b0);
+    credit_return_delay = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      conns[p] = conn_number(p, p + 1, 11);
+      add_conn(conns[p], group_number(p, 11), RATE_MAX, 15, 64, 64);
+      set_credits(p, 0);
+    end
+    settle_rates();
+    for (int p = 0; p < PORTS; p++) backlog(conns[p], 2);
+    longest = 0;
+    shortest = 1000;
+    for (int trial = 0; trial < 12; trial++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        wait_cycles(40 + (trial + p) % 4);
+        if (outstanding[conns[p]] || queue_count(conns[p]) == 0) fail("latency head not waiting");
+        credit_free[p] = 1;
+        wait_grant(conns[p], 200, when);
+        latency = when - credit_transfer_cycle[p];
+        if (latency > longest) longest = latency;
+        if (latency < shortest) shortest = latency;
+      end
+    end
+    $display("credit to grant between %0d and %0d cycles", shortest, longest);
+    $display("FIGURE credit_to_grant_cycles %0d", longest);
+    if (longest > CREDIT_LATENCY_MAX) fail($sformatf("credit to grant takes %0d cycles", longest));
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 8;
+    drain(4000);
+  endtask
+
+  // queue-group DRR
+
+  task automatic test_drr();
+    int slow;
+    int fast [8];
+    int c;
+    int fast_rate;
+    int paced;
+    longint start;
+    longint slots;
+    longint fast_grants;
+    longint first;
+    longint last;
+    longint bytes_a;
+    longint bytes_b;
+    real share;
+    power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 32);
+    credit_return_delay = 8;
+
+    // slow and fast group on port 0
+    slow = conn_number(0, 0, 1);
+    add_conn(slow, group_number(0, 1), 273, 3, 16383, 16383);
+    for (int bank = 0; bank < 8; bank++) begin
+      add_conn(conn_number(0, bank, 2), group_number(0, 2), RATE_MAX, 15, 64, 256);
+    end
+
+    // quanta 1 to 3 on port 1
+    for (int bank = 0; bank < 8; bank++) begin
+      add_conn(conn_number(1, bank, 3), group_number(1, 3), RATE_MAX, 15, 64, 64);
+      add_conn(conn_number(1, bank, 4), group_number(1, 4), RATE_MAX, 15, 64, 64);
+    end
+
+    // 63 slow groups and one at 200 Gb/s on port 2
+    for (int index = 0; index < 63; index++) begin
+      add_conn(conn_number(2, index % 8, 8 + index / 8), group_number(2, index), 273, 3, 16383, 16383);
+    end
+    paced = conn_number(2, 7, 60);
+    fast_rate = rate_field(200.0e9);
+    add_conn(paced, group_number(2, 63), fast_rate, 3, 1500, 1500);
+
+    // fast group and token-starved group on port 3
+    for (int bank = 0; bank < 8; bank++) begin
+      add_conn(conn_number(3, bank, 1), group_number(3, 1), RATE_MAX, 15, 64, 64);
+      add_conn(conn_number(3, bank, 2), group_number(3, 2), 273, 3, 8192, 8192);
+    end
+
+    fork
+      settle_rates();
+      begin
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(0, 1)), 16, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(0, 2)), 16, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(1, 3)), 4, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(1, 4)), 12, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(2, 63)), 64, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(3, 1)), 16, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(3, 2)), 128, "GROUP_QUANTUM");
+      end
+    join
+
+    // queue packets, slow connections with several doorbells each
+    db_ready_low = 0;
+    for (int i = 0; i < CONNS; i++) begin
+      if (conn_used[i]) backlog(i, (conn_rate[i] == 273) ? 4 : 3);
+    end
+    wait_cycles(3000);
+    if (db_ready_low != 0) fail($sformatf("db_ready low for %0d cycles behind slow connections", db_ready_low));
+
+    // measure all ports over one window
+    start = cycle;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_grants[g] = 0;
+      group_bytes[g] = 0;
+      group_run_longest[g] = 0;
+    end
+    first = -1;
+    last = -1;
+    fork
+      begin
+        longint grants;
+        grants = conn_grants[paced];
+        while (cycle < start + 12000) begin
+          @(posedge clk);
+          if (conn_grants[paced] != grants) begin
+            grants = conn_grants[paced];
+            if (first < 0) begin
+              first = conn_last_grant[paced];
+              conn_bytes[paced] = 0;
+            end else begin
+              last = conn_last_grant[paced];
+            end
+          end
+        end
+      end
+      begin
+        wait_cycles(4000);
+        group_run_longest[group_number(3, 2)] = 0;
+        for (int bank = 0; bank < 8; bank++) begin
+          send_rate(conn_number(3, bank, 2), RATE_MAX, 3, 1'b0, cycle);
+        end
+      end
+    join
+    slots = (cycle - start) / 4;
+
+    fast_grants = group_grants[group_number(0, 2)];
+    $display("port 0: fast group %0d grants, slow group %0d, of %0d slots", fast_grants,
+             group_grants[group_number(0, 1)], slots);
+    if (real'(fast_grants) < 0.99 * real'(slots - group_grants[group_number(0, 1)]) - 8.0) begin
+      fail("slow group takes slots from the fast group on port 0");
+    end
+
+    bytes_a = group_bytes[group_number(1, 3)];
+    bytes_b = group_bytes[group_number(1, 4)];
+    share = real'(bytes_a) / real'(bytes_a + bytes_b);
+    $display("port 1: quantum 4 group %0d bytes, quantum 12 group %0d bytes, share %0.4f", bytes_a, bytes_b,
+             share);
+    if (share < 0.23 || share > 0.27) fail("port 1 shares do not follow the quanta");
+
+    if (first < 0 || last <= first) begin
+      fail("the 200 Gb/s connection was not granted");
+    end else begin
+      check_rate("port 2 fast group among 63 slow groups", paced, conn_bytes[paced], last - first, 1500);
+    end
+
+    $display("port 3: longest run of the token-waiting group %0d", group_run_longest[group_number(3, 2)]);
+    if (group_run_longest[group_number(3, 2)] > 3) begin
+      fail("a group without eligible heads collected quanta");
+    end
+    if (group_grants[group_number(3, 2)] < 8) fail("the token-waiting group was not served after its update");
+
+    // fast connections drain quickly, slow ones get a rate that lets them finish
+    speed_up_all();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // all traffic in one bank
+
+  task automatic test_skew();
+    int c;
+    longint start;
+    longint grants;
+    longint cycles;
+    int checked;
+    logic [1:0] kind;
+    logic [31:0] data;
+    power_up(1'b0);
+    rate_window = 3000;
+    phantom_margin = 3000;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 64);
+    credit_return_delay = 12;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 16; index++) begin
+        c = conn_number(p, 0, index);
+        add_conn(c, group_number(p, 30 + index % 2), RATE_MAX, 15, 64, 512);
+      end
+    end
+    settle_rates();
+    for (int i = 0; i < CONNS; i++) begin
+      if (conn_used[i]) backlog(i, 3);
+    end
+    wait_cycles(1500);
+
+    // measure while rate updates crowd the same bank
+    cc_ready_low = 0;
+    start = cycle;
+    grants = total_grants;
+    fork
+      while (cycle < start + 5000) begin
+        @(posedge clk);
+        if (rate_fifo.size() < 2) begin
+          c = conn_number($urandom_range(3, 0), 0, $urandom_range(15, 0));
+          send_rate(c, $urandom_range(RATE_MAX, 1 << 23), $urandom_range(15, 3), 1'b0, cycle);
+        end
+      end
+    join
+    grants = total_grants - grants;
+    cycles = cycle - start;
+    $display("one bank: %0d grants in %0d cycles, cc_ready low %0d cycles, head_ready low %0d cycles",
+             grants, cycles, cc_ready_low, head_ready_low);
+    $display("FIGURE skew_grants_per_cycle %s", ratio_text(grants, cycles));
+    if (cc_ready_low == 0) fail("no backpressure on rate updates while one bank takes all traffic");
+
+    // every rate update must have landed
+    settle_rates();
+    wait_cycles(200);
+    checked = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 16; index += 3) begin
+        c = conn_number(p, 0, index);
+        ring_read(REG_CONN_WORD + 24'(4 * c + 2), kind, data);
+        if (kind != KIND_OK) fail($sformatf("CONN_WORD read of connection %0d answered %0d", c, kind));
+        else if (data[23:0] != conn_rate[c][23:0]) begin
+          fail($sformatf("connection %0d holds rate %h, last update sent %h", c, data[23:0], conn_rate[c]));
+        end
+        checked++;
+      end
+    end
+    $display("%0d connection rates read back", checked);
+    drain(20000);
+    check_counters();
+  endtask
+
+  // register ring
+
+  task automatic ring_traffic_setup();
+    int c;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 10;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 8; index++) begin
+        c = conn_number(p, index, 20 + index % 2);
+        add_conn(c, group_number(p, 40 + index % 2), (index < 6) ? RATE_MAX : (1 << 19), 3 + index, 64, 1500);
+      end
+    end
+    settle_rates();
+    for (int i = 0; i < CONNS; i++) begin
+      if (conn_used[i]) backlog(i, 3);
+    end
+  endtask
+
+  // A request may meet a node that is still busy with an earlier one, so retry on error.
+  task automatic read_until_ok(input logic [23:0] address, input logic [31:0] value, input string name);
+    logic [1:0] kind;
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    kind = KIND_ERROR;
+    while (kind != KIND_OK && tries < 20) begin
+      ring_read(address, kind, data);
+      tries++;
+    end
+    if (kind != KIND_OK) fail($sformatf("%s never answered OK", name));
+    else if (data !== value) fail($sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  task automatic test_ring();
+    int c;
+    int id;
+    int id2;
+    logic [1:0] kind;
+    logic [31:0] data;
+    logic [31:0] value;
+    longint grants;
+    power_up(1'b0);
+    ring_passthrough_percent = 30;
+    ring_traffic_setup();
+
+    // identity, status and quanta during traffic
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_STATUS, 32'h1, "STATUS");
+    expect_read(REG_LIST_QUANTUM, 32'd16383, "LIST_QUANTUM");
+    expect_write(REG_LIST_QUANTUM, 32'hFFFF_2328, "LIST_QUANTUM");
+    expect_read(REG_LIST_QUANTUM, 32'h0000_2328, "LIST_QUANTUM");
+    expect_write(REG_LIST_QUANTUM, 32'd16383, "LIST_QUANTUM");
+    for (int index = 0; index < 6; index++) begin
+      value = $urandom;
+      expect_write(REG_GROUP_QUANTUM + 24'(group_number(index % 4, 40 + index % 2)), value, "GROUP_QUANTUM");
+      expect_read(REG_GROUP_QUANTUM + 24'(group_number(index % 4, 40 + index % 2)), {24'h0, value[7:0]},
+                  "GROUP_QUANTUM");
+    end
+
+    // connection words
+    for (int p = 0; p < PORTS; p++) begin
+      c = conn_number(p, 2 * p, 20);
+      ring_read(REG_CONN_WORD + 24'(4 * c + 1), kind, data);
+      if (kind != KIND_OK || data[29:26] != conn_burst[c][3:0] || data[31:30] != 0) begin
+        fail($sformatf("CONN_WORD A high of connection %0d reads kind %0d data %h", c, kind, data));
+      end
+      ring_read(REG_CONN_WORD + 24'(4 * c + 2), kind, data);
+      if (kind != KIND_OK || data[23:0] != conn_rate[c][23:0]) begin
+        fail($sformatf("CONN_WORD B low of connection %0d reads kind %0d data %h", c, kind, data));
+      end
+      ring_read(REG_CONN_WORD + 24'(4 * c + 3), kind, data);
+      if (kind != KIND_OK || data[31:29] != 0 || data[8:6] > STATE_HELD) begin
+        fail($sformatf("CONN_WORD B high of connection %0d reads kind %0d data %h", c, kind, data));
+      end
+    end
+
+    // refusals and bad accesses
+    expect_error(1'b0, 24'h000006, "read of an unused address");
+    expect_error(1'b0, 24'h00FFFF, "read of an unused address");
+    expect_error(1'b1, REG_ID, "write of ID");
+    expect_error(1'b1, REG_BIST_DONE, "write of BIST_DONE");
+    expect_error(1'b1, 24'h000007, "write of an unused address");
+    c = conn_number(1, 3, 20);
+    refused_doorbell(c, group_number(2, 40), 64);
+    refused_doorbell(c, conn_group[c], 0);
+    refused_rate(c, conn_group[c], 2);
+    refused_rate(c, group_number(0, 41), 4);
+    wait_cycles(100);
+    check_counters();
+
+    // a second request while the first is open is answered with an error
+    id = ring_issue(1'b0, REG_ID, '0);
+    id2 = ring_issue(1'b0, REG_STATUS, '0);
+    ring_wait(id, kind, data);
+    if (kind != KIND_OK || data != ID_VALUE) fail($sformatf("first of two requests answered %0d %h", kind, data));
+    ring_wait(id2, kind, data);
+    if (kind != KIND_ERROR) fail("second request to a busy node not answered with an error");
+    $display("register accesses during traffic done at cycle %0d", cycle);
+
+    // ring reset alone, in each ring cycle of a request's crossing
+    for (int delay = 0; delay < 12; delay++) begin
+      grants = total_grants;
+      id = ring_issue(1'b0, REG_ID, '0);
+      wait_ring_cycles(delay);
+      request_ring_reset();
+      id = ring_issue(1'b0, REG_STATUS, '0);
+      ring_wait(id, kind, data);
+      if (kind == KIND_OK && data != 32'h1) fail($sformatf("STATUS after ring reset reads %h", data));
+      if (kind != KIND_OK && kind != KIND_ERROR) fail("request in the first cycle after ring reset lost");
+      read_until_ok(REG_ID, ID_VALUE, "ID after ring reset");
+      if (total_grants == grants) fail("traffic stopped during a ring reset");
+    end
+    $display("ring resets done at cycle %0d, %0d words forwarded", cycle, ring_words_forwarded);
+
+    // core reset alone, in each core cycle of a request's crossing
+    host_hold = 1'b1;
+    for (int delay = 0; delay < 24; delay += 2) begin
+      id = ring_issue(1'b0, REG_ID, '0);
+      wait_cycles(delay);
+      request_reset(RESET_CYCLES);
+      ring_wait(id, kind, data);
+      if (kind == KIND_OK && data != ID_VALUE) fail($sformatf("ID read across a core reset reads %h", data));
+      wait_cycles(4);
+      if (!rst_n) expect_error(1'b0, REG_ID, "ID read during core reset");
+      while (!rst_n) @(posedge clk);
+      if (core_in_reset) expect_error(1'b0, REG_LIST_QUANTUM, "read during flag clear");
+      wait_clear_end();
+      read_until_ok(REG_STATUS, 32'h1, "STATUS after core reset");
+    end
+    host_hold = 1'b0;
+    restart_traffic();
+    wait_cycles(1000);
+    ring_passthrough_percent = 0;
+    drain(20000);
+    check_counters();
+  endtask
+
+  // resets in mid-traffic
+
+  int spare [PORTS];
+
+  task automatic reset_traffic_setup();
+    int c;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 8);
+    credit_return_delay = 10;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 16; index++) begin
+        c = conn_number(p, index % 8, 30 + index / 8);
+        add_conn(c, group_number(p, 30 + index % 4), (index % 5 == 0) ? (1 << 19) : RATE_MAX, 4, 64, 1024);
+      end
+      spare[p] = conn_number(p, p, 50);
+      add_conn(spare[p], group_number(p, 50), RATE_MAX, 15, 100, 100);
+    end
+    settle_rates();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 16; index++) backlog(conn_number(p, index % 8, 30 + index / 8), 3);
+    end
+  endtask
+
+  // Present a stale update, a doorbell and credits through the reset, so each lands in the first ready cycle.
+  task automatic core_reset_with_accesses(input int release_delay);
+    longint doorbell_cycle;
+    head_entry_t stale;
+    request_reset(RESET_CYCLES + release_delay);
+    stale.conn = spare[1];
+    stale.due = cycle;
+    stale.stale = 1'b1;
+    stale.group = conn_group[spare[1]];
+    stale.serial = 0;
+    stale.named = 1'b0;
+    head_fifo.push_back(stale);
+    token_unknown(spare[0], cycle);
+    skip_init[spare[0]] = 1'b1;
+    new_packet(spare[0], 100, cycle);
+    send_rate(spare[2], RATE_MAX, 15, 1'b0, cycle);
+    while (!rst_n) @(posedge clk);
+    wait_clear_end();
+    wait_cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      if (credit_first_transfer[p] != clear_end_cycle) begin
+        fail($sformatf("credit of port %0d taken in cycle %0d, flag clear ended in %0d", p,
+                       credit_first_transfer[p], clear_end_cycle));
+      end
+    end
+    if (head_accept_cycle != clear_end_cycle) fail("stale head-length update not taken in the first ready cycle");
+    if (rate_accept_cycle != clear_end_cycle) fail("rate update not taken in the first ready cycle");
+    if (queue_count(spare[0]) == 0 && conn_grants[spare[0]] == 0) fail("doorbell not taken in the first ready cycle");
+  endtask
+
+  task automatic test_reset();
+    longint grants [PORTS];
+    longint taken [PORTS];
+    longint grants_during;
+    logic [1:0] kind;
+    logic [31:0] data;
+    int id;
+    power_up(1'b0);
+    reset_traffic_setup();
+    wait_cycles(1500);
+
+    // core reset alone at its minimum length, released in each slot phase
+    for (int round = 0; round < 4; round++) begin
+      core_reset_with_accesses(round);
+      $display("core reset %0d: released at cycle %0d, flag clear ended at %0d", round, reset_release_cycle,
+               clear_end_cycle);
+      restart_traffic();
+      wait_cycles(800);
+    end
+    expect_read(REG_HEAD_STALE, 32'h1, "HEAD_STALE after a stale update");
+
+    // Give a fixed pool across a reset, which must come back as exactly that many grants.
+    credit_return_delay = -1;
+    request_reset(RESET_CYCLES);
+    while (!rst_n) @(posedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      credit_free[p] = 6;
+      credit_block[p] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      grants[p] = port_grants[p];
+      taken[p] = credit_taken[p];
+    end
+    wait_clear_end();
+    restart_traffic();
+    wait_cycles(600);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d credits taken, %0d grants", p, credit_taken[p] - taken[p], port_grants[p] - grants[p]);
+      if (port_grants[p] - grants[p] != 6) begin
+        fail($sformatf("port %0d gave %0d grants for 6 credits after reset", p, port_grants[p] - grants[p]));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) credit_free[p] += 6;
+    credit_return_delay = 10;
+    wait_cycles(500);
+
+    // ring reset alone, in mid-traffic, with a request in its first cycle
+    grants_during = total_grants;
+    request_ring_reset();
+    id = ring_issue(1'b0, REG_ID, '0);
+    ring_wait(id, kind, data);
+    if (kind != KIND_OK || data != ID_VALUE) begin
+      fail($sformatf("request in the first cycle after ring reset answered %0d %h", kind, data));
+    end
+    if (total_grants == grants_during) fail("traffic stopped during the ring reset");
+
+    // both resets together
+    ring_reset_request = RING_RESET_CYCLES;
+    request_reset(RESET_CYCLES);
+    while (ring_reset_request != 0) @(posedge ring_clk);
+    id = ring_issue(1'b0, REG_STATUS, '0);
+    ring_wait(id, kind, data);
+    if (kind != KIND_ERROR) fail("core register answered during core reset");
+    while (!rst_n) @(posedge clk);
+    wait_clear_end();
+    read_until_ok(REG_STATUS, 32'h1, "STATUS after both resets");
+    restart_traffic();
+    wait_cycles(800);
+    drain(20000);
+    check_counters();
+  endtask
+
+  // memory BIST
+
+  task automatic bist_session(input string name, input logic [31:0] fail_low, input logic [31:0] fail_high);
+    longint start;
+    logic [1:0] kind;
+    logic [31:0] data;
+    wait_cycles(20);
+    bist_start_request = 1'b1;
+    @(posedge clk);
+    start = cycle;
+    while (bist_done !== 1'b1 && cycle < start + 60000) @(posedge clk);
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("%s: BIST session did not finish", name));
+      return;
+    end
+    $display("%s: BIST session took %0d cycles", name, cycle - bist_start_cycle);
+    if (name == "clean") $display("FIGURE bist_cycles %0d", cycle - bist_start_cycle);
+    if (cycle - bist_start_cycle > 40000) fail("BIST session longer than 40000 cycles");
+    if (bist_fail !== ((fail_low | fail_high) != 0)) fail($sformatf("%s: bist_fail is %b", name, bist_fail));
+    expect_read(REG_BIST_DONE, 32'h1, "BIST_DONE");
+    expect_read(REG_BIST_FAIL_LO, fail_low, "BIST_FAIL_LO");
+    expect_read(REG_BIST_FAIL_HI, fail_high, "BIST_FAIL_HI");
+    ring_read(REG_STATUS, kind, data);
+    if (kind != KIND_OK || data[3:1] != {(fail_low | fail_high) != 0, 2'b11}) begin
+      fail($sformatf("%s: STATUS after BIST reads %0d %h", name, kind, data));
+    end
+  endtask
+
+  task automatic enter_mode(input bit bist);
+    request_reset(RESET_CYCLES);
+    @(posedge clk);
+    bist_mode = bist;
+    while (!rst_n) @(posedge clk);
+  endtask
+
+  task automatic test_bist();
+    logic [1:0] kind;
+    logic [31:0] data;
+    int c;
+    power_up(1'b1);
+    wait_cycles(100);
+    expect_read(REG_ID, ID_VALUE, "ID in BIST mode");
+    expect_read(REG_BIST_DONE, 32'h0, "BIST_DONE before the session");
+    expect_error(1'b0, REG_LIST_QUANTUM, "LIST_QUANTUM in BIST mode");
+    expect_error(1'b0, REG_CONN_WORD, "CONN_WORD in BIST mode");
+    bist_session("clean", 32'h0, 32'h0);
+
+    // Stick one cell in column B, row 0 of every bank, which names macros 1, 5, 9 and so on.
+    enter_mode(1'b1);
+    txsched_sram_fault_pkg::arm("u_conn_b0.u_macro", 37, 5, 1'b1);
+    bist_session("connection macros of row 0, column B", 32'h2222_2222, 32'h0);
+
+    // stick one cell in group macro 39 (port 2, column T)
+    enter_mode(1'b1);
+    txsched_sram_fault_pkg::arm("u_group_t2.u_macro", 11, 60, 1'b0);
+    bist_session("group macro 39", 32'h0, 32'h1 << 7);
+    txsched_sram_fault_pkg::disarm();
+
+    // back to functional mode: traffic must start from clean lists
+    enter_mode(1'b0);
+    wait_clear_end();
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 8;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 8; index++) begin
+        c = conn_number(p, index, 3 + index % 3);
+        add_conn(c, group_number(p, 3 + index % 3), RATE_MAX, 15, 64, 1500);
+      end
+    end
+    settle_rates();
+    for (int i = 0; i < CONNS; i++) begin
+      if (conn_used[i]) backlog(i, 3);
+    end
+    wait_cycles(2000);
+    drain(20000);
+    check_counters();
+  endtask
+
+  initial begin
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "bist": test_bist();
+      "reset": test_reset();
+      "random": test_random();
+      "rate": test_rate();
+      "order": test_order();
+      "lists": test_lists();
+      "latency": test_latency();
+      "drr": test_drr();
+      "skew": test_skew();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
