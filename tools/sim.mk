@@ -1,0 +1,75 @@
+# Testbench runs in Poppy and Verilator
+
+TEST ?= workload
+SEED ?= 1
+PERIOD_NS ?= 0.8333
+SIM_THREADS ?= 2
+SIM_DIR ?= build/tb
+
+# packages first, then the design, the register file models and the bench
+SIM_PACKAGES := rtl/txsched_pkg.sv rtl/txsched_bist_pkg.sv models/txsched_sram_fault_pkg.sv
+SIM_DESIGN := $(SIM_PACKAGES) \
+	$(filter-out $(SIM_PACKAGES),$(sort $(wildcard rtl/*.sv))) \
+	$(filter-out $(SIM_PACKAGES),$(sort $(wildcard models/*.sv)))
+SIM_BENCH := tb/txsched_tb_pkg.sv tb/txsched_tb.sv
+
+# kit cells that the RTL instantiates (clock gates)
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_TOP := txsched_tb
+
+# one entry per run, as the sign-off configuration lists them
+SIM_RUNS := test=workload test=bist test=reset test=random,seed=1 test=random,seed=2 test=rate \
+	test=order test=lists test=latency test=drr test=skew test=ring
+
+.PHONY: sim sim-all verilator verilator-run verilator-all sim-clean
+
+$(SIM_DIR)/files.f: $(SIM_DESIGN) $(SIM_BENCH)
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(SIM_DESIGN) $(SIM_BENCH) -v $(SIM_CELLS) > $@
+
+# Poppy, four states
+sim: $(SIM_DIR)/files.f
+	@echo "poppy: test=$(TEST) seed=$(SEED)"
+	poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --threads $(SIM_THREADS) --seed $(SEED) \
+		+test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(TEST)-$(SEED).log
+	@tail -1 $(SIM_DIR)/$(TEST)-$(SEED).log | grep -qx 'BENCH PASS'
+
+sim-all: $(SIM_DIR)/files.f
+	@status=0; for run in $(SIM_RUNS); do \
+		log=$(SIM_DIR)/poppy-$$(echo $$run | tr ',=' '__').log; \
+		poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --threads $(SIM_THREADS) \
+			$$(echo $$run | tr ',' '\n' | sed 's/^/+/') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		last=$$(tail -1 $$log); echo "poppy $$run: $$last"; \
+		[ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# Verilator, as the sign-off command builds the bench
+$(SIM_DIR)/verilator/$(SIM_TOP): $(SIM_DESIGN) $(SIM_BENCH)
+	mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing -j $(SIM_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module $(SIM_TOP) --Mdir $(SIM_DIR)/verilator -o $(SIM_TOP) \
+		$(SIM_DESIGN) $(SIM_BENCH) -v $(SIM_CELLS) > $(SIM_DIR)/verilator/build.log 2>&1 \
+		|| { tail -20 $(SIM_DIR)/verilator/build.log; exit 1; }
+
+verilator: $(SIM_DIR)/verilator/$(SIM_TOP)
+
+verilator-run: $(SIM_DIR)/verilator/$(SIM_TOP)
+	$(SIM_DIR)/verilator/$(SIM_TOP) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+		2>&1 | tee $(SIM_DIR)/verilator-$(TEST)-$(SEED).log
+	@tail -1 $(SIM_DIR)/verilator-$(TEST)-$(SEED).log | grep -qx 'BENCH PASS'
+
+verilator-all: $(SIM_DIR)/verilator/$(SIM_TOP)
+	@status=0; total=0; for run in $(SIM_RUNS); do \
+		log=$(SIM_DIR)/verilator-$$(echo $$run | tr ',=' '__').log; \
+		start=$$(date +%s%N); \
+		$(SIM_DIR)/verilator/$(SIM_TOP) $$(echo $$run | tr ',' '\n' | sed 's/^/+/') \
+			+period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		verdict=$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log | tail -1); \
+		total=$$((total + milliseconds)); \
+		echo "verilator $$run: $${verdict:-no verdict} in $$milliseconds ms"; \
+		[ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; echo "verilator: all runs in $$total ms"; exit $$status
+
+sim-clean:
+	rm -rf $(SIM_DIR)
