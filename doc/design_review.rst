@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Rows R1 to R11 come from that review and
+rows S1 to S6 from a second reading of the corrected plan. Every row is fixed
+in the specification. Bench runs are named by their ``+test`` argument. A
+run marked "not run yet" waits for the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - A group whose only connection is paced at 10 Mb/s is selected with a
+       positive deficit. Every visit finds the head short of tokens, so no
+       grant lowers the deficit, and the group holds its port for 1.44 M
+       cycles while another group of the port has eligible heads.
+     - The group keeps the port only while its latest completed visit found an
+       eligible head. Otherwise DRR moves on and the group keeps its deficit.
+       A port without credit keeps its group.
+     - ``+test=drr``, slow and fast group on port 0
+   * - R2
+     - high
+     - A connection's queue empties while it is listed, and its next doorbell
+       goes to the held-doorbell table. The removal then clears the listed
+       bit, no update ever resolves the entry, the packet is stranded and the
+       table leaks until ``db_ready`` stays low.
+     - A doorbell at state EMPTY makes the head VALID again. A doorbell queued
+       at the removal's V5 turns the removal into a rotation, and one
+       classified in the removal's cycle appends the connection again. The
+       table itself is gone (S2).
+     - ``+test=order``
+   * - R3
+     - high
+     - With one connection per bank list, a head is held by a visit in every
+       cycle while its group keeps the port. A rate update or scrub waiting
+       for it never runs, ``cc_ready`` falls, and without credit the time
+       field can wrap.
+     - Updates of a held head are merged into the visit's writeback, which
+       writes tokens refreshed at the old rate with the new rate. Every
+       evaluated head is refreshed, picked or not.
+     - ``+test=rate``
+   * - R4
+     - high
+     - An append to the group under visit must write the old tail's next
+       pointer and the appended word into one column-B macro in one cycle, and
+       the next visit reads the new head a cycle early.
+     - V5 writes only the link, in the word it writes anyway. The appended
+       word takes the next write slot with second claim and is forwarded to
+       V2.
+     - ``+test=lists``
+   * - R5
+     - medium
+     - At 4 banks the next pointer has 7 bits and column B needs 65 bits.
+     - The burst code lives in column A. Column B needs 61 bits at 8 banks and
+       62 at 4, with the 3-bit state.
+     - Synthesis at ``BANKS`` = 4, once (not run yet)
+   * - R6
+     - high
+     - Credits have no ready. Initial credits returned just after reset, while
+       the counters are still in reset or clearing, are lost, and the port
+       deadlocks. A mid-traffic reset loses every unused credit the same way.
+     - Credits are valid/ready with one registered ``credit_ready``, low until
+       the flag clear ends. ``credit_init`` covers the mid-traffic case (S5).
+     - ``+test=reset``
+   * - R7
+     - medium
+     - Leaving BIST leaves test patterns in the group flags, and the first
+       append links into a garbage list. BIST entered mid-traffic lets visits
+       grant from test data.
+     - ``bist_mode`` changes only under ``rst_n``. While it is high no port is
+       ready and no grant is issued. A core reset ends the session and the
+       flag clear runs after it.
+     - ``+test=bist``
+   * - R8
+     - high
+     - V4 holds the whole reduction, a 48-bit add, saturation and the compare,
+       about 990 ps at SLVT. A fifth stage is impossible, because V2 to V5 is
+       a four-cycle loop.
+     - Elapsed time and Booth recoding move into V2, the reduction with tokens
+       and length into V3, the final add and sign into V4, and saturation for
+       the writeback into V5.
+     - Placed timing at SS of the bank pipeline, by stage (not run yet)
+   * - R9
+     - medium
+     - The granted bank's new head address must travel from the center to the
+       farthest bank within V5, but only one leg of the 245 um round trip was
+       budgeted, about 950 ps at RVT.
+     - Each bank prepares both next addresses, and the picked bit drives only
+       the last select. The floorplan is budgeted on the round trip.
+     - Placed timing of the pick-to-address path of the farthest bank (not
+       run yet)
+   * - R10
+     - medium
+     - At 8 banks, with every eligible head of all ports in one bank, column B
+       of that bank row takes one write per cycle, and appends, rate updates
+       and ring accesses to it get no slot while the skew lasts.
+     - None needed. It is a stated limit of 8 banks: write priority is fixed,
+       the other ports push back and nothing is lost. It does not arise at 4
+       banks.
+     - ``+test=skew``
+   * - R11
+     - medium
+     - M7 straps over the macros break the rule of signals on M1 to M7 and
+       power on M8 and M9, and take signal tracks over a quarter of the core.
+     - Power straps on M8 and M9 only, at least two M9 straps per macro, via
+       stacks to the macros' M4 rails.
+     - Floorplan check in CI (layers), IR drop in the sign-off run (not run
+       yet)
+   * - S1
+     - high
+     - One port has 63 groups paced at 10 Mb/s and one 200 Gb/s connection
+       whose head is PENDING after each grant. DRR visits all 63 slow groups
+       between two visits of the fast one, which gets about 56 Gb/s.
+     - Each group has a ready flag. A group sleeps after as many fruitless
+       visits in a row as it has connections, and wakes on an append, an
+       update naming it, or a timer derived from its heads' token wait.
+     - ``+test=drr``, port 2
+   * - S2
+     - high
+     - Slow connections with queued packets fill the held-doorbell table, and
+       ``db_ready`` stays low for every port.
+     - The table is removed. A doorbell that arrives while the head is
+       PENDING is kept as state HELD in the connection word.
+     - ``+test=drr``, ``db_ready`` watched while slow connections queue
+   * - S3
+     - high
+     - A removal writes the tail's next pointer as a whole word read earlier,
+       and erases a head-length update that the tail received meanwhile.
+     - Every write is masked to the fields its writer changes, and updates of
+       a held connection merge into the visit's writeback.
+     - ``+test=random`` (lengths in the scoreboard), ``+test=order``
+   * - S4
+     - high
+     - A doorbell that arrives after its packet's head-length update stays
+       held and later causes a second grant of the packet.
+     - A doorbell at state VALID is discarded, and the orders are worked
+       through in the plan. A doorbell delayed past its own packet's grant
+       still gives one empty grant, which the engine answers with an empty
+       update.
+     - ``+test=order``, doorbell in every cycle around the update
+   * - S5
+     - high
+     - A core reset in mid-traffic clears credits that the engine has already
+       returned and will not send again, and its ports stall.
+     - ``credit_init`` is high from reset until the flag clear ends. The
+       engine then returns all its free credits again and drops updates of
+       grants from before the reset.
+     - ``+test=reset``
+   * - S6
+     - medium
+     - A group with no eligible head is passed over but gains its quantum at
+       every selection, and later holds its port for many quanta.
+     - The quantum is added only when the deficit is 0 or less.
+     - ``+test=drr``, port 3
+
+The kit's behavioural models of both register files are single-ported and OR
+each write into the old word, so a March test would fail on every macro. This
+is not a fault of the plan. The project has its own two-port models behind the
+SRAM wrappers, and ``+test=bist`` runs on them.

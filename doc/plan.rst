@@ -1,0 +1,835 @@
+=====================
+txsched specification
+=====================
+
+``txsched`` schedules the transmit side of one 800 Gb/s pipe of the SmartNIC.
+Every core cycle it can grant one packet of one of 2,048 TCP connections to
+the transmit packet engine. The choice is made on three levels: four 200 Gb/s
+ports share the cycles by fixed slots, 256 queue groups (64 per port) share
+their port by deficit round robin (DRR), and the connections of a group are
+shaped by their own token buckets and share the group by a connection
+deficit. The block is built flat in ASAP7 at 1.2 GHz, with 44 two-port
+register-file macros and memory BIST. The chip carries two instances, one per
+transmit pipe.
+
+The ports, data words and registers are given in the *txsched interface*.
+
+Units
+=====
+
+================================ ================= ===========================================================================================
+unit                             module            contents
+================================ ================= ===========================================================================================
+enqueue and active-list manager  ``txsched_enq``   doorbell intake and refusal, 2,048 listed bits, appends, removals
+shaper bank (``BANKS`` of them)  ``txsched_bank``  4 connection macros, head evaluation V2 to V5, write arbitration, update queues, forwarding
+queue-group DRR and port arbiter ``txsched_arb``   slot order, DRR and readiness, 12 group macros, bank pick, group writeback, appends
+rate-update unit                 ``txsched_rate``  rate updates, scrubber, shared refresh multiplier, connection-word reads
+credit tracker and grant output  ``txsched_grant`` east registers, credit counters, grant register, head-length intake
+register ring                    ``txsched_ring``  ring node, clock crossing, register bus master
+memory BIST                      ``txsched_bist``  controller, one collar per macro, per-macro results
+================================ ================= ===========================================================================================
+
+``BANKS`` is the sizing parameter, 8 as planned and 4 as the accepted
+minimum. A connection's bank is the low bits of its number, so only 4 and 8
+are legal. Every macro, clock gate and synchronizer sits behind a wrapper
+(``txsched_sram_conn``, ``txsched_sram_group``, ``txsched_clock_gate``,
+``txsched_sync``, ``txsched_reset_sync``), and only the wrappers instantiate
+kit cells.
+
+Scheduling
+==========
+
+Ports
+-----
+
+Cycle t belongs to port ``ORDER[t mod 4]`` with ``ORDER = 0, 2, 1, 3``. A port
+therefore gets one slot every four cycles. That is 300 M grants per second,
+against the 297.6 M that 200 Gb/s of 84-byte wire packets needs. A port can
+never use more than its line rate, so slots are not lent between ports.
+
+A port's slot starts a visit of the port's current queue group. The visit
+reads the group word, reads the head connection of the group's list in every
+bank, evaluates each head, and picks one eligible head by round robin among
+the banks. A grant is issued only if the port has credit. Credit is checked at
+the pick, not at the start of the visit, so the evaluation is speculative and
+a new credit reaches the next pick of its port.
+
+Queue groups
+------------
+
+Each port runs DRR over its 64 groups. A group takes part when it is active
+(some bank list of it is not empty) and ready (it is not asleep).
+
+1. DRR selects the next group that is active and ready, in increasing group
+   number from the port's current group, wrapping within the port.
+2. When a group is newly selected and its deficit is 0 or less, its quantum
+   is added. A group whose deficit is still positive gets nothing.
+3. The current group keeps its port's slots while its deficit is positive and
+   its latest completed visit found an eligible head. A port without credit
+   keeps its group, because its heads stay eligible. The selection for a
+   visit is made at V0, while the previous visit of the port is at V4, so a
+   newly selected group always gets a second visit if its deficit after the
+   quantum is positive.
+4. A grant subtracts its length from the group deficit. Because of the early
+   selection, the deficit can overshoot by up to two packets. The overshoot
+   stays as a negative deficit, which keeps long-run shares exact. A 16-bit
+   deficit holds two packets of 16383 bytes below 0, and it saturates at
+   -32768.
+
+The group quantum is ``GROUP_QUANTUM`` times 64 bytes. Set it to at least the
+longest packet of the group. With a smaller quantum a selected group still
+gets one visit, so its deficit sinks at every round until it saturates, and
+DRR no longer holds its byte share.
+
+A visit makes progress when it finds an eligible or deficit-short head,
+removes a head, or meets an update that reached one of its heads. Any other
+visit is fruitless. The group counts its fruitless visits in a row, and a
+visit with progress clears the count. A wake event restarts the count, so the
+first fruitless visit after it counts 1. When the count reaches the group's
+connection count, the group sleeps at the end of that visit (V6), unless a
+wake event named it while the visit ran or the visit took an append. A
+sleeping group wakes on any of these:
+
+* an append to the group;
+* a doorbell, head-length update or rate update that names the group;
+* a toggle of bit k of the cycle counter ``now``, if some head was short of
+  tokens.
+
+For a head short of tokens, the visit computes a wait exponent
+``e = floor(log2(length - tokens')) - ceil(log2(rate))``, clipped to 0 to 23,
+which is a lower bound of log2 of the cycles until the head is eligible. A
+rate of 0 gives no exponent. The group keeps the smallest exponent of its
+fruitless visits. k is the largest of 2, 5, 8, 11, 14, 17 and 20 that does not
+exceed e, and 2 for e below 2. The wake therefore comes no later than about
+the time the head becomes eligible, and the timer costs a slow group about one
+visit per ``2^k`` cycles.
+
+Connections
+-----------
+
+Bank b keeps, for each group, a circular singly linked list of the group's
+listed connections that live in bank b. The group word holds each bank's head
+and tail pointer and a non-empty flag. With 2,048 connections over 256 groups
+and 8 banks, a bank list holds one connection on average, so consecutive
+visits of a group mostly meet the same connections.
+
+A head is eligible when its state is VALID, its connection deficit is at
+least its length and its refreshed tokens are at least its length. Tokens
+refill lazily. At V2 of a visit the bank computes
+
+``tokens' = min(burst, tokens + rate * (now - last))``
+
+with tokens in unsigned 16.18 bytes, rate in 6.18 bytes per cycle, and
+``now`` and ``last`` as 24-bit cycle numbers whose difference is taken modulo
+2^24. The product is exact, and so is the refresh: refreshing at two times in
+a row gives the same tokens as refreshing once at the later time.
+
+The connection deficit gives byte fairness within one bank list. A head whose
+deficit is below its length gets ``LIST_QUANTUM`` added (saturating at 16383)
+and rotates. With the reset value of 16383 every head is served at least once
+per round, whatever its length.
+
+Head handling at V5
+-------------------
+
+At V5 every bank with a non-empty list handles its head as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - head
+     - action
+   * - eligible, picked, port has credit
+     - grant, ``tokens = tokens' - length``, deficit reduced by the length, ``last = now``, state PENDING, rotate
+   * - eligible, not picked or no credit
+     - stays head, ``tokens = tokens'``, ``last = now``
+   * - VALID, deficit short
+     - deficit increased by ``LIST_QUANTUM`` (saturating), tokens and time refreshed, rotate
+   * - VALID, tokens short
+     - tokens and time refreshed, rotate
+   * - PENDING or HELD
+     - tokens and time refreshed, rotate
+   * - EMPTY
+     - removed from the list, state IDLE, listed bit cleared
+   * - IDLE
+     - removed like EMPTY
+
+Here ``now`` is the cycle number read at V2. A rotation sets the bank's head
+to the old head's next and its tail to the old head, and writes only the group
+word. A removal also writes the tail's next pointer, and clears the bank's
+non-empty flag if the head was alone. A visit therefore writes at most one
+connection word in each bank, and every head that a visit evaluates leaves it
+with fresh tokens and time.
+
+A background scrubber refreshes every connection, listed or not, so that
+``now - last`` never wraps. It takes one connection every 256 cycles in
+number order, a pass every 2^19 cycles. A scrub that is still waiting when the
+next one falls due goes ahead of rate updates and ring reads, so a pass never
+takes more than 2^20 cycles. A scrub dropped under the dirty rule is not
+repeated, so a connection may wait two passes, 2^21 cycles, well inside the
+2^24 of the time field.
+
+Connection state
+================
+
+Each connection has two 64-bit words, A and B, at the same address in the
+bank's two column macros. The state field is 3 bits.
+
+============ ======== ===========================================
+column A     bits     field
+============ ======== ===========================================
+tokens       33:0     unsigned 16.18 bytes
+last         57:34    cycle of the last refresh
+burst code   61:58    from the last rate update
+spare        63:62    0
+============ ======== ===========================================
+
+============ ================= ===========================================
+column B     bits              field
+============ ================= ===========================================
+rate         23:0              6.18 bytes per cycle
+length       37:24             head packet length in bytes
+state        40:38             length state, see below
+deficit      54:41             connection deficit in bytes, unsigned
+next         60:55 (61:55)     next connection in the bank list, 6 bits at 8 banks (7 at 4)
+spare        63:61 (63:62)     0
+============ ================= ===========================================
+
+A pointer names one of the connections of one port in one bank, ``C[8:3]`` at
+8 banks and ``C[8:2]`` at 4 banks.
+
+===== ========= ==================================================================
+code  state     meaning
+===== ========= ==================================================================
+0     IDLE      not listed
+1     VALID     head length known, not granted
+2     PENDING   head granted, head-length update awaited
+3     EMPTY     queue empty, still listed, removed at its next visit
+4     HELD      PENDING, and a doorbell arrived, whose length is kept
+===== ========= ==================================================================
+
+Codes 5 to 7 are not used.
+
+Doorbell and head-length rules
+------------------------------
+
+A doorbell of length L for connection c is handled by c's listed bit and
+state.
+
+==================== ====================================================
+state of c           doorbell
+==================== ====================================================
+not listed           append c to its group's list in its bank, VALID, length L, deficit 0, set listed bit
+VALID                discard, the update after the head's grant covers the new packet
+PENDING              HELD, length L
+HELD                 discard, the held packet is the next head
+EMPTY                VALID, length L, c stays listed
+==================== ====================================================
+
+===================== ============================= ==========================
+state of c            update with length L          update with ``empty``
+===================== ============================= ==========================
+PENDING               VALID, length L               EMPTY
+HELD                  VALID, length L               VALID, held length
+VALID                 VALID, length L               EMPTY
+EMPTY                 VALID, length L               EMPTY
+not listed            dropped, ``HEAD_STALE`` + 1   dropped, ``HEAD_STALE`` + 1
+===================== ============================= ==========================
+
+The VALID rows of the update table need a second update without a grant,
+which a correct engine never sends. They are defined so that the state stays
+consistent.
+
+The bank queues doorbell and head-length updates and applies them in arrival
+order per connection. When both arrive for one connection in the same cycle,
+the head-length update goes first. Every sequence that a correct engine can
+produce ends in the same state in either order, so the order is free at the
+ports.
+
+Init and rate updates
+---------------------
+
+An init update writes all of column A (tokens equal to the burst, ``last``
+equal to ``now``, the burst code), the rate, state IDLE and deficit 0. A rate
+update without init reads the connection, refreshes its tokens at the old
+rate, then writes tokens clipped to the new burst, ``last``, the new burst
+code and the new rate. Both run through the bank's side port, described under
+Hazards.
+
+Group state
+===========
+
+The 12 group macros form four rows (row = port) by three columns, with the
+word at ``G[5:0]``. A visit of port p reads and writes row p only. The bank
+round-robin pointer, the DRR deficit and the sleep fields sit in column Q
+beside the flags.
+
+====== ============ ============ ===================================================
+column 8 banks      4 banks      field
+====== ============ ============ ===================================================
+H      6b+5:6b      7b+6:7b      head pointer of bank b
+T      6b+5:6b      7b+6:7b      tail pointer of bank b
+Q      7:0          3:0          non-empty flag of bank b
+Q      10:8         5:4          bank round-robin pointer, the bank searched first
+Q      18:11        13:6         group quantum, 64-byte units
+Q      34:19        29:14        group deficit, signed bytes, saturating at -32768
+Q      44:35        39:30        connection count
+Q      54:45        49:40        fruitless visit count
+Q      59:55        54:50        wake exponent, 31 for none
+Q      63:60        63:55        spare, 0
+====== ============ ============ ===================================================
+
+The flag clear after reset writes every word of the 12 group macros with 0,
+except the wake exponent (31), so every quantum is 0 until it is written over
+the ring. Besides the macros, arb holds per group the active and ready flags,
+the timer class (k = 2 + 3 x class, or none), the value of bit k at sleep, and
+a flag that a wake event named the group since its last V6.
+
+Visit pipeline
+==============
+
+=========== ============ ==========================================================
+stage       unit         work
+=========== ============ ==========================================================
+V0          arb          slot's port, DRR selects group G
+V1          arb          group macros of row ``port`` read at G, previous visit's writeback forwarded
+V2          banks        connection macros read at each head pointer, ``now - last``, rate Booth-recoded
+V3          banks        13 partial products of rate times elapsed, tokens and ``-length`` reduced to three rows
+V4          banks        last carry-save level, two 50-bit adds (refill and margin over the length)
+V5          arb, banks   credit check, round-robin pick, pointer update, saturated tokens, writeback, pick register loaded
+V6          all          fruitless count and sleep, removal link or appended word written, grant register loaded
+=========== ============ ==========================================================
+
+The next visit of the same port starts V0 four cycles later, so its V1 meets
+this visit's V5 and its V2 follows. V2 to V5 is thus a loop of four cycles,
+and no stage can be added to it. Three forwards close the loop:
+
+* the group word written at V5 is forwarded into the next visit's V1 data;
+* each bank's new head pointer is forwarded into its V2 read address;
+* a connection word written at V5, or appended in the cycle after V5, is
+  forwarded into a V2 read of the same connection.
+
+Each bank prepares both possible next read addresses during V5 (the head
+stays, or it rotates to its next), through the forward and BIST selects. The
+picked bit from the center drives only the last select before the macro
+address pins, because the round trip from the farthest bank to the pick and
+back takes most of a cycle.
+
+Write ports
+===========
+
+Every write to a macro uses the bit mask and writes only the fields that its
+writer changes. A connection macro row takes one write per cycle, granted in
+this order:
+
+1. visit writeback (fixed timing at V5);
+2. the visit's second write in the cycle after V5, which is a removal's link
+   or a merged append's word;
+3. link and word of an append that runs alone;
+4. doorbell and head-length updates, from one queue in arrival order, with a
+   head-length update ahead of a doorbell of the same cycle;
+5. side writes of the rate unit (rate, init, scrub).
+
+At 8 banks the row is ``C[10]``, and the slot order alternates it every
+cycle, so each row of every bank has a free read and write slot every other
+cycle. At 4 banks the row is ``C[10:9]``, and three cycles in four are free.
+Lower claimants queue per bank and push back on their ports when full.
+Nothing is dropped.
+
+Group macro rows take the flag clear first, then the visit writeback at V5,
+the fruitless count, wake exponent and connection count at V6, an append that
+runs alone, and last ``GROUP_QUANTUM`` writes from the ring.
+
+Hazards
+=======
+
+Each hazard below names the requests that meet and the rule that settles it.
+The outcome seen at the ports is listed in the *txsched interface*, section Where
+requests meet.
+
+Group word between visits
+-------------------------
+
+A visit's V1 read of the group word happens in the cycle in which the previous
+visit of the same port writes it back. The written word is forwarded into V1.
+A visit of another port uses another row and never meets it.
+
+Bank list of one
+----------------
+
+With one connection in a bank list, the next visit reads at V2 the word that
+this visit writes at V5. The bank forwards the written fields into the read
+data. The same holds for every read, visit or side read, of a word with
+writes still queued: reads return the latest data.
+
+Append to the group under visit
+-------------------------------
+
+An append links the new connection into its bank's list (a pointer write into
+a listed connection) and writes the appended word (VALID, length, deficit 0,
+next). arb queues up to 8 appends per port. If the oldest one's group has a
+visit at V4, the append is merged into that visit:
+
+* the bank's head takes the new connection as its next pointer in its V5
+  writeback, the word written anyway. The new connection therefore stands
+  right behind the head, which is the tail after a rotation;
+* the appended word, whose next is the head's old next, is written in the
+  cycle after V5 with second claim, and forwarded to the next visit's V2;
+* the tail, the count and the non-empty flag go into the visit's group
+  writeback. An EMPTY head in the same bank rotates instead of being removed,
+  and leaves at its next visit.
+
+Otherwise appends run alone once no visit of the port holds their group. Up
+to four of one group, in different banks, start together. They read the group
+word, write tail, head, flags and count in one masked write, and send each
+bank the link into the old tail and the appended word (whose next is the old
+head), in free slots of the bank row. The group stays out of DRR selection
+until every write is done, and is then set active and woken. Two such batches
+of different groups can be in flight per port.
+
+Updates that meet a visit
+-------------------------
+
+A bank considers a connection held from its V2 read to its V5 writeback. An
+update that reaches a held connection at V2 to V4 is merged into that
+writeback, and one that reaches it at V5 waits a cycle and then applies to the
+written word:
+
+* a doorbell or head-length update changes the state and length that the
+  visit writes, by the rules above. A removal then becomes a rotation with
+  the new VALID length, and the listed bit stays set;
+* a rate update is written together with the visit's refreshed tokens, which
+  were refreshed at the old rate;
+* a scrub of a held connection is dropped, because the visit refreshes it.
+
+Because every writer masks its fields, a write never restores a stale copy of
+another writer's field. In particular, a removal's link write to the tail
+touches only the tail's next pointer and cannot erase a head-length update of
+the tail.
+
+Doorbell and removal
+--------------------
+
+The removal of connection c is decided at V5, and the bank reports it to the
+enqueue unit, which clears c's listed bit. A doorbell for c that sits in the
+bank's doorbell queue at V5, or enters it in that cycle, turns the removal
+into a rotation with the doorbell's length, and no removal is reported. A
+doorbell that the enqueue unit classifies in the same cycle as a reported
+removal of c is taken as one for an unlisted connection and appends c again.
+Either way the packet is scheduled once.
+
+Doorbell and head-length orders
+-------------------------------
+
+Doorbells come from the host and head-length updates from the engine, in any
+order. The host makes a packet visible to the engine before it sends the
+doorbell. Take packets p1 and p2 of one connection, p1 granted, and doorbell
+D2 for p2.
+
+============================================ ======================================
+order                                        state after each event
+============================================ ======================================
+D2 before the grant of p1                    VALID(p1), D2 discarded, the next update names p2
+grant, D2, update(p2)                        PENDING, HELD(p2), VALID(p2)
+grant, D2, update(empty)                     PENDING, HELD(p2), VALID(p2)
+grant, update(p2), D2                        PENDING, VALID(p2), D2 discarded
+grant, update(empty), D2                     PENDING, EMPTY, VALID(p2)
+grant, update(empty), removal, D2            PENDING, EMPTY, IDLE, appended VALID(p2)
+============================================ ======================================
+
+In every order p2 becomes head exactly once, so it is granted once, and it is
+never stranded. The update(empty) in the third row was computed before p2
+became visible to the engine, and the held length recovers p2. The fourth row
+is the case where the doorbell arrives after its packet's update: VALID
+discards it, so it causes no second grant. No sequence numbers are needed for
+these orders.
+
+One order remains that the block cannot tell apart from a new packet: D2
+arrives after p2 itself was granted. The state is then PENDING (p2), D2 makes
+it HELD, and an update(empty) makes p2 VALID again. The block grants it a
+second time. The engine answers a grant of an empty queue by sending nothing,
+returning the credit and sending update(empty), so no packet is sent twice and
+the connection leaves the list at its next visit. This order needs the doorbell
+to be delayed by more than the engine's update plus a full visit, and costs
+one slot.
+
+Rate updates and the scrubber
+-----------------------------
+
+The rate unit reads and writes a bank only through the bank's side port. It
+runs one operation at a time (rate update, scrub or ``CONN_WORD`` read), each
+a side read, a five-cycle refresh with one shared multiplier, and a side
+write. An init update skips the read. A side write has one of three kinds.
+
+======= ==============================================================
+kind    fields written
+======= ==============================================================
+RATE    A.tokens, A.last, A.burst, B.rate
+SCRUB   A.tokens, A.last
+INIT    all of A, B.rate, B.state (IDLE), B.deficit (0)
+======= ==============================================================
+
+A side write is dirty when, after its side read, a visit read the connection
+at V2 or a write changed its tokens or time (a visit writeback or another side
+write). Links, appended words and state updates leave it clean, because they
+touch no field that the side write carries. A side write to a connection other
+than the bank's last side read counts as dirty. A dirty SCRUB is dropped. A
+dirty RATE writes only ``B.rate`` and ``A.burst``, because the visit's tokens
+and time are newer than the rate unit's. A side write whose connection is at
+V5 is merged into that writeback in the same reduced form, and one whose
+connection is at V2 to V4 waits for that V5. INIT always writes in full.
+
+If the side read meets a visit that then grants, the reduced RATE makes the
+new rate apply from that visit's V2, up to 4 cycles before the side read. In every case, tokens are exact at the
+old rate up to one refresh and at the new rate after it. The tokens of a dirty
+RATE are not clipped to a smaller new burst at once, but every later
+evaluation clips them through ``min(burst, ...)``.
+
+Burst and length
+----------------
+
+A head longer than its bucket could never become eligible. Burst codes 0 to
+2 are refused, so every bucket holds at least 16384 bytes, which is more than
+the longest packet (16383 bytes).
+
+Fast connection among slow groups
+---------------------------------
+
+Take one port with 63 groups each holding a connection paced at 10 Mb/s and
+one group with a 200 Gb/s connection whose head is PENDING after each grant
+until the engine's update arrives. Without readiness, DRR would visit all 63
+slow groups before it returned to the fast one, which would then get one
+packet per 64 visits, that is 256 cycles: about 56 Gb/s with 1500-byte
+packets. With the sleep rule each slow group sleeps after one fruitless visit
+and wakes about every 2^17 cycles (e = 19 for a 1500-byte packet at 10 Mb/s).
+The fast group sleeps while its head is PENDING and wakes with the
+head-length update, so it is visited as soon as it has a VALID head.
+
+Deficit of an idle group
+------------------------
+
+A group is passed over while it has no eligible head. If it gained its quantum
+at every selection, it would collect quanta while idle and later hold the port
+for a long burst. The quantum is therefore added only when the deficit is 0
+or less, so a group is never more than one quantum ahead.
+
+Held doorbells
+--------------
+
+The HELD state in the connection word replaces a table of held doorbells. A
+doorbell is never refused for lack of space, and slow connections with queued
+packets take no shared resource. Doorbells leave the enqueue unit in order, so
+one that waits for a full bank update queue (6 entries, which drain into free
+row slots) holds back the doorbells behind it for that time. ``db_ready``
+falls only while the core is in reset or clearing, in BIST mode, or while the
+doorbell pipeline is stalled in this way or by a full append queue.
+
+Credits around reset
+--------------------
+
+A core reset in mid-traffic clears the credit counters, so credits that the
+engine returned before it would be lost, and the engine would never send them
+again. ``credit_init`` tells the engine that the block holds no credit. It is
+high from the first clock edge of the reset until the flag clear ends, and
+``credit_ready`` rises in the cycle it falls. The engine then returns all of
+its free credits again, and it drops the head-length updates of grants issued
+before the reset.
+
+Skew into one bank
+------------------
+
+If every eligible head of all four ports lies in one bank, that bank's column B
+takes a visit writeback every cycle and a head-length update with every grant,
+one write per cycle per row at 8 banks. Doorbell updates, appends and rate
+updates to that bank row then wait until the traffic spreads again, and their
+ports push back. Nothing is lost. This is a limit of the 8-bank setting and
+does not arise at 4 banks.
+
+Clocks
+======
+
+============= ============ ========================== ===============================
+clock         port         period                     domain
+============= ============ ========================== ===============================
+core          ``clk``      0.8333 ns (func, bist)     everything but the ring node
+                           5 ns (shift)
+ring          ``ring_clk`` 4 ns (func, bist)          ring node
+                           5 ns (shift)
+============= ============ ========================== ===============================
+
+The two clocks are asynchronous. Register accesses cross between them by a
+request and acknowledge handshake, with the data held stable while the
+synchronized request or acknowledge travels. Only ``txsched_sync`` instances
+receive a signal from the other domain.
+
+The core clock has one tree. Clock gates (``txsched_clock_gate``) switch off
+the 32 slices of listed bits while none of their bits changes. The setup uncertainty
+is 25 ps and the hold uncertainty 8 ps.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+reset synchronizer in their own domain. Every other flip-flop resets
+synchronously or not at all, so each can become a scan flip-flop. A reset
+acts at the first rising edge of its clock after assertion.
+
+Core reset alone
+----------------
+
+While ``rst_n`` is low, no core port is ready, ``grant_valid`` is low and
+``credit_init`` is high. The ring node keeps forwarding and answers core
+register accesses with an error. After release, arb writes all 64 words of
+the 12 group macros in parallel, in 64 cycles, which clears the flags,
+pointers, counts, deficits and quanta. Only then do the core ports become ready. Connection macros are not
+cleared, which is why every connection needs an init update before use.
+
+``rst_n`` must last at least 48 clk cycles (40 ns). The core alone needs only
+one clock edge, because every flip-flop with a reset takes it at every edge
+while the synchronizer output is low. The register crossing needs more. The
+core's readiness falls at the first edge, the ring side sees it after up to
+three ``ring_clk`` edges, drops a request that it has in flight at the next
+edge, and the core sees the request fall two ``clk`` edges later. That is
+under 20 ns, and 40 ns (10 ``ring_clk`` cycles) keeps the core in reset until
+the old request is gone, so the core never serves it after the reset. A
+request in flight is answered with an error.
+
+Ring reset alone
+----------------
+
+While ``ring_rst_n`` is low, the ring node is idle and drives no valid word,
+and pending responses are dropped. The core keeps running. A request that the
+core side had already taken completes on the register bus, and its answer is
+dropped when the core sees the request fall. After the reset, a new request
+waits until the core side is idle, so an old answer is never taken for a new
+request. The node takes words again from the third ``ring_clk`` edge after
+release. ``ring_rst_n`` must last at least 4 ``ring_clk`` cycles (16 ns). One
+edge resets the node, and the rest is margin for the release through its
+synchronizer.
+
+Both resets
+-----------
+
+The two resets may overlap in any way, each for at least its own minimum
+length. After both are released, core register accesses are answered with an
+error until the flag clear ends. Every control flip-flop takes its reset at
+every edge while the reset is low, and data flip-flops without reset are
+qualified by a valid flag that has one, so the block leaves reset in the same
+state from any start state. The handshake synchronizers are the exception.
+They are never reset, and the handshake waits until both of its sides are
+idle before it starts a new request.
+
+Modes
+=====
+
+======= ============ =============== =========================================================
+mode    ``scan_en``  ``bist_mode``   clocks and behaviour
+======= ============ =============== =========================================================
+func    0            0               clk 1.2 GHz, ring_clk 250 MHz
+shift   1            any             both clocks 200 MHz, scan chains shift
+bist    0            1               clk 1.2 GHz, BIST sessions, no port ready, no grant
+======= ============ =============== =========================================================
+
+``bist_mode`` changes only while ``rst_n`` is low. A core reset ends a BIST
+session, and the flag clear after it removes the test patterns from the group
+state. The BIST multiplexers are the one added gate level on the macros'
+inputs, and nothing is added on their read data. The clock gates take
+``scan_en`` as their test enable.
+
+Register ring
+=============
+
+The ring node runs on ``ring_clk``. It registers every ring word on the way in
+and on the way out, so it forwards a word two cycles after it arrives and
+knows two cycles ahead when its output is free for a response. A consumed
+request is handed to the core over a four-phase handshake: the ring side
+raises a request with the address and data held stable, the core side takes
+it as a register bus access, raises busy and then answer with the read data
+held stable, and the ring side drops its request when it has the answer. Four
+two-stage synchronizers carry request, busy, answer and the core's readiness.
+They are never reset, so each side sees the other's state right after its own
+reset ends. The core unit that owns an address answers on the register bus,
+and the top decodes the address ranges. The core's readiness is a flip-flop,
+high once the flag clear has finished, in BIST mode too.
+
+Floorplan (first cut)
+=====================
+
+The outline is a rectangle of 1.4 to 1 at 62% utilization, about 224 x 160 um
+(derived below), fixed at RTL freeze from the synthesized area. Every cycle,
+all bank heads converge on the pick at the center, so the farthest bank sets
+the floorplan.
+
+* Banks 0 to 3 stand along the north edge and banks 4 to 7 along the south
+  edge, one bank per quarter of the width. A bank's four macros stand upright
+  as two back-to-back pairs in the order B0 A0, A1 B1. Column A pins face the
+  channel between the pairs, and column B pins face the channels between
+  banks. Bank logic lies between the macros and the center and reaches the
+  pins through the channels.
+* The pick and the DRR lie at the center, with the 12 group macros just west
+  of it in two rows (ports 0 and 1 above, 2 and 3 below), each row three
+  back-to-back pairs. Every bank is then about the same distance from the
+  pick.
+* The enqueue and rate units lie on the west side, by their pins. Credit,
+  grant and head-length registers lie in a thin strip on the east edge, each
+  beside its pin.
+* The ring node, the BIST controller, the scan ports, clocks and resets sit at
+  the middle of the south edge, between banks 5 and 6.
+* East pins stand in a fixed order, north to south: credits, credit ready and
+  init, grant, head-length update. The floorplan stage writes that order with
+  each pin's position, for the packet engine's team.
+* Signals route on M1 to M7. Power straps lie on M8 and M9 only, as a mesh,
+  with at least two M9 straps over each macro and via stacks down to the
+  macros' M4 rails and the cells' rails.
+
+Size, outline and budgets
+=========================
+
+Figures that rest on the kit's register-file models are estimates, because
+the models give typical timing only (218 ps clock to read data, 50 ps setup),
+which is derated by 10%. Gate figures below are read from the kit's SS
+Liberty at 20 ps input slew and 2.9 fF load, and wire figures from its RC
+table. They are estimates too.
+
+Outline
+-------
+
+================================ =============== ==========================
+item                             area (um2)      basis
+================================ =============== ==========================
+cells, about 80,000              10,500          planned count, estimate
+32 macros 128x64                 8,990           8.36 x 33.6 um each
+12 macros 64x64                  2,810           8.36 x 28.0 um each
+total                            22,300
+core at 62%                      35,970          224 x 160 um at 1.4:1
+================================ =============== ==========================
+
+The cell figure is replaced by the synthesized area at RTL freeze, and the
+outline follows from it.
+
+East edge, 290 ps
+-----------------
+
+The engine arbitrates on grants combinationally, so the east ports have 540 ps
+outside the block (65% of the period), counted from the mean clock arrival at
+the port registers. That leaves 833 - 540 = 293 ps inside, and 268 ps after
+the 25 ps setup uncertainty.
+
+================================= ============ ============
+path item                         input (ps)   output (ps)
+================================= ============ ============
+clock to output, LVT flip-flop                 71
+wire to or from the pin, 20 um    20           20
+output buffer into 10 fF                       50
+setup, flip-flop                  16
+OCV, 5%                           2            7
+total                             38           148
+margin against 268 ps             230          120
+================================= ============ ============
+
+The margin covers the clock skew of the port registers against the mean
+arrival. Any logic on these paths would eat it, so each east port has a
+register beside its pin and nothing else. Credits are needed at the pick in
+the center, so they take a second cycle to get there.
+
+V2 to V4
+--------
+
+A stage has 833 - 25 = 808 ps after the setup uncertainty. Setup (16 ps) and
+5% OCV (about 35 ps) come off every stage. A stage that starts at a flip-flop
+also spends 71 ps in clock to output, which leaves about 690 ps, or about 21
+levels of LVT gates at 32 ps. V2 starts at the macro instead, which gives its
+data 240 ps after the clock.
+
+========= ===================================================== ========== ==========
+stage     path                                                  total      margin
+========= ===================================================== ========== ==========
+V2        macro 240, wire 40, 24-bit subtract 290               621        187
+V3        flop 71, Booth select 70, five full-adder levels 450  642        166
+V4        flop 71, one full-adder level 90, 50-bit carry tree   468        340
+          256
+========= ===================================================== ========== ==========
+
+Totals include setup and OCV, and margins are against 808 ps, all in ps. V2
+leaves its margin for the distance from the macros to the bank logic, about
+40 um. The Booth recoding of the rate runs beside the subtraction. The two
+adds of V4 run side by side, and the compare with the burst and the
+eligibility decision wait for V5.
+
+V5 round trip
+-------------
+
+The farthest bank's eligible bit goes to the pick at the center and its picked
+bit comes back to the same bank's address pins in one cycle. At the corners of
+the outline that is about 122 um each way, 245 um in all. A buffered wire on
+M4 to M7 takes about 0.8 ps per um with LVT repeaters every 60 um.
+
+================================== ==========
+path item                          ps
+================================== ==========
+clock to output, eligible bit      71
+wire to the center, 122 um         100
+pick, credit and pointer           190
+wire back, 122 um                  100
+last select before the pins        35
+macro address setup (50 + 10%)     55
+OCV, 5%                            28
+uncertainty                        25
+total                              604
+margin against 833 ps              229
+================================== ==========
+
+Everything else on the address path (forward select, BIST select, both
+candidate addresses) is computed during V5 beside the round trip, so only the
+last select lies on it.
+
+Credit to grant
+---------------
+
+Cycles count from the cycle in which the credit is on the pins, with an
+eligible head waiting and no contention.
+
+======= =====================================================================
+cycle   event
+======= =====================================================================
+0       credit on the pins, taken into the east input register
+1       counter updated, non-zero flag (``credit_avail``) registered
+2 to 5  the port's next V5 uses the flag and picks the head
+3 to 6  pick register (``pick_valid``)
+4 to 7  east grant register, ``grant_valid`` on the pins
+======= =====================================================================
+
+The grant follows within 7 cycles, against the limit of 9. The flag is
+registered from the counter value after every reported pick, and a port picks
+at most once in four cycles, so the flag never allows a grant without credit.
+
+IR drop
+-------
+
+The grid is held to 3% of 0.63 V per rail, 18.9 mV, at the SS corner. The
+macros draw an estimated 98 mW (32 x 2.5 mW and 12 x 1.5 mW), and the cells'
+share comes from the workload's activity. Two M9 straps over each macro drop
+about 2 mV of the allowance.
+
+Size
+====
+
+The count of cells per unit at the first synthesis sets ``BANKS``. If the
+block at 8 banks exceeds what sign-off fits, ``BANKS`` goes to 4, which
+removes about a third of the cells and keeps 2,048 connections and 44 macros.
+The figures below are not measured yet. They will be filled in from the first
+synthesis at full size.
+
+======================= ================ ================ ================
+unit                    cells, 8 banks   cells, 4 banks   share
+======================= ================ ================ ================
+``txsched_bank`` (all)  not measured     not measured     not measured
+``txsched_arb``         not measured     not measured     not measured
+``txsched_enq``         not measured     not measured     not measured
+``txsched_rate``        not measured     not measured     not measured
+``txsched_grant``       not measured     not measured     not measured
+``txsched_ring``        not measured     not measured     not measured
+``txsched_bist``        not measured     not measured     not measured
+total                   not measured     not measured     not measured
+======================= ================ ================ ================
