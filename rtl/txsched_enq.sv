@@ -99,12 +99,16 @@ module txsched_enq
   logic               reg_request;
   logic               reg_legal;
 
-  assign running = core_rst_n & ~clearing & ~bist_mode;
+  // Open the port one cycle after the flag clear, as the east ports do, so
+  // that no ready rises while credit_init is still high
+  always_ff @(posedge clk) begin
+    running <= core_rst_n & ~clearing & ~bist_mode;
+  end
 
   // Take doorbells into a skid register
   // db_ready depends on the skid register and the mode inputs only, never
   // on the readies of the arbiter or the banks.
-  assign db_ready = running & ~skid_valid;
+  assign db_ready = running & core_rst_n & ~skid_valid;
   assign db_fire = db_valid & db_ready;
   assign intake_take = ~intake_valid | intake_advance;
 

@@ -117,10 +117,14 @@ module txsched_rate
   logic [WORD_W-1:0]  write_a;
   logic [WORD_W-1:0]  write_b;
 
-  assign running = core_rst_n & ~clearing & ~bist_mode;
+  // Open the port one cycle after the flag clear, as the east ports do, so
+  // that no ready rises while credit_init is still high
+  always_ff @(posedge clk) begin
+    running <= core_rst_n & ~clearing & ~bist_mode;
+  end
 
   // Take rate updates
-  assign cc_ready = running & ~cc_pending;
+  assign cc_ready = running & core_rst_n & ~cc_pending;
   assign cc_fire = cc_valid & cc_ready;
   assign cc_refused = (cc_data[CC_BURST_LO +: BURST_W] < BURST_CODE_MIN) | (cc_data[CC_GROUP_LO + GROUP_W - 1 -: 2] != cc_data[CC_CONN_LO + CONN_W - 1 -: 2]);
 

@@ -1,0 +1,1093 @@
+// Shaper bank
+
+module txsched_bank
+  import txsched_pkg::*;
+#(
+  parameter int BANKS = 8,
+  parameter int BANK_INDEX = 0,
+  localparam int BANK_W = $clog2(BANKS),
+  localparam int PTR_W = 9 - BANK_W,
+  localparam int ROWS = 16 / BANKS
+) (
+  input  logic                  clk,
+  input  logic                  core_rst_n,
+  input  logic [TIME_W-1:0]     now,
+  input  logic [LEN_W-1:0]      list_quantum,
+
+  // visit slots from the arbiter
+  input  logic [1:0]            visit_port,
+  input  logic                  v1_valid,
+  input  logic                  v1_same,
+  input  logic [PTR_W-1:0]      v1_head,
+  input  logic                  v1_nonempty,
+  input  logic [PTR_W-1:0]      v2_tail,
+  input  logic                  v5_pick,
+  input  logic                  mg_valid,
+  input  logic [PTR_W-1:0]      mg_ptr,
+  input  logic [LEN_W-1:0]      mg_length,
+
+  // head results to the arbiter
+  output logic [LEN_W-1:0]      ev_length,
+  output logic [PTR_W-1:0]      ev_next,
+  output logic                  ev_single,
+  output logic                  ev_elig,
+  output logic                  ev_dshort,
+  output logic [4:0]            ev_wait,
+  output logic                  ev_touched,
+
+  // removal notice
+  output logic                  rm_valid,
+  output logic [CONN_W-1:0]     rm_conn,
+
+  // append writes from the arbiter
+  input  logic                  aw_valid,
+  input  logic                  aw_word,
+  input  logic [1:0]            aw_port,
+  input  logic [PTR_W-1:0]      aw_ptr,
+  input  logic [PTR_W-1:0]      aw_next,
+  input  logic [LEN_W-1:0]      aw_length,
+
+  // doorbell and head-length updates
+  input  logic                  dbu_valid,
+  output logic                  dbu_ready,
+  input  logic [CONN_W-1:0]     dbu_conn,
+  input  logic [LEN_W-1:0]      dbu_length,
+  input  logic                  hdu_valid,
+  output logic                  hdu_ready,
+  input  logic [CONN_W-1:0]     hdu_conn,
+  input  logic [LEN_W-1:0]      hdu_length,
+  input  logic                  hdu_empty,
+  output logic                  hdu_stale,
+
+  // side port of the rate unit
+  input  logic                  side_rd_valid,
+  output logic                  side_rd_ready,
+  input  logic [CONN_W-1:0]     side_rd_conn,
+  output logic                  side_rd_done,
+  output logic [WORD_W-1:0]     side_rd_a,
+  output logic [WORD_W-1:0]     side_rd_b,
+  input  logic                  side_wr_valid,
+  output logic                  side_wr_ready,
+  input  logic [1:0]            side_wr_kind,
+  input  logic [CONN_W-1:0]     side_wr_conn,
+  input  logic [WORD_W-1:0]     side_wr_a,
+  input  logic [WORD_W-1:0]     side_wr_b,
+
+  input  logic [BIST_CTL_W-1:0] bist_ctl,
+  output logic [2*ROWS-1:0]     bist_error
+);
+
+  localparam int LOC_W = CONN_W - BANK_W;
+  localparam int ADDR_W = 7;
+  localparam int ROW_W = LOC_W - ADDR_W;
+  localparam int AB_W = 2 * WORD_W;
+  localparam int SUM_W = 50;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int B_SPARE_LO = B_NEXT_LO + PTR_W;
+
+  // fields of the {B, A} word pair
+  localparam int F_TOKENS = 0;
+  localparam int F_LAST = 1;
+  localparam int F_BURST = 2;
+  localparam int F_SPARE_A = 3;
+  localparam int F_RATE = 4;
+  localparam int F_LENGTH = 5;
+  localparam int F_STATE = 6;
+  localparam int F_DEFICIT = 7;
+  localparam int F_NEXT = 8;
+  localparam int F_SPARE_B = 9;
+  localparam int FIELDS = 10;
+
+  localparam logic [FIELDS-1:0] WORD_FIELDS = FIELDS'((1 << F_LENGTH) | (1 << F_STATE) | (1 << F_DEFICIT)
+                                                      | (1 << F_NEXT) | (1 << F_SPARE_B));
+  localparam logic [FIELDS-1:0] INIT_FIELDS = FIELDS'((1 << F_TOKENS) | (1 << F_LAST) | (1 << F_BURST)
+                                                      | (1 << F_SPARE_A) | (1 << F_RATE) | (1 << F_STATE)
+                                                      | (1 << F_DEFICIT));
+
+  typedef struct packed {
+    logic [ROW_W-1:0]  row;
+    logic [ADDR_W-1:0] word;
+  } loc_t;
+
+  typedef struct packed {
+    logic              valid;
+    logic [ADDR_W-1:0] word;
+    logic [FIELDS-1:0] fields;
+    logic [AB_W-1:0]   data;
+  } write_t;
+
+  typedef struct packed {
+    logic                 valid;
+    loc_t             loc;
+    logic [STATE_W-1:0]   state;
+    logic [LEN_W-1:0]     length;
+    logic [DEFICIT_W-1:0] deficit;
+    logic [PTR_W-1:0]     next;
+    logic [BURST_W-1:0]   burst;
+    logic [PTR_W-1:0]     tail;
+    logic                 deficit_ok;
+    logic [STATE_W-1:0]   live_state;
+    logic [LEN_W-1:0]     live_length;
+    logic                 state_set;
+    logic                 length_set;
+  } head_t;
+
+  typedef struct packed {
+    logic             hdu;
+    loc_t loc;
+    logic [LEN_W-1:0] length;
+    logic             empty;
+  } update_t;
+
+  typedef struct packed {
+    logic [STATE_W-1:0] state;
+    logic [LEN_W-1:0]   length;
+    logic               state_set;
+    logic               length_set;
+    logic               stale;
+  } rule_t;
+
+  // Build the 128-bit mask of a field set
+  function automatic logic [AB_W-1:0] field_mask(input logic [FIELDS-1:0] fields);
+    logic [AB_W-1:0] mask;
+    mask = '0;
+    if (fields[F_TOKENS]) mask[A_TOKENS_LO +: TOKEN_W] = '1;
+    if (fields[F_LAST]) mask[A_LAST_LO +: TIME_W] = '1;
+    if (fields[F_BURST]) mask[A_BURST_LO +: BURST_W] = '1;
+    if (fields[F_SPARE_A]) mask[WORD_W-1:A_BURST_LO+BURST_W] = '1;
+    if (fields[F_RATE]) mask[WORD_W + B_RATE_LO +: RATE_W] = '1;
+    if (fields[F_LENGTH]) mask[WORD_W + B_LENGTH_LO +: LEN_W] = '1;
+    if (fields[F_STATE]) mask[WORD_W + B_STATE_LO +: STATE_W] = '1;
+    if (fields[F_DEFICIT]) mask[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '1;
+    if (fields[F_NEXT]) mask[WORD_W + B_NEXT_LO +: PTR_W] = '1;
+    if (fields[F_SPARE_B]) mask[AB_W-1:WORD_W+B_SPARE_LO] = '1;
+    return mask;
+  endfunction
+
+  // Lay a write over older data when it names the same word
+  function automatic logic [AB_W-1:0] overlay(input logic [AB_W-1:0] data, input write_t write,
+                                              input logic [ADDR_W-1:0] word);
+    logic [AB_W-1:0] mask;
+    mask = (write.valid && write.word == word) ? field_mask(write.fields) : '0;
+    return (data & ~mask) | (write.data & mask);
+  endfunction
+
+  // Apply a doorbell or head-length update to a state and length
+  function automatic rule_t apply_update(input logic hdu, input logic empty, input logic [LEN_W-1:0] update_length,
+                                         input logic [STATE_W-1:0] state, input logic [LEN_W-1:0] length);
+    rule_t result;
+    result.state = state;
+    result.length = length;
+    result.state_set = 1'b0;
+    result.length_set = 1'b0;
+    result.stale = 1'b0;
+    if (!hdu) begin
+      if (state == ST_PENDING) begin
+        result.state = ST_HELD;
+        result.length = update_length;
+        result.state_set = 1'b1;
+        result.length_set = 1'b1;
+      end else if (state != ST_VALID && state != ST_HELD) begin
+        result.state = ST_VALID;
+        result.length = update_length;
+        result.state_set = 1'b1;
+        result.length_set = 1'b1;
+      end
+    end else if (state == ST_IDLE || state > ST_HELD) begin
+      result.stale = 1'b1;
+    end else if (!empty) begin
+      result.state = ST_VALID;
+      result.length = update_length;
+      result.state_set = 1'b1;
+      result.length_set = 1'b1;
+    end else if (state == ST_HELD) begin
+      result.state = ST_VALID;
+      result.state_set = 1'b1;
+    end else if (state != ST_EMPTY) begin
+      result.state = ST_EMPTY;
+      result.state_set = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // Carry a merged update into the next visit stage
+  function automatic head_t merge_head(input head_t head, input logic [STATE_W-1:0] state,
+                                      input logic [LEN_W-1:0] length, input logic state_set,
+                                      input logic length_set);
+    head_t merged;
+    merged = head;
+    if (state_set) begin
+      merged.live_state = state;
+      merged.state_set = 1'b1;
+    end
+    if (length_set) begin
+      merged.live_length = length;
+      merged.length_set = 1'b1;
+    end
+    return merged;
+  endfunction
+
+  // macro ports
+  logic                  rd_en [ROWS];
+  logic [ADDR_W-1:0]     rd_addr [ROWS];
+  logic [WORD_W-1:0]     rd_a [ROWS];
+  logic [WORD_W-1:0]     rd_b [ROWS];
+  logic                  wr_en_a [ROWS];
+  logic                  wr_en_b [ROWS];
+  logic [ADDR_W-1:0]     wr_addr [ROWS];
+  logic [WORD_W-1:0]     wr_data_a [ROWS];
+  logic [WORD_W-1:0]     wr_data_b [ROWS];
+  logic [WORD_W-1:0]     wr_mask_a [ROWS];
+  logic [WORD_W-1:0]     wr_mask_b [ROWS];
+
+  // row schedule
+  logic [ADDR_W-1:0]     visit_word_early;
+  logic [ADDR_W-1:0]     next_word5;
+  logic [ADDR_W-1:0]     merge_word;
+  logic [ADDR_W-1:0]     tail_word5;
+  logic [ROW_W-1:0]      visit_row;
+
+  // visit stages
+  logic                  s2_valid;
+  loc_t                  s2_loc;
+  head_t                 s3;
+  head_t                 s4;
+  head_t                 s5;
+  logic [AB_W-1:0]       v2_data;
+  head_t                 v2_head;
+  head_t                 v3_head;
+  head_t                 v4_head;
+  logic [TOKEN_W-1:0]    s5_burst_less;
+  logic [SUM_W-1:0]      fill;
+  logic [SUM_W-1:0]      margin;
+  logic [4:0]            rate_ceiling;
+  logic                  rate_zero;
+
+  // V5
+  logic                  head_valid5;
+  logic                  eligible5;
+  logic                  deficit_short5;
+  logic                  token_short5;
+  logic                  gone5;
+  logic                  single5;
+  logic                  cancel_queued;
+  logic                  cancel_now;
+  logic                  touched5;
+  logic                  removing;
+  logic [TOKEN_W-1:0]    burst5;
+  logic                  full5;
+  logic [TOKEN_W-1:0]    tokens_kept;
+  logic [TOKEN_W-1:0]    tokens_granted;
+  write_t                writeback;
+  write_t                s6;
+  logic [ROW_W-1:0]      s6_row;
+  logic [PTR_W-1:0]      early_ptr;
+  logic                  early_valid;
+  logic [PTR_W-1:0]      visit_ptr_early;
+  logic [PTR_W-1:0]      visit_ptr;
+  logic                  visit_read;
+  logic                  pick_redirect;
+  logic [SUM_W-1:0]      short_by;
+  logic [5:0]            short_top;
+  logic [6:0]            wait_raw;
+
+  // last write of every row
+  write_t                last_write [ROWS];
+
+  // update queue and update stage
+  update_t               queue [QUEUE_DEPTH];
+  logic [2:0]            queue_count;
+  logic                  hdu_push;
+  update_t               incoming_hdu;
+  update_t               incoming_dbu;
+  logic [2:0]            queue_base;
+  logic                  dbu_push;
+  logic                  op_issue;
+  loc_t                  op_read_loc;
+  logic                  op_reading;
+  logic                  op_capture;
+  update_t               op;
+  logic                  op_valid;
+  logic [STATE_W-1:0]    op_state;
+  logic [LEN_W-1:0]      op_length;
+  logic [STATE_W-1:0]    held_state;
+  logic [LEN_W-1:0]      held_length;
+  logic                  op_hit2;
+  logic                  op_hit3;
+  logic                  op_hit4;
+  logic                  op_hit5;
+  rule_t                 op_result;
+  logic                  op_merge;
+  logic                  op_write;
+  logic                  op_slot;
+  logic                  op_done;
+  logic [STATE_W-1:0]    capture_state;
+  logic [LEN_W-1:0]      capture_length;
+
+  // side port
+  logic                  side_pending;
+  loc_t      side_loc;
+  logic                  side_issue;
+  logic                  side_reading;
+  logic [AB_W-1:0]       side_data;
+  logic                  track_valid;
+  loc_t      track_loc;
+  logic                  track_dirty;
+  logic                  track_event;
+  logic                  sw_valid;
+  logic [1:0]            sw_kind;
+  loc_t      sw_loc;
+  logic [AB_W-1:0]       sw_data;
+  logic                  sw_hit5;
+  logic                  sw_held;
+  logic                  sw_reduced;
+  logic [FIELDS-1:0]     sw_fields;
+  logic                  sw_drop;
+  logic                  sw_slot;
+  logic                  sw_done;
+
+  // write port claims per row
+  logic                  claim_v6 [ROWS];
+  logic                  claim_append [ROWS];
+  logic                  claim_op [ROWS];
+  logic                  claim_side [ROWS];
+  write_t                row_write [ROWS];
+  write_t                append_write;
+  loc_t      append_loc;
+  write_t                op_write_word;
+  write_t                side_write_word;
+
+  assign visit_word_early = ADDR_W'({visit_port, visit_ptr_early});
+  assign next_word5 = ADDR_W'({visit_port, s5.next});
+  assign merge_word = ADDR_W'({visit_port, mg_ptr});
+  assign tail_word5 = ADDR_W'({visit_port, s5.tail});
+
+  // Row of the port whose V1 read and V5 write happen in this cycle
+  assign visit_row = ROW_W'(visit_port >> (2 - ROW_W));
+
+  // ------------------------------------------------------------------
+  // connection macros
+
+  txsched_sram_conn u_conn_a0 (
+    .clk        (clk),
+    .rd_en      (rd_en[0]),
+    .rd_addr    (rd_addr[0]),
+    .rd_data    (rd_a[0]),
+    .wr_en      (wr_en_a[0]),
+    .wr_addr    (wr_addr[0]),
+    .wr_data    (wr_data_a[0]),
+    .wr_mask    (wr_mask_a[0]),
+    .bist_ctl   (bist_ctl),
+    .bist_error (bist_error[0])
+  );
+
+  txsched_sram_conn u_conn_b0 (
+    .clk        (clk),
+    .rd_en      (rd_en[0]),
+    .rd_addr    (rd_addr[0]),
+    .rd_data    (rd_b[0]),
+    .wr_en      (wr_en_b[0]),
+    .wr_addr    (wr_addr[0]),
+    .wr_data    (wr_data_b[0]),
+    .wr_mask    (wr_mask_b[0]),
+    .bist_ctl   (bist_ctl),
+    .bist_error (bist_error[1])
+  );
+
+  txsched_sram_conn u_conn_a1 (
+    .clk        (clk),
+    .rd_en      (rd_en[1]),
+    .rd_addr    (rd_addr[1]),
+    .rd_data    (rd_a[1]),
+    .wr_en      (wr_en_a[1]),
+    .wr_addr    (wr_addr[1]),
+    .wr_data    (wr_data_a[1]),
+    .wr_mask    (wr_mask_a[1]),
+    .bist_ctl   (bist_ctl),
+    .bist_error (bist_error[2])
+  );
+
+  txsched_sram_conn u_conn_b1 (
+    .clk        (clk),
+    .rd_en      (rd_en[1]),
+    .rd_addr    (rd_addr[1]),
+    .rd_data    (rd_b[1]),
+    .wr_en      (wr_en_b[1]),
+    .wr_addr    (wr_addr[1]),
+    .wr_data    (wr_data_b[1]),
+    .wr_mask    (wr_mask_b[1]),
+    .bist_ctl   (bist_ctl),
+    .bist_error (bist_error[3])
+  );
+
+  // Rows 2 and 3 exist only at 4 banks
+  if (ROWS == 4) begin : g_rows23
+    txsched_sram_conn u_conn_a2 (
+      .clk        (clk),
+      .rd_en      (rd_en[2]),
+      .rd_addr    (rd_addr[2]),
+      .rd_data    (rd_a[2]),
+      .wr_en      (wr_en_a[2]),
+      .wr_addr    (wr_addr[2]),
+      .wr_data    (wr_data_a[2]),
+      .wr_mask    (wr_mask_a[2]),
+      .bist_ctl   (bist_ctl),
+      .bist_error (bist_error[4])
+    );
+
+    txsched_sram_conn u_conn_b2 (
+      .clk        (clk),
+      .rd_en      (rd_en[2]),
+      .rd_addr    (rd_addr[2]),
+      .rd_data    (rd_b[2]),
+      .wr_en      (wr_en_b[2]),
+      .wr_addr    (wr_addr[2]),
+      .wr_data    (wr_data_b[2]),
+      .wr_mask    (wr_mask_b[2]),
+      .bist_ctl   (bist_ctl),
+      .bist_error (bist_error[5])
+    );
+
+    txsched_sram_conn u_conn_a3 (
+      .clk        (clk),
+      .rd_en      (rd_en[3]),
+      .rd_addr    (rd_addr[3]),
+      .rd_data    (rd_a[3]),
+      .wr_en      (wr_en_a[3]),
+      .wr_addr    (wr_addr[3]),
+      .wr_data    (wr_data_a[3]),
+      .wr_mask    (wr_mask_a[3]),
+      .bist_ctl   (bist_ctl),
+      .bist_error (bist_error[6])
+    );
+
+    txsched_sram_conn u_conn_b3 (
+      .clk        (clk),
+      .rd_en      (rd_en[3]),
+      .rd_addr    (rd_addr[3]),
+      .rd_data    (rd_b[3]),
+      .wr_en      (wr_en_b[3]),
+      .wr_addr    (wr_addr[3]),
+      .wr_data    (wr_data_b[3]),
+      .wr_mask    (wr_mask_b[3]),
+      .bist_ctl   (bist_ctl),
+      .bist_error (bist_error[7])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // V1, read address of the visit
+
+  // Prepare the head that the next visit of this port reads if it keeps the group
+  assign early_ptr = head_valid5 ? (eligible5 ? s5.loc.word[PTR_W-1:0] : s5.next) : mg_ptr;
+  assign early_valid = head_valid5 ? ~(removing & single5) : mg_valid;
+  assign visit_ptr_early = v1_same ? early_ptr : v1_head;
+  assign visit_read = v1_valid & (v1_same | v1_nonempty);
+
+  // The picked bit selects only the last multiplexer before the address pins
+  assign pick_redirect = v1_same & v5_pick;
+  assign visit_ptr = pick_redirect ? s5.next : visit_ptr_early;
+
+  // Share each row's read port between the visit, updates and side reads
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      logic [ADDR_W-1:0] other_addr;
+      if (ROW_W'(r) == visit_row) begin
+        rd_en[r] = visit_read;
+        other_addr = visit_word_early;
+      end else begin
+        rd_en[r] = (op_issue && op_read_loc.row == ROW_W'(r)) || (side_issue && side_loc.row == ROW_W'(r));
+        other_addr = (op_issue && op_read_loc.row == ROW_W'(r)) ? op_read_loc.word : side_loc.word;
+      end
+      rd_addr[r] = (pick_redirect && ROW_W'(r) == visit_row) ? next_word5 : other_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= v1_valid & (v1_same ? early_valid : v1_nonempty);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_loc <= {visit_port, visit_ptr};
+  end
+
+  // ------------------------------------------------------------------
+  // V2, read data with the writes it missed, then evaluation
+
+  // Forward the V5 write of the read cycle and the V6 write of this cycle
+  always_comb begin
+    logic [ROW_W-1:0] row;
+    row = s2_loc.row;
+    v2_data = {rd_b[row], rd_a[row]};
+    v2_data = overlay(v2_data, last_write[row], s2_loc.word);
+    if (s6_row == row) begin
+      v2_data = overlay(v2_data, s6, s2_loc.word);
+    end
+  end
+
+  always_comb begin
+    v2_head.valid = s2_valid;
+    v2_head.loc = s2_loc;
+    v2_head.state = v2_data[WORD_W + B_STATE_LO +: STATE_W];
+    v2_head.length = v2_data[WORD_W + B_LENGTH_LO +: LEN_W];
+    v2_head.deficit = v2_data[WORD_W + B_DEFICIT_LO +: DEFICIT_W];
+    v2_head.next = v2_data[WORD_W + B_NEXT_LO +: PTR_W];
+    v2_head.burst = v2_data[A_BURST_LO +: BURST_W];
+    v2_head.tail = v2_tail;
+    v2_head.deficit_ok = v2_head.deficit >= v2_head.length;
+    v2_head.live_state = v2_head.state;
+    v2_head.live_length = v2_head.length;
+    v2_head.state_set = 1'b0;
+    v2_head.length_set = 1'b0;
+  end
+
+  txsched_bank_eval u_eval (
+    .clk          (clk),
+    .now          (now),
+    .last         (v2_data[A_LAST_LO +: TIME_W]),
+    .rate         (v2_data[WORD_W + B_RATE_LO +: RATE_W]),
+    .tokens       (v2_data[A_TOKENS_LO +: TOKEN_W]),
+    .length       (v2_head.length),
+    .fill         (fill),
+    .margin       (margin),
+    .rate_ceiling (rate_ceiling),
+    .rate_zero    (rate_zero)
+  );
+
+  // ------------------------------------------------------------------
+  // V2 to V4, carry the head and merge updates of held connections
+
+  always_comb begin
+    v3_head = v2_head;
+    v4_head = s3;
+    if (op_hit2 && op_done) begin
+      v3_head = merge_head(v2_head, op_result.state, op_result.length, op_result.state_set, op_result.length_set);
+    end
+    if (op_hit3 && op_done) begin
+      v4_head = merge_head(s3, op_result.state, op_result.length, op_result.state_set, op_result.length_set);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3 <= v3_head;
+    s4 <= v4_head;
+    s5 <= (op_hit4 && op_done) ? merge_head(s4, op_result.state, op_result.length, op_result.state_set, op_result.length_set) : s4;
+    s5_burst_less <= burst_tokens(s4.burst) - {{(TOKEN_W-LEN_W-TOKEN_FRAC){1'b0}}, s4.length, {TOKEN_FRAC{1'b0}}};
+    if (!core_rst_n) begin
+      s3.valid <= 1'b0;
+      s4.valid <= 1'b0;
+      s5.valid <= 1'b0;
+    end
+  end
+
+  // Report length and next pointer at V4 for the pick and the group word
+  assign ev_length = s4.length;
+  assign ev_next = s4.next;
+  assign ev_single = s4.next == s4.loc.word[PTR_W-1:0];
+
+  // ------------------------------------------------------------------
+  // V5, classification, removal and writeback
+
+  assign head_valid5 = s5.valid;
+  assign eligible5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & ~margin[SUM_W-1];
+  assign deficit_short5 = s5.valid & (s5.state == ST_VALID) & ~s5.deficit_ok;
+  assign token_short5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & margin[SUM_W-1];
+  assign gone5 = (s5.live_state != ST_VALID) && (s5.live_state != ST_PENDING) && (s5.live_state != ST_HELD);
+  assign single5 = s5.next == s5.loc.word[PTR_W-1:0];
+
+  assign ev_elig = eligible5;
+  assign ev_dshort = deficit_short5;
+
+  // Find doorbells for the head that are queued or arrive now
+  always_comb begin
+    cancel_queued = op_valid & ~op.hdu & (op.loc == s5.loc);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (3'(i) < queue_count && !queue[i].hdu && queue[i].loc == s5.loc) begin
+        cancel_queued = 1'b1;
+      end
+    end
+  end
+
+  assign cancel_now = dbu_push & (dbu_conn[CONN_W-1:BANK_W] == s5.loc);
+
+  // Find any update of the head, merged, queued or arriving now
+  always_comb begin
+    touched5 = s5.state_set | s5.length_set | (op_valid & (op.loc == s5.loc));
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (3'(i) < queue_count && queue[i].loc == s5.loc) begin
+        touched5 = 1'b1;
+      end
+    end
+    if (cancel_now || (hdu_push && hdu_conn[CONN_W-1:BANK_W] == s5.loc)) begin
+      touched5 = 1'b1;
+    end
+  end
+
+  // A merged append in this bank turns a removal into a rotation
+  assign removing = s5.valid & ~eligible5 & gone5 & ~mg_valid & ~cancel_queued & ~cancel_now;
+  assign rm_valid = removing;
+  assign rm_conn = {s5.loc, BANK_W'(BANK_INDEX)};
+
+  // Prepare both token results before the pick arrives
+  assign burst5 = burst_tokens(s5.burst);
+  assign full5 = fill >= {{(SUM_W-TOKEN_W){1'b0}}, burst5};
+  assign tokens_kept = full5 ? burst5 : fill[TOKEN_W-1:0];
+  assign tokens_granted = full5 ? s5_burst_less : margin[TOKEN_W-1:0];
+
+  always_comb begin
+    logic [DEFICIT_W:0] topped;
+    writeback = '0;
+    writeback.valid = s5.valid;
+    writeback.word = s5.loc.word;
+    writeback.fields[F_TOKENS] = 1'b1;
+    writeback.fields[F_LAST] = 1'b1;
+    writeback.data[A_TOKENS_LO +: TOKEN_W] = v5_pick ? tokens_granted : tokens_kept;
+    writeback.data[A_LAST_LO +: TIME_W] = now - TIME_W'(3);
+
+    // state and length
+    writeback.fields[F_STATE] = v5_pick | removing | s5.state_set;
+    writeback.fields[F_LENGTH] = s5.length_set;
+    writeback.data[WORD_W + B_LENGTH_LO +: LEN_W] = s5.live_length;
+    if (v5_pick) begin
+      writeback.data[WORD_W + B_STATE_LO +: STATE_W] = ST_PENDING;
+    end else if (removing) begin
+      writeback.data[WORD_W + B_STATE_LO +: STATE_W] = ST_IDLE;
+    end else begin
+      writeback.data[WORD_W + B_STATE_LO +: STATE_W] = s5.live_state;
+    end
+
+    // deficit
+    topped = {1'b0, s5.deficit} + {1'b0, list_quantum};
+    writeback.fields[F_DEFICIT] = v5_pick | deficit_short5;
+    if (v5_pick) begin
+      writeback.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = s5.deficit - s5.length;
+    end else if (topped[DEFICIT_W]) begin
+      writeback.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '1;
+    end else begin
+      writeback.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = topped[DEFICIT_W-1:0];
+    end
+
+    // link of an append merged behind this head
+    writeback.fields[F_NEXT] = mg_valid;
+    writeback.data[WORD_W + B_NEXT_LO +: PTR_W] = mg_ptr;
+
+    // Merge a side write of this head, reduced except for INIT
+    if (sw_hit5 && sw_kind == SIDE_RATE) begin
+      writeback.fields[F_RATE] = 1'b1;
+      writeback.fields[F_BURST] = 1'b1;
+      writeback.data[WORD_W + B_RATE_LO +: RATE_W] = sw_data[WORD_W + B_RATE_LO +: RATE_W];
+      writeback.data[A_BURST_LO +: BURST_W] = sw_data[A_BURST_LO +: BURST_W];
+    end else if (sw_hit5 && sw_kind == SIDE_INIT) begin
+      writeback.fields = writeback.fields | INIT_FIELDS;
+      writeback.data[WORD_W-1:0] = sw_data[WORD_W-1:0];
+      writeback.data[WORD_W + B_RATE_LO +: RATE_W] = sw_data[WORD_W + B_RATE_LO +: RATE_W];
+      writeback.data[WORD_W + B_STATE_LO +: STATE_W] = ST_IDLE;
+      writeback.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '0;
+    end
+  end
+
+  // Issue the removal link or the appended word in the cycle after V5
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      s6.valid <= 1'b0;
+    end else begin
+      s6.valid <= (removing & ~single5) | mg_valid;
+    end
+    s6_row <= visit_row;
+    s6.data <= '0;
+    if (mg_valid) begin
+      s6.word <= merge_word;
+      s6.fields <= WORD_FIELDS;
+      s6.data[WORD_W + B_LENGTH_LO +: LEN_W] <= mg_length;
+      s6.data[WORD_W + B_STATE_LO +: STATE_W] <= ST_VALID;
+      s6.data[WORD_W + B_NEXT_LO +: PTR_W] <= s5.valid ? s5.next : mg_ptr;
+    end else begin
+      s6.word <= tail_word5;
+      s6.fields <= FIELDS'(1 << F_NEXT);
+      s6.data[WORD_W + B_NEXT_LO +: PTR_W] <= s5.next;
+    end
+  end
+
+  // Find the wait exponent of a head short of tokens
+  assign short_by = ~margin + SUM_W'(1);
+
+  always_comb begin
+    short_top = '0;
+    for (int i = 0; i < SUM_W; i++) begin
+      if (short_by[i]) begin
+        short_top = 6'(i);
+      end
+    end
+  end
+
+  assign wait_raw = {1'b0, short_top} - {2'b00, rate_ceiling};
+
+  // Keep the group awake when an update of its head is still on its way
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ev_touched <= 1'b0;
+    end else begin
+      ev_touched <= s5.valid & touched5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ev_wait <= 5'd31;
+    end else if (!token_short5 || rate_zero) begin
+      ev_wait <= 5'd31;
+    end else if (wait_raw[6]) begin
+      ev_wait <= 5'd0;
+    end else if (wait_raw > 7'd23) begin
+      ev_wait <= 5'd23;
+    end else begin
+      ev_wait <= wait_raw[4:0];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // update queue
+
+  assign hdu_push = hdu_valid & hdu_ready;
+  assign dbu_push = dbu_valid & dbu_ready;
+  assign hdu_ready = queue_count <= 3'(QUEUE_DEPTH - 2);
+  assign dbu_ready = hdu_ready;
+
+  // Take head-length updates before doorbells of the same cycle
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count - 3'(op_capture) + 3'(hdu_push) + 3'(dbu_push);
+    end
+  end
+
+  assign incoming_hdu = '{hdu: 1'b1, loc: hdu_conn[CONN_W-1:BANK_W], length: hdu_length, empty: hdu_empty};
+  assign incoming_dbu = '{hdu: 1'b0, loc: dbu_conn[CONN_W-1:BANK_W], length: dbu_length, empty: 1'b0};
+  assign queue_base = queue_count - 3'(op_capture);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (op_capture && i < QUEUE_DEPTH - 1) begin
+        queue[i] <= queue[i+1];
+      end
+      if ((hdu_push || dbu_push) && 3'(i) == queue_base) begin
+        queue[i] <= hdu_push ? incoming_hdu : incoming_dbu;
+      end
+      if (hdu_push && dbu_push && 3'(i) == queue_base + 3'd1) begin
+        queue[i] <= incoming_dbu;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // update stage
+
+  // Take the data of the update read last cycle when the stage is free
+  assign op_capture = op_reading & (~op_valid | op_done);
+
+  // Read the next update behind one whose data is taken now, for one update per cycle
+  assign op_read_loc = op_reading ? queue[1].loc : queue[0].loc;
+  assign op_issue = (op_reading ? (op_capture & (queue_count >= 3'd2)) : (queue_count != '0))
+                  & (op_read_loc.row != visit_row);
+
+  always_comb begin
+    logic [ROW_W-1:0] row;
+    logic [AB_W-1:0] data;
+    row = queue[0].loc.row;
+    data = overlay({rd_b[row], rd_a[row]}, last_write[row], queue[0].loc.word);
+    capture_state = STATE_W'(data >> (WORD_W + B_STATE_LO));
+    capture_length = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      op_reading <= 1'b0;
+      op_valid <= 1'b0;
+    end else begin
+      op_reading <= op_issue;
+      op_valid <= op_capture | (op_valid & ~op_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_capture) begin
+      op <= queue[0];
+      op_state <= capture_state;
+      op_length <= capture_length;
+    end else begin
+      op_state <= held_state;
+      op_length <= held_length;
+    end
+  end
+
+  // Keep the held data current with every write to its word
+  always_comb begin
+    logic [AB_W-1:0] base;
+    base = '0;
+    base[WORD_W + B_STATE_LO +: STATE_W] = op_state;
+    base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length;
+    base = overlay(base, last_write[op.loc.row], op.loc.word);
+    held_state = base[WORD_W + B_STATE_LO +: STATE_W];
+    held_length = base[WORD_W + B_LENGTH_LO +: LEN_W];
+  end
+
+  // A held connection takes the update into its visit instead of a write
+  assign op_hit2 = op_valid & s2_valid & (s2_loc == op.loc);
+  assign op_hit3 = op_valid & s3.valid & (s3.loc == op.loc);
+  assign op_hit4 = op_valid & s4.valid & (s4.loc == op.loc);
+  assign op_hit5 = op_valid & s5.valid & (s5.loc == op.loc);
+
+  always_comb begin
+    if (op_hit2) begin
+      op_result = apply_update(op.hdu, op.empty, op.length, v2_head.live_state, v2_head.live_length);
+    end else if (op_hit3) begin
+      op_result = apply_update(op.hdu, op.empty, op.length, s3.live_state, s3.live_length);
+    end else if (op_hit4) begin
+      op_result = apply_update(op.hdu, op.empty, op.length, s4.live_state, s4.live_length);
+    end else begin
+      op_result = apply_update(op.hdu, op.empty, op.length, held_state, held_length);
+    end
+  end
+
+  assign op_merge = op_hit2 | op_hit3 | op_hit4;
+  assign op_write = op_valid & ~op_merge & ~op_hit5 & (op_result.state_set | op_result.length_set);
+  assign op_done = op_valid & ~op_hit5 & (op_merge | ~op_write | op_slot);
+  assign hdu_stale = op_done & op_result.stale;
+
+  always_comb begin
+    op_write_word = '0;
+    op_write_word.valid = op_write;
+    op_write_word.word = op.loc.word;
+    op_write_word.fields[F_STATE] = op_result.state_set;
+    op_write_word.fields[F_LENGTH] = op_result.length_set;
+    op_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = op_result.state;
+    op_write_word.data[WORD_W + B_LENGTH_LO +: LEN_W] = op_result.length;
+  end
+
+  // ------------------------------------------------------------------
+  // side reads
+
+  assign side_rd_ready = ~side_pending & ~side_reading;
+  assign side_issue = side_pending & (side_loc.row != visit_row)
+                    & ~(op_issue & (op_read_loc.row == side_loc.row));
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      side_pending <= 1'b0;
+      side_reading <= 1'b0;
+      side_rd_done <= 1'b0;
+    end else begin
+      side_pending <= (side_pending & ~side_issue) | (side_rd_valid & side_rd_ready);
+      side_reading <= side_issue;
+      side_rd_done <= side_reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_rd_valid && side_rd_ready) begin
+      side_loc <= side_rd_conn[CONN_W-1:BANK_W];
+    end
+  end
+
+  always_comb begin
+    logic [ROW_W-1:0] row;
+    row = side_loc.row;
+    side_data = overlay({rd_b[row], rd_a[row]}, last_write[row], side_loc.word);
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_reading) begin
+      side_rd_a <= side_data[WORD_W-1:0];
+      side_rd_b <= side_data[AB_W-1:WORD_W];
+    end
+  end
+
+  // Watch the connection last read for visits and token writes after the read
+  // Links, appended words and state updates leave the tokens alone, so they
+  // do not make a side write dirty.
+  always_comb begin
+    track_event = s2_valid & (s2_loc == track_loc);
+    for (int r = 0; r < ROWS; r++) begin
+      if (row_write[r].valid && (row_write[r].fields[F_TOKENS] || row_write[r].fields[F_LAST])
+          && ROW_W'(r) == track_loc.row && row_write[r].word == track_loc.word) begin
+        track_event = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      track_valid <= 1'b0;
+      track_dirty <= 1'b0;
+    end else if (side_issue) begin
+      track_valid <= 1'b1;
+      track_dirty <= 1'b0;
+    end else if (track_event) begin
+      track_dirty <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_issue) begin
+      track_loc <= side_loc;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // side writes
+
+  assign side_wr_ready = ~sw_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sw_valid <= 1'b0;
+    end else begin
+      sw_valid <= (sw_valid & ~sw_done) | (side_wr_valid & side_wr_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_wr_valid && side_wr_ready) begin
+      sw_kind <= side_wr_kind;
+      sw_loc <= side_wr_conn[CONN_W-1:BANK_W];
+      sw_data <= {side_wr_b, side_wr_a};
+    end
+  end
+
+  assign sw_hit5 = sw_valid & s5.valid & (s5.loc == sw_loc);
+  assign sw_held = (s2_valid & (s2_loc == sw_loc)) | (s3.valid & (s3.loc == sw_loc)) | (s4.valid & (s4.loc == sw_loc));
+  assign sw_reduced = ~track_valid | (track_loc != sw_loc) | track_dirty;
+
+  // Reduce a dirty write to the fields the rate unit alone knows
+  always_comb begin
+    sw_fields = '0;
+    sw_drop = 1'b0;
+    case (sw_kind)
+      SIDE_RATE: begin
+        sw_fields[F_RATE] = 1'b1;
+        sw_fields[F_BURST] = 1'b1;
+        sw_fields[F_TOKENS] = ~sw_reduced;
+        sw_fields[F_LAST] = ~sw_reduced;
+      end
+      SIDE_SCRUB: begin
+        sw_fields[F_TOKENS] = 1'b1;
+        sw_fields[F_LAST] = 1'b1;
+        sw_drop = sw_reduced;
+      end
+      SIDE_INIT: begin
+        sw_fields = INIT_FIELDS;
+      end
+      default: begin
+        sw_drop = 1'b1;
+      end
+    endcase
+  end
+
+  always_comb begin
+    side_write_word = '0;
+    side_write_word.valid = sw_valid & ~sw_hit5 & ~sw_held & ~sw_drop;
+    side_write_word.word = sw_loc.word;
+    side_write_word.fields = sw_fields;
+    side_write_word.data = sw_data;
+    side_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = ST_IDLE;
+    side_write_word.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '0;
+  end
+
+  assign sw_done = sw_valid & (sw_hit5 | (~sw_held & (sw_drop | sw_slot)));
+
+  // ------------------------------------------------------------------
+  // write ports
+
+  assign append_loc = {aw_port, aw_ptr};
+
+  always_comb begin
+    append_write = '0;
+    append_write.valid = aw_valid;
+    append_write.word = append_loc.word;
+    append_write.fields = aw_word ? WORD_FIELDS : FIELDS'(1 << F_NEXT);
+    append_write.data[WORD_W + B_LENGTH_LO +: LEN_W] = aw_length;
+    append_write.data[WORD_W + B_STATE_LO +: STATE_W] = ST_VALID;
+    append_write.data[WORD_W + B_NEXT_LO +: PTR_W] = aw_next;
+  end
+
+  // Grant each row in order: visit writeback, V6 write, append, update, side write
+  always_comb begin
+    op_slot = 1'b0;
+    sw_slot = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      claim_v6[r] = s6.valid & (s6_row == ROW_W'(r));
+      claim_append[r] = aw_valid & (append_loc.row == ROW_W'(r));
+      claim_op[r] = op_write & (op.loc.row == ROW_W'(r));
+      claim_side[r] = side_write_word.valid & (sw_loc.row == ROW_W'(r));
+      row_write[r] = '0;
+      if (ROW_W'(r) == visit_row) begin
+        row_write[r] = writeback;
+      end else if (claim_v6[r]) begin
+        row_write[r] = s6;
+      end else if (claim_append[r]) begin
+        row_write[r] = append_write;
+      end else if (claim_op[r]) begin
+        row_write[r] = op_write_word;
+        op_slot = 1'b1;
+      end else if (claim_side[r]) begin
+        row_write[r] = side_write_word;
+        sw_slot = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      logic [AB_W-1:0] mask;
+      mask = field_mask(row_write[r].fields);
+      wr_addr[r] = row_write[r].word;
+      wr_data_a[r] = row_write[r].data[WORD_W-1:0];
+      wr_data_b[r] = row_write[r].data[AB_W-1:WORD_W];
+      wr_mask_a[r] = mask[WORD_W-1:0];
+      wr_mask_b[r] = mask[AB_W-1:WORD_W];
+      wr_en_a[r] = row_write[r].valid & (|mask[WORD_W-1:0]);
+      wr_en_b[r] = row_write[r].valid & (|mask[AB_W-1:WORD_W]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (!core_rst_n) begin
+        last_write[r].valid <= 1'b0;
+      end else begin
+        last_write[r].valid <= row_write[r].valid;
+      end
+      last_write[r].word <= row_write[r].word;
+      last_write[r].fields <= row_write[r].fields;
+      last_write[r].data <= row_write[r].data;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // checks
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!v5_pick || eligible5)
+        else $error("bank %0d: pick of a head that is not eligible", BANK_INDEX);
+      assert (!aw_valid || (append_loc.row != visit_row && !claim_v6[append_loc.row]))
+        else $error("bank %0d: append write into a busy row", BANK_INDEX);
+      assert (!(dbu_valid && dbu_ready) || dbu_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
+        else $error("bank %0d: doorbell update for another bank", BANK_INDEX);
+      assert (!(hdu_valid && hdu_ready) || hdu_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
+        else $error("bank %0d: head-length update for another bank", BANK_INDEX);
+      assert (!side_rd_valid || !side_rd_ready || side_rd_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
+        else $error("bank %0d: side read for another bank", BANK_INDEX);
+      assert (!side_wr_valid || !side_wr_ready || side_wr_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
+        else $error("bank %0d: side write for another bank", BANK_INDEX);
+      assert (!(mg_valid && removing))
+        else $error("bank %0d: removal beside a merged append", BANK_INDEX);
+    end
+  end
+
+endmodule
