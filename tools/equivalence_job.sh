@@ -1,0 +1,35 @@
+#!/bin/sh
+# Equivalence job for the synthesized netlist
+
+# usage: equivalence_job.sh FOLDER TOP LIB...
+folder=$1
+top=$2
+shift 2
+
+# list the libraries for the job
+libs=""
+for lib in "$@"; do
+    libs="$libs${libs:+, }'$lib'"
+done
+
+# Both clocks are listed, so the rule on glitches at controls is off and crossings are left unchecked.
+# The resets are held for four cycles, past the two-stage reset synchronizers.
+cat <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$libs]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
+control_rule: off
+hints: ['in/stages']
+budget_wall_s: ${EQUIV_WALL:-3600}
+threads: 8
+report_json: 'report.json'
+JOB
