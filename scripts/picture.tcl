@@ -20,4 +20,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.2 $::env(PICTURE)
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)

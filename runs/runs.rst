@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design (8 banks, 44
+macros) at the SS corner with a 833.3 ps clock. Slack is placed timing with
+ideal clocks, 5% derates and 25 ps setup uncertainty. Overflow is the
+router's congestion estimate after placement (gcell edges over the adjusted
+capacity, none over the real capacity). Routing, hold and DRC are not reached
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - core area (um2)
+   * - `first placement <2026-12-23-first-placement.rst>`_ (morning)
+     - work tree before a2358d2
+     - placement
+     - 124,176
+     - -652
+     - -3,958
+     - not run
+     - not reported
+     - not run
+     - 49,867
+   * - `first placement <2026-12-23-first-placement.rst>`_ (noon)
+     - a2358d2
+     - placement
+     - 126,790
+     - -511
+     - -2,714
+     - not run
+     - 4,161 edges
+     - not run
+     - 50,152
