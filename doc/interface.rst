@@ -544,7 +544,9 @@ waits.
 These requests are answered with an error:
 
 * an access that the register map does not allow, see below;
-* any core register access while the core is in reset or clearing its flags;
+* any core register access while the core is in reset or clearing its flags,
+  and for up to 4 ``ring_clk`` cycles after the flag clear ends, because the
+  node learns that the core is ready through a two-stage synchronizer;
 * a write request whose data word does not follow its header at once;
 * a request that reaches the node while its previous request is not answered
   yet. The node holds one such error at a time, and a request that arrives

@@ -2,7 +2,7 @@ include = "signoff/txsched.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/synth/txsched.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 

@@ -1191,6 +1191,9 @@ module txsched_tb;
     while (!rst_n) @(posedge clk);
     while (!ring_rst_n) @(posedge ring_clk);
     if (!bist) wait_clear_end();
+
+    // let the ring node see the core ready through its synchronizer
+    repeat (4) @(posedge ring_clk);
   endtask
 
   // Set up a connection and send its init rate update.
