@@ -102,5 +102,7 @@ Not run
 -------
 
 Clock tree, routing, hold, scan stitching and sign-off timing were not run.
-The proof of the synthesized netlist against the RTL was started and stopped
-unfinished after 1,740 s.
+A first proof of the synthesized netlist against the RTL was stopped
+unfinished after 1,740 s, on the netlist synthesized flat. With the units
+synthesized apart, the proof of commit 66ada3d's netlist ended equivalent in
+about 6 minutes in a clean-checkout CI run.
