@@ -1033,7 +1033,7 @@ module txsched_tb;
     end
     ring_in_valid = 1'b1;
     ring_in_data = header;
-    ring_expect.push_back('{due: ring_cycle + 1, word: forwarded});
+    ring_expect.push_back('{due: ring_cycle + RING_FORWARD_CYCLES, word: forwarded});
   endfunction
 
   always @(negedge ring_clk) begin
@@ -1089,12 +1089,14 @@ module txsched_tb;
     // input side
     ring_in_valid = 1'b0;
     ring_in_data = '0;
-    if (ring_rst_n) begin
+
+    // send nothing in the ring cycles after release that the node drops
+    if (ring_rst_n && ring_cycle >= ring_release_cycle + RING_QUIET_CYCLES) begin
       if (passthrough_left > 0) begin
         word = $urandom;
         ring_in_valid = 1'b1;
         ring_in_data = word;
-        ring_expect.push_back('{due: ring_cycle + 1, word: word});
+        ring_expect.push_back('{due: ring_cycle + RING_FORWARD_CYCLES, word: word});
         passthrough_left--;
       end else if (ring_tx.size() > 0 && !ring_hold) begin
         ring_in_valid = 1'b1;

@@ -10,6 +10,8 @@ package txsched_tb_pkg;
   localparam longint unsigned TOKEN_MAX = (64'd1 << 34) - 1;
   localparam int RESET_CYCLES = 48;
   localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_FORWARD_CYCLES = 2;
+  localparam int RING_QUIET_CYCLES = 2;
   localparam int CLEAR_CYCLES = 64;
   localparam int EVALUATION_LEAD = 5;
   localparam int CREDIT_LATENCY_MAX = 9;
