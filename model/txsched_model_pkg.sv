@@ -182,9 +182,12 @@ package txsched_model_pkg;
       return any;
     endfunction
 
+    // Restart the fruitless count on a wake, or a group woken by a fast
+    // connection sleeps again at once on a slow head of the same list.
     function void wake(int group);
       ready[group] = 1;
       timed[group] = 0;
+      fruitless[group] = 0;
     endfunction
 
     // register writes
