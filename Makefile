@@ -2,7 +2,7 @@
 
 TOP := txsched
 THREADS ?= 8
-BUILD := build/flow
+BUILD ?= build/flow
 
 include tools/tools.mk
 
@@ -32,7 +32,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # outputs
 SYNTH_DIR := $(BUILD)/synth
-EQUIV_DIR := $(shell readlink -f build)/flow/equiv
+EQUIV_DIR := $(shell readlink -f build)/$(patsubst build/%,%,$(BUILD))/equiv
 export NETLIST := $(SYNTH_DIR)/txsched.v
 export SDC_FILE := $(SDC_FUNC)
 export FLOW_DIR := $(BUILD)
