@@ -24,6 +24,12 @@ set_design_rules -same_polarity
 # whole clock (FLOW-042), and the banks' 49-bit sums then come out as ripple adders.
 set_keep_hierarchy -ports txsched_bank txsched_arb txsched_enq txsched_rate txsched_grant txsched_ring txsched_bist
 
+# top-level parameters given on make's command line, such as BANKS=4
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        read_rtl -parameter $parameter
+    }
+}
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design
 read_sdc -read_dir /opt/signoff $::env(SDC)

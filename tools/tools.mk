@@ -13,7 +13,7 @@ SYNTH_EFFORT ?= high
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR)
 	@THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" \
-	SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) \
+	SDC=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^area|worst slack' $(SYNTH_DIR)/synth.log
