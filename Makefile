@@ -56,7 +56,7 @@ $(BUILD)/place.digest: $(BUILD)/2_floorplan.odb
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($*_INPUTS) > $@.new
-	@echo "threads $(THREADS) effort $(SYNTH_EFFORT)" >> $@.new
+	@echo "threads $(THREADS) effort $(SYNTH_EFFORT) parameters $(SYNTH_PARAMETERS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
