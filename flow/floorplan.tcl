@@ -81,31 +81,32 @@ proc grid_width {width} {
     expr {(ceil($width / $::site_width - 1e-6) + 1) * $::site_width}
 }
 
-# Banks 0 to 3 stand along the north edge and 4 to 7 along the south edge. Each bank is two
-# back-to-back pairs (b0 a0, a1 b1). Column A pins face the channel between the pairs and
-# column B pins face the channels between banks.
+# The first half of the banks stands along the north edge and the second half along the south
+# edge. Each bank is a row of back-to-back pairs (b0 a0, a1 b1, b2 a2, a3 b3). Column A pins face
+# the channels inside a pair's neighbours and column B pins face the channels between banks.
 set conn_width [grid_width 8.36]
 set conn_height 33.6
 set core_left $core_margin
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
-set bank_width [expr {$core_width / 4}]
-set bank_gap [expr {$bank_width - 4 * $conn_width}]
-set slot_offsets {b0 0 a0 1 a1 2 b1 3}
-set slot_orients {b0 R0 a0 MY a1 R0 b1 MY}
+set banks [llength [lsort -unique [lmap macro $conn_macros {lindex $macro 1}]]]
+set banks_per_edge [expr {$banks / 2}]
+set bank_slots [expr {32 / $banks}]
+set bank_pairs [expr {$bank_slots / 2}]
+set bank_width [expr {$core_width / $banks_per_edge}]
+set bank_gap [expr {$bank_width - $bank_slots * $conn_width}]
+puts "floorplan: $banks banks, $bank_slots connection macros each"
 foreach macro $conn_macros {
     lassign $macro name bank column row
-    set slot [dict get $slot_offsets $column$row]
-    set x [expr {$core_left + ($bank % 4) * $bank_width + $bank_gap / 4 + $slot * $conn_width}]
-    if {$slot >= 2} {
-        set x [expr {$x + $bank_gap / 2}]
-    }
-    if {$bank < 4} {
+    set slot [expr {2 * $row + (($column eq "a") == ($row % 2 == 0))}]
+    set x [expr {$core_left + ($bank % $banks_per_edge) * $bank_width + $bank_gap / (2 * $bank_pairs)
+        + $slot * $conn_width + ($slot / 2) * $bank_gap / $bank_pairs}]
+    if {$bank < $banks_per_edge} {
         set y [expr {$core_top - $conn_height}]
     } else {
         set y $core_bottom
     }
-    place_on_grid $name $x $y [dict get $slot_orients $column$row]
+    place_on_grid $name $x $y [expr {$slot % 2 ? "MY" : "R0"}]
 }
 
 # The group macros sit just west of the centre in two rows (ports 0 and 1 above, 2 and 3

@@ -3,7 +3,7 @@
 module txsched
   import txsched_pkg::*;
 #(
-  parameter int BANKS = 8,
+  parameter int BANKS = 4,
   localparam int BANK_W = $clog2(BANKS),
   localparam int PTR_W = 9 - BANK_W,
   localparam int ROWS = 16 / BANKS

@@ -49,7 +49,15 @@ set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 set centre_x [expr {$core_left + $core_width / 2}]
 set centre_y [expr {$core_bottom + $core_height / 2}]
-set bank_width [expr {$core_width / 4}]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"
+        && [regexp {u_bank\D*?(\d+)|(\d+)\D*?u_bank} [string map {\\ {}} [$inst getName]] -> bank_after bank_before]} {
+        lappend banks "$bank_after$bank_before"
+    }
+}
+set banks_per_edge [expr {max(1, [llength [lsort -unique $banks]] / 2)}]
+set bank_width [expr {$core_width / $banks_per_edge}]
 set connection_count 0
 set group_count 0
 foreach inst [$block getInsts] {
@@ -65,18 +73,18 @@ foreach inst [$block getInsts] {
         regexp {u_bank\D*?(\d+)|(\d+)\D*?u_bank} $name -> bank_after bank_before
         set bank "$bank_after$bank_before"
         regexp {u_conn_([ab])([0-3])} $name -> column row
-        if {$bank < 4} {
+        if {$bank < $banks_per_edge} {
             set on_edge [expr {abs([microns [$box yMax]] - $core_top) < 1.0}]
         } else {
             set on_edge [expr {abs([microns [$box yMin]] - $core_bottom) < 1.0}]
         }
-        set bank_left [expr {$core_left + ($bank % 4) * $bank_width}]
+        set bank_left [expr {$core_left + ($bank % $banks_per_edge) * $bank_width}]
         set in_slot [expr {$left >= $bank_left - 0.01 && $right <= $bank_left + $bank_width + 0.01}]
-        set bank_middle [expr {$bank_left + $bank_width / 2}]
-        set faces_middle [expr {$pins_east == ($left < $bank_middle)}]
-        set faces_right_way [expr {$column eq "a" ? $faces_middle : !$faces_middle}]
+        # pairs alternate b a, a b along the bank, the left macro of each pair with its pins west
+        set slot [expr {2 * $row + (($column eq "a") == ($row % 2 == 0))}]
+        set faces_right_way [expr {$pins_east == ($slot % 2)}]
         verdict "macro $name" [expr {$fixed && $on_edge && $in_slot && $faces_right_way}] \
-            "bank $bank [expr {$bank < 4 ? "north" : "south"}] edge $on_edge, slot $in_slot, [$inst getOrient] pins [expr {$pins_east ? "east" : "west"}], status [$inst getPlacementStatus]"
+            "bank $bank [expr {$bank < $banks_per_edge ? "north" : "south"}] edge $on_edge, slot $in_slot, [$inst getOrient] pins [expr {$pins_east ? "east" : "west"}], status [$inst getPlacementStatus]"
     } elseif {$master eq "fakeregfile_64x64"} {
         incr group_count
         set top [microns [$box yMax]]
