@@ -30,7 +30,7 @@ memory BIST                      ``txsched_bist``  controller, one collar per ma
 ================================ ================= ===========================================================================================
 
 ``BANKS`` is the sizing parameter, 8 as planned and 4 as the accepted
-minimum. A connection's bank is the low bits of its number, so only 4 and 8
+minimum. The block is built with 4 (see Size). A connection's bank is the low bits of its number, so only 4 and 8
 are legal. Every macro, clock gate and synchronizer sits behind a wrapper
 (``txsched_sram_conn``, ``txsched_sram_group``, ``txsched_clock_gate``,
 ``txsched_sync``, ``txsched_reset_sync``), and only the wrappers instantiate
@@ -815,21 +815,29 @@ about 2 mV of the allowance.
 Size
 ====
 
-The count of cells per unit at the first synthesis sets ``BANKS``. If the
-block at 8 banks exceeds what sign-off fits, ``BANKS`` goes to 4, which
-removes about a third of the cells and keeps 2,048 connections and 44 macros.
-The figures below are not measured yet. They will be filled in from the first
-synthesis at full size.
+The count of cells per unit at the first synthesis sets ``BANKS``. Both
+settings were synthesized in full with the same script and constraints
+(commit 16692a1, slow corner, before scan and layout repair).
 
-======================= ================ ================ ================
-unit                    cells, 8 banks   cells, 4 banks   share
-======================= ================ ================ ================
-``txsched_bank`` (all)  not measured     not measured     not measured
-``txsched_arb``         not measured     not measured     not measured
-``txsched_enq``         not measured     not measured     not measured
-``txsched_rate``        not measured     not measured     not measured
-``txsched_grant``       not measured     not measured     not measured
-``txsched_ring``        not measured     not measured     not measured
-``txsched_bist``        not measured     not measured     not measured
-total                   not measured     not measured     not measured
-======================= ================ ================ ================
+======================= ================ ================
+unit                    cells, 8 banks   cells, 4 banks
+======================= ================ ================
+``txsched_bank`` (all)  74,410           47,441
+``txsched_arb``         34,480           31,351
+``txsched_enq``          9,679            9,950
+``txsched_rate``         4,824            4,528
+``txsched_grant``        1,592            1,557
+``txsched_ring``           997              997
+``txsched_bist``           429              430
+top level                  379              383
+total                  126,790           96,637
+registers               22,034           16,622
+======================= ================ ================
+
+``BANKS`` is set to 4. It comes nearest the planned 80,000 cells, and the
+sign-off flow fits about 110,000 synthesized cells in one level on this
+machine, which 8 banks exceed. The block keeps its function, 2,048
+connections and 44 macros at 4 banks, so the planned size is corrected to
+about 97,000 cells. The arbiter shrinks little with the bank count because
+its group macros, DRR state and append units serve all four ports whatever
+the banks.

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design (8 banks, 44
-macros) at the SS corner with a 833.3 ps clock. Slack is placed timing with
+Each row is one run of the flow on the full-size design (44 macros, 8
+banks up to the four-bank run and 4 after it) at the SS corner with a 833.3 ps clock. Slack is placed timing with
 ideal clocks, 5% derates and 25 ps setup uncertainty. Overflow is the
 router's congestion estimate after placement (gcell edges over the adjusted
 capacity, none over the real capacity). Routing, hold and DRC are not reached
@@ -41,3 +41,13 @@ yet.
      - 4,161 edges
      - not run
      - 50,152
+   * - `four banks <2026-12-23-four-banks.rst>`_
+     - 212e3e9
+     - placement
+     - 96,637
+     - -428
+     - -2,044
+     - not run
+     - 7,453 edges
+     - not run
+     - 42,723
