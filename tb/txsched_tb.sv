@@ -76,6 +76,7 @@ module txsched_tb;
   real    period_ns;
   string  test_name;
   int     seed;
+  int     banks;
   int     errors;
   longint cycle;
   longint ring_cycle;
@@ -176,6 +177,7 @@ module txsched_tb;
   int     doorbell_gap_percent;
   int     rate_window;
   int     phantom_margin;
+  bit     phantom_allowed;
   longint db_refused_expected;
   longint cc_refused_expected;
   longint head_stale_expected;
@@ -238,6 +240,8 @@ module txsched_tb;
 
   // ready monitors
   longint db_ready_low;
+  longint db_ready_run;
+  longint db_ready_run_longest;
   longint cc_ready_low;
   longint head_ready_low;
   longint cc_wait_longest;
@@ -332,6 +336,7 @@ module txsched_tb;
     doorbell_gap_percent = 0;
     rate_window = 96;
     phantom_margin = 8;
+    phantom_allowed = 1'b1;
     db_refused_expected = 0;
     cc_refused_expected = 0;
     head_stale_expected = 0;
@@ -350,6 +355,8 @@ module txsched_tb;
     credit_init_seen = 1'b1;
     checks_armed = 1'b0;
     db_ready_low = 0;
+    db_ready_run = 0;
+    db_ready_run_longest = 0;
     cc_ready_low = 0;
     head_ready_low = 0;
     cc_wait_longest = 0;
@@ -450,7 +457,7 @@ module txsched_tb;
 
   // A packet named by a head-length update before its doorbell reached the bank can be granted once more.
   function automatic bit late_doorbell(input int c, input int slot);
-    if (packet_named[c][slot] < 0) return 1'b0;
+    if (!phantom_allowed || packet_named[c][slot] < 0) return 1'b0;
     if (packet_doorbell[c][slot] < 0) return 1'b1;
     return packet_named[c][slot] < packet_doorbell[c][slot] + phantom_margin;
   endfunction
@@ -846,7 +853,13 @@ module txsched_tb;
 
     // readiness in normal operation
     if (rst_n && !core_in_reset && !bist_mode) begin
-      if (db_ready !== 1'b1) db_ready_low++;
+      if (db_ready !== 1'b1) begin
+        db_ready_low++;
+        db_ready_run++;
+        if (db_ready_run > db_ready_run_longest) db_ready_run_longest = db_ready_run;
+      end else begin
+        db_ready_run = 0;
+      end
       if (cc_ready !== 1'b1) cc_ready_low++;
       if (head_ready !== 1'b1) head_ready_low++;
     end
@@ -1373,9 +1386,6 @@ module txsched_tb;
     $display("core ready at cycle %0d", cycle);
 
     // four ports, eight groups each, one connection per bank
-    for (int p = 0; p < PORTS; p++) begin
-      set_credits(p, 64);
-    end
     credit_return_delay = 16;
     for (int p = 0; p < PORTS; p++) begin
       for (int index = 0; index < 8; index++) begin
@@ -1398,9 +1408,20 @@ module txsched_tb;
     join
     $display("256 connections set up at cycle %0d", cycle);
 
-    // fill every queue and warm up
+    // Fill every queue before the first credit. The doorbell port takes one doorbell per cycle, as
+    // many as the grants refill, so doorbells of a fill that overlaps the grants stay queued for
+    // good and the connections run dry behind them.
     for (int i = 0; i < CONNS; i++) begin
       if (conn_used[i]) backlog(i, 4);
+    end
+    start = cycle;
+    while ((doorbell_fifo.size() > 0 || doorbell_busy) && cycle < start + 5000) @(posedge clk);
+    if (doorbell_fifo.size() > 0 || doorbell_busy) fail("workload fill not taken");
+    $display("every queue filled at cycle %0d", cycle);
+
+    // give credit and warm up
+    for (int p = 0; p < PORTS; p++) begin
+      set_credits(p, 64);
     end
     wait_cycles(2000);
 
@@ -1848,13 +1869,28 @@ module txsched_tb;
       end
     join
 
-    // queue packets, slow connections with several doorbells each
+    // Queue packets, slow connections with several doorbells each. A full bank update queue may
+    // hold a doorbell for a few cycles, but queued packets of slow connections must never keep
+    // db_ready low.
     db_ready_low = 0;
+    db_ready_run_longest = 0;
     for (int i = 0; i < CONNS; i++) begin
       if (conn_used[i]) backlog(i, (conn_rate[i] == 273) ? 4 : 3);
     end
-    wait_cycles(3000);
-    if (db_ready_low != 0) fail($sformatf("db_ready low for %0d cycles behind slow connections", db_ready_low));
+    wait_cycles(1500);
+    for (int i = 0; i < CONNS; i++) begin
+      if (conn_used[i] && conn_rate[i] == 273) begin
+        new_packet(i, 16383, cycle);
+        new_packet(i, 16383, cycle);
+      end
+    end
+    wait_cycles(1500);
+    $display("db_ready low for %0d cycles while slow connections queue, longest run %0d", db_ready_low,
+             db_ready_run_longest);
+    if (db_ready_run_longest > 8 || db_ready_low * 100 > 3000) begin
+      fail($sformatf("db_ready low for %0d cycles behind slow connections, %0d in a row", db_ready_low,
+                     db_ready_run_longest));
+    end
 
     // measure all ports over one window
     start = cycle;
@@ -2280,6 +2316,16 @@ module txsched_tb;
     end
   endtask
 
+  // Macro i is 4 * bank + 2 * row + column at 8 banks and 8 * bank + 2 * row + column at 4.
+  function automatic logic [31:0] row0_b_macros();
+    logic [31:0] mask;
+    mask = '0;
+    for (int bank = 0; bank < banks; bank++) begin
+      mask[(32 / banks) * bank + 1] = 1'b1;
+    end
+    return mask;
+  endfunction
+
   task automatic enter_mode(input bit bist);
     request_reset(RESET_CYCLES);
     @(posedge clk);
@@ -2299,10 +2345,10 @@ module txsched_tb;
     expect_error(1'b0, REG_CONN_WORD, "CONN_WORD in BIST mode");
     bist_session("clean", 32'h0, 32'h0);
 
-    // Stick one cell in column B, row 0 of every bank, which names macros 1, 5, 9 and so on.
+    // Stick one cell in column B, row 0 of every bank.
     enter_mode(1'b1);
     txsched_sram_fault_pkg::arm("u_conn_b0.u_macro", 37, 5, 1'b1);
-    bist_session("connection macros of row 0, column B", 32'h2222_2222, 32'h0);
+    bist_session("connection macros of row 0, column B", row0_b_macros(), 32'h0);
 
     // stick one cell in group macro 39 (port 2, column T)
     enter_mode(1'b1);
@@ -2330,13 +2376,57 @@ module txsched_tb;
     check_counters();
   endtask
 
+  // doorbell after the grant of its own packet
+
+  // The engine names the second packet before the host rings for it, and the doorbell arrives
+  // while the connection is PENDING after that packet's grant. Every grant must name a queued
+  // packet, so a second grant of the packet fails this test.
+  task automatic test_late_doorbell();
+    int c;
+    longint when;
+    longint grants;
+    power_up(1'b0);
+    phantom_allowed = 1'b0;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 8);
+    credit_return_delay = 6;
+    c = conn_number(1, 2, 17);
+    add_conn(c, group_number(1, 17), RATE_MAX, 15, 200, 300);
+    settle_rates();
+
+    // first packet, with the second visible to the engine before its doorbell
+    head_delay_fixed[c] = 3;
+    new_packet(c, 200, cycle);
+    while (queue_count(c) == 0) @(posedge clk);
+    early_packet(c, 300, cycle + 100000);
+    wait_grant(c, 400, when);
+    $display("first packet granted at cycle %0d", when);
+
+    // the update names the second packet, which is granted before its doorbell
+    head_delay_fixed[c] = 40;
+    wait_grant(c, 400, when);
+    $display("second packet granted at cycle %0d, before its doorbell", when);
+
+    // ring while the connection is PENDING, ahead of the empty update
+    doorbell_fifo[0].not_before = cycle + 4;
+    grants = conn_grants[c];
+    wait_quiet(c, 600);
+    wait_cycles(300);
+    $display("%0d grants of connection %0d after the late doorbell", conn_grants[c] - grants, c);
+    if (conn_grants[c] != grants) begin
+      fail($sformatf("connection %0d granted %0d more times after its late doorbell", c, conn_grants[c] - grants));
+    end
+    check_counters();
+  endtask
+
   initial begin
     seed = 1;
+    banks = 4;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("banks=%d", banks));
     void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, %0d banks, clk period %0.4f ns", test_name, seed, banks, period_ns);
     case (test_name)
       "workload": test_workload();
       "bist": test_bist();
@@ -2349,6 +2439,7 @@ module txsched_tb;
       "drr": test_drr();
       "skew": test_skew();
       "ring": test_ring();
+      "late_doorbell": test_late_doorbell();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
