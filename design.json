@@ -5,6 +5,7 @@
     "rtl/txsched_bist_pkg.sv",
     "rtl/txsched.sv",
     "rtl/txsched_arb.sv",
+    "rtl/txsched_arb_append.sv",
     "rtl/txsched_arb_drr.sv",
     "rtl/txsched_arb_pick.sv",
     "rtl/txsched_bank.sv",
