@@ -21,7 +21,7 @@ SIM_TOP := txsched_tb
 SIM_RUNS := test=workload test=bist test=reset test=random,seed=1 test=random,seed=2 test=rate \
 	test=order test=lists test=latency test=drr test=skew test=ring
 
-.PHONY: sim sim-all verilator verilator-run verilator-all sim-clean
+.PHONY: sim sim-all verilator verilator-run verilator-all late-doorbell sim-clean
 
 $(SIM_DIR)/files.f: $(SIM_DESIGN) $(SIM_BENCH)
 	mkdir -p $(SIM_DIR)
@@ -70,6 +70,15 @@ verilator-all: $(SIM_DIR)/verilator/$(SIM_TOP)
 		echo "verilator $$run: $${verdict:-no verdict} in $$milliseconds ms"; \
 		[ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; echo "verilator: all runs in $$total ms"; exit $$status
+
+# Doorbell after the grant of its own packet, an open item outside the sign-off runs.
+# The run fails while the block grants such a packet twice.
+late-doorbell: $(SIM_DIR)/verilator/$(SIM_TOP)
+	@echo "verilator: test=late_doorbell"
+	@$(SIM_DIR)/verilator/$(SIM_TOP) +test=late_doorbell +period_ns=$(PERIOD_NS) \
+		> $(SIM_DIR)/verilator-late_doorbell.log 2>&1; \
+		cat $(SIM_DIR)/verilator-late_doorbell.log; \
+		tail -1 $(SIM_DIR)/verilator-late_doorbell.log | grep -qx 'BENCH PASS'
 
 sim-clean:
 	rm -rf $(SIM_DIR)
