@@ -143,6 +143,7 @@ bench:
 ci:
 	$(MAKE) bench
 	sh scripts/open_item.sh pacing $(MAKE) pacing
+	sh scripts/open_item.sh late_doorbell $(MAKE) -f tools/sim.mk late-doorbell SIM_DIR=build/tb
 	$(MAKE) pacing-negative
 	$(MAKE) place
 	sh scripts/open_item.sh floorplan $(MAKE) check-floorplan

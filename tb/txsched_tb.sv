@@ -948,6 +948,7 @@ module txsched_tb;
   int             passthrough_left;
   longint         ring_words_forwarded;
   longint         ring_responses;
+  bit             ring_passthrough_once;
 
   function automatic void ring_init();
     ring_passthrough_percent = 0;
@@ -971,6 +972,7 @@ module txsched_tb;
     passthrough_left = 0;
     ring_words_forwarded = 0;
     ring_responses = 0;
+    ring_passthrough_once = 1'b0;
   endfunction
 
   function automatic int ring_issue(input bit write, input logic [23:0] address, input logic [31:0] data);
@@ -1114,6 +1116,9 @@ module txsched_tb;
       end else if (ring_tx.size() > 0 && !ring_hold) begin
         ring_in_valid = 1'b1;
         ring_in_data = ring_tx.pop_front();
+      end else if (ring_passthrough_once) begin
+        ring_passthrough_once = 1'b0;
+        ring_passthrough();
       end else if (ring_passthrough_percent > 0 && $urandom_range(99, 0) < ring_passthrough_percent) begin
         ring_passthrough();
       end
@@ -1143,6 +1148,18 @@ module txsched_tb;
       kind = request_kind[id];
       data = request_data[id];
     end
+  endtask
+
+  // Send a write header alone, then another packet a few cycles later.
+  task automatic ring_write_split(input logic [23:0] address, output logic [1:0] kind);
+    int id;
+    logic [31:0] ignored;
+    id = ring_issue(1'b0, address, '0);
+    ring_tx[ring_tx.size() - 1] = ring_header(0, KIND_WRITE, address);
+    while (ring_tx.size() > 0) @(posedge ring_clk);
+    wait_ring_cycles(3);
+    ring_passthrough_once = 1'b1;
+    ring_wait(id, kind, ignored);
   endtask
 
   task automatic ring_read(input logic [23:0] address, output logic [1:0] kind, output logic [31:0] data);
@@ -1702,6 +1719,8 @@ module txsched_tb;
     longint start;
     int group;
     int deficit_conn;
+    int c_small;
+    int c_fast;
     power_up(1'b0);
     for (int p = 0; p < PORTS; p++) set_credits(p, 32);
     credit_return_delay = 6;
@@ -1767,6 +1786,23 @@ module txsched_tb;
     if (when - start < 4 * 8192 / 64) fail("head granted before its deficit covered the packet");
     if (when - start > 4 * 8192 / 64 + 200) fail("deficit-short head waited too long");
     expect_write(REG_LIST_QUANTUM, 32'd16383, "LIST_QUANTUM");
+
+    // A 64-byte group quantum lets the deficit of 16383-byte packets sink to its floor.
+    c_small = conn_number(3, 2, 44);
+    add_conn(c_small, group_number(3, 44), RATE_MAX, 15, 16383, 16383);
+    c_fast = conn_number(3, 1, 45);
+    add_conn(c_fast, group_number(3, 45), RATE_MAX, 3, 16383, 16383);
+    expect_write(REG_GROUP_QUANTUM + 24'(group_number(3, 44)), 32'd1, "GROUP_QUANTUM");
+    expect_write(REG_GROUP_QUANTUM + 24'(group_number(3, 45)), 32'd255, "GROUP_QUANTUM");
+    settle_rates();
+    for (int i = 0; i < 4; i++) new_packet(c_small, 16383, cycle);
+    wait_quiet(c_small, 2000);
+
+    // Each packet empties the bucket, so the head waits for tokens at the full rate.
+    start = cycle;
+    for (int i = 0; i < 16; i++) new_packet(c_fast, 16383, cycle);
+    wait_quiet(c_fast, 8000);
+    $display("16 packets of 16383 bytes at the full rate took %0d cycles", cycle - start);
     drain(20000);
     check_counters();
   endtask
@@ -2086,9 +2122,22 @@ module txsched_tb;
                   "GROUP_QUANTUM");
     end
 
+    // read back the quanta while visits use the group rows
+    for (int round = 0; round < 24; round++) begin
+      c = group_number(round % 4, 40 + (round / 4) % 2);
+      expect_write(REG_GROUP_QUANTUM + 24'(c), 32'(round + 1), "GROUP_QUANTUM");
+      wait_cycles(round % 5);
+      expect_read(REG_GROUP_QUANTUM + 24'(c), 32'(round + 1), "GROUP_QUANTUM");
+    end
+
     // connection words
     for (int p = 0; p < PORTS; p++) begin
       c = conn_number(p, 2 * p, 20);
+      ring_read(REG_CONN_WORD + 24'(4 * c), kind, data);
+      ring_read(REG_CONN_WORD + 24'(4 * c + 1), kind, value);
+      if (kind != KIND_OK || {value[1:0], data} > burst_tokens(conn_burst[c])) begin
+        fail($sformatf("CONN_WORD tokens of connection %0d read %h%h, above the bucket", c, value[1:0], data));
+      end
       ring_read(REG_CONN_WORD + 24'(4 * c + 1), kind, data);
       if (kind != KIND_OK || data[29:26] != conn_burst[c][3:0] || data[31:30] != 0) begin
         fail($sformatf("CONN_WORD A high of connection %0d reads kind %0d data %h", c, kind, data));
@@ -2109,6 +2158,15 @@ module txsched_tb;
     expect_error(1'b1, REG_ID, "write of ID");
     expect_error(1'b1, REG_BIST_DONE, "write of BIST_DONE");
     expect_error(1'b1, 24'h000007, "write of an unused address");
+    expect_error(1'b1, REG_DB_REFUSED, "write of DB_REFUSED");
+    expect_error(1'b1, REG_CC_REFUSED, "write of CC_REFUSED");
+    expect_error(1'b1, REG_HEAD_STALE, "write of HEAD_STALE");
+    expect_error(1'b1, REG_CONN_WORD + 24'd5, "write of CONN_WORD");
+    ring_passthrough_percent = 0;
+    ring_write_split(REG_LIST_QUANTUM, kind);
+    if (kind != KIND_ERROR) fail("write without its data word not answered with an error");
+    expect_read(REG_LIST_QUANTUM, 32'd16383, "LIST_QUANTUM after a write without data");
+    ring_passthrough_percent = 30;
     c = conn_number(1, 3, 20);
     refused_doorbell(c, group_number(2, 40), 64);
     refused_doorbell(c, conn_group[c], 0);
