@@ -295,20 +295,28 @@ stage       unit         work
 V0          arb          slot's port, DRR selects group G
 V1          arb          group macros of row ``port`` read at G, previous visit's writeback forwarded
 V2          banks        connection macros read at each head pointer, ``now - last``, rate Booth-recoded
-V3          banks        13 partial products of rate times elapsed, tokens and ``-length`` reduced to three rows
-V4          banks        last carry-save level, two 50-bit adds (refill and margin over the length)
-V5          arb, banks   credit check, round-robin pick, pointer update, saturated tokens, writeback, pick register loaded
-V6          all          fruitless count and sleep, removal link or appended word written, grant register loaded
+V3          banks        13 partial products of rate times elapsed and the tokens, reduced to five rows
+V4          banks        three carry-save levels each for refill and margin, low halves added, high halves for either carry
+V5          arb, banks   high halves selected, credit check, round-robin pick, pointer update, saturated tokens, writeback claimed, pick registered
+V6          all          writeback on the macro pins, fruitless count and sleep decided, grant register loaded
+V7          all          removal link or appended word on the macro pins, group count, fruitless count and sleep written
 =========== ============ ==========================================================
 
 The next visit of the same port starts V0 four cycles later, so its V1 meets
 this visit's V5 and its V2 follows. V2 to V5 is thus a loop of four cycles,
 and no stage can be added to it. Three forwards close the loop:
 
-* the group word written at V5 is forwarded into the next visit's V1 data;
+* the group word written at V5 is forwarded into the next visit's V1 data,
+  and the counts decided at V6 into its V2 copy of the word;
 * each bank's new head pointer is forwarded into its V2 read address;
-* a connection word written at V5, or appended in the cycle after V5, is
+* a connection word claimed at V5, which reaches the pins at V6, and a
+  removal link or appended word claimed at V6, which reaches them at V7, are
   forwarded into a V2 read of the same connection.
+
+Every connection macro write is claimed one cycle before it reaches the pins,
+and the pins are driven straight from a write register per row. Every read
+therefore applies, in order, the write of the cycle before, the write on the
+pins and the writes claimed in its own cycle.
 
 Each bank prepares both possible next read addresses during V5 (the head
 stays, or it rotates to its next), through the forward and BIST selects. The
@@ -320,16 +328,25 @@ Write ports
 ===========
 
 Every write to a macro uses the bit mask and writes only the fields that its
-writer changes. A connection macro row takes one write per cycle, granted in
-this order:
+writer changes. A connection macro row takes one write per cycle. The claims
+of a cycle are granted in this order, and the granted write is registered
+and reaches the pins in the next cycle:
 
-1. visit writeback (fixed timing at V5);
-2. the visit's second write in the cycle after V5, which is a removal's link
-   or a merged append's word;
-3. link and word of an append that runs alone;
+1. visit writeback (claimed at V5, on the pins at V6);
+2. the visit's second write, a removal's link or a merged append's word
+   (claimed at V6, on the pins at V7);
+3. link and word of an append that runs alone, which the bank registers from
+   the arbiter a cycle before it claims;
 4. doorbell and head-length updates, from one queue in arrival order, with a
    head-length update ahead of a doorbell of the same cycle;
 5. side writes of the rate unit (rate, init, scrub).
+
+The arbiter grants an append write only into a row that neither claim 1 nor
+claim 2 can take in the bank's claim cycle: the row of the port whose V5
+follows, and the row of the port at V5 if that bank's head may be removed or
+takes a merged append. The bank reports the first from a register (its head
+at V5 is neither VALID, PENDING nor HELD), so the grant never waits on a
+decision of the same cycle.
 
 At 8 banks the row is ``C[10]``, and the slot order alternates it every
 cycle, so each row of every bank has a free read and write slot every other
@@ -338,8 +355,12 @@ Lower claimants queue per bank and push back on their ports when full.
 Nothing is dropped.
 
 Group macro rows take the flag clear first, then the visit writeback at V5,
-the fruitless count, wake exponent and connection count at V6, an append that
-runs alone, and last ``GROUP_QUANTUM`` writes from the ring.
+the fruitless count, wake exponent and connection count decided at V6 and
+written from registers at V7, an append that runs alone, and last
+``GROUP_QUANTUM`` writes from the ring. The V7 write falls in the port's
+third slot phase, in which no append starts and no visit reads the row. A
+group put to sleep at V6 leaves the ready flags at V7, and the candidates of
+that cycle already leave it out.
 
 Hazards
 =======
@@ -359,9 +380,10 @@ Bank list of one
 ----------------
 
 With one connection in a bank list, the next visit reads at V2 the word that
-this visit writes at V5. The bank forwards the written fields into the read
-data. The same holds for every read, visit or side read, of a word with
-writes still queued: reads return the latest data.
+this visit claims at V5, while that write is on the pins. The bank forwards
+the written fields into the read data. The same holds for every read, visit,
+update or side read, of a word with writes claimed but not yet in the macro:
+reads return the latest data.
 
 Append to the group under visit
 -------------------------------
@@ -374,8 +396,9 @@ visit at V4, the append is merged into that visit:
 * the bank's head takes the new connection as its next pointer in its V5
   writeback, the word written anyway. The new connection therefore stands
   right behind the head, which is the tail after a rotation;
-* the appended word, whose next is the head's old next, is written in the
-  cycle after V5 with second claim, and forwarded to the next visit's V2;
+* the appended word, whose next is the head's old next, is claimed in the
+  cycle after V5 with second priority, reaches the pins at V7, and is
+  forwarded to the next visit's V2;
 * the tail, the count and the non-empty flag go into the visit's group
   writeback. An EMPTY head in the same bank rotates instead of being removed,
   and leaves at its next visit.
@@ -384,9 +407,12 @@ Otherwise appends run alone once no visit of the port holds their group. Up
 to four of one group, in different banks, start together. They read the group
 word, write tail, head, flags and count in one masked write, and send each
 bank the link into the old tail and the appended word (whose next is the old
-head), in free slots of the bank row. The group stays out of DRR selection
-until every write is done, and is then set active and woken. Two such batches
-of different groups can be in flight per port.
+head), in free slots of the bank row. The group word is registered in the
+append unit a cycle before it is requested. The group stays out of DRR
+selection until every write is granted, and is then set active and woken.
+A visit of the group reads its connections at least three cycles later, after
+the writes have reached the macros. Two such batches of different groups can
+be in flight per port.
 
 Updates that meet a visit
 -------------------------
@@ -733,6 +759,23 @@ arrival. Any logic on these paths would eat it, so each east port has a
 register beside its pin and nothing else. Credits are needed at the pick in
 the center, so they take a second cycle to get there.
 
+The pick registers the picked bank with every bank's head pointer and
+length at V5, and the grant fields are selected from them at V6 on their way
+to the east grant register. The grant therefore leaves in the same cycle as
+if the fields were formed at V5, and the credit-to-grant figures below hold.
+
+West edge
+---------
+
+The west ports have 375 ps (doorbells) and 335 ps (rate updates) outside the
+block, which leaves 433 and 473 ps inside after the uncertainty. Every west
+input goes into a register beside its pin before any logic, and ``db_ready``
+and ``cc_ready`` each come straight from one flip-flop, computed a cycle
+ahead. Behind the doorbell pin register, three skid entries and the intake
+register hold the doorbells, so ``db_ready`` can stay high through a single
+cycle of stall. The rate unit holds one update, so ``cc_ready`` is low while
+an update is in the pin register or held, and in the cycle after a transfer.
+
 V2 to V4
 --------
 
@@ -742,20 +785,29 @@ also spends 71 ps in clock to output, which leaves about 690 ps, or about 21
 levels of LVT gates at 32 ps. V2 starts at the macro instead, which gives its
 data 240 ps after the clock.
 
-========= ===================================================== ========== ==========
-stage     path                                                  total      margin
-========= ===================================================== ========== ==========
-V2        macro 240, wire 40, 24-bit subtract 290               621        187
-V3        flop 71, Booth select 70, five full-adder levels 450  642        166
-V4        flop 71, one full-adder level 90, 50-bit carry tree   468        340
-          256
-========= ===================================================== ========== ==========
+========= ======================================================= ========== ==========
+stage     path                                                    total      margin
+========= ======================================================= ========== ==========
+V2        macro 240, wire 40, three forward selects 100,           731        77
+          24-bit subtract 290
+V3        flop 71, Booth select 70, three full-adder levels 270    462        346
+V4        flop 71, three full-adder levels 270, 25-bit carry tree  612        196
+          220
+========= ======================================================= ========== ==========
 
-Totals include setup and OCV, and margins are against 808 ps, all in ps. V2
-leaves its margin for the distance from the macros to the bank logic, about
-40 um. The Booth recoding of the rate runs beside the subtraction. The two
-adds of V4 run side by side, and the compare with the burst and the
-eligibility decision wait for V5.
+Totals include setup and OCV, and margins are against 808 ps, all in ps. The
+placed full-adder cells of the kit take 110 to 150 ps a level rather than 90,
+which the margins of V3 and V4 must cover. V2 leaves its margin for the
+distance from the macros to the bank logic, about 40 um, and takes ``now``
+from a register in the bank. The read row is selected by one-hot registers,
+one copy per 16 bits of the word. The Booth recoding of the rate runs beside
+the subtraction, and elapsed is held in three copies so that no register
+drives more than five digit selects. The three adds of V4 (refill, margin
+and the negated margin for the wait exponent) run side by side, each split
+into a low half and two high halves, so V5 adds only a select on the
+registered carry before the eligibility decision. The compare with the burst
+and the saturated tokens end at the write registers, so they have all of
+V5.
 
 V5 round trip
 -------------
@@ -782,7 +834,8 @@ margin against 833 ps              229
 
 Everything else on the address path (forward select, BIST select, both
 candidate addresses) is computed during V5 beside the round trip, so only the
-last select lies on it.
+last select lies on it. The write data of the visit depends on the picked bit
+too, but it ends at the write register and reaches the pins at V6.
 
 Credit to grant
 ---------------

@@ -54,19 +54,19 @@ module txsched
   logic              core_rst_n;
   logic              clearing;
   logic [TIME_W-1:0] now;
+  logic [TIME_W-1:0] now_next;
   logic              core_ready;
 
   // arbiter and bank links
-  logic [1:0]                         visit_port;
   logic                               v1_valid;
   logic                               v1_same;
   logic [BANKS-1:0][PTR_W-1:0]        v1_head;
   logic [BANKS-1:0]                   v1_nonempty;
   logic [BANKS-1:0][PTR_W-1:0]        v2_tail;
   logic [BANKS-1:0]                   v5_pick;
-  logic [BANKS-1:0]                   mg_valid;
-  logic [PTR_W-1:0]                   mg_ptr;
-  logic [LEN_W-1:0]                   mg_length;
+  logic [BANKS-1:0]                   mg4_valid;
+  logic [PTR_W-1:0]                   mg4_ptr;
+  logic [LEN_W-1:0]                   mg4_length;
   logic [BANKS-1:0][LEN_W-1:0]        ev_length;
   logic [BANKS-1:0][PTR_W-1:0]        ev_next;
   logic [BANKS-1:0]                   ev_single;
@@ -74,6 +74,7 @@ module txsched
   logic [BANKS-1:0]                   ev_dshort;
   logic [BANKS-1:0][4:0]              ev_wait;
   logic [BANKS-1:0]                   ev_touched;
+  logic [BANKS-1:0]                   ev_gone;
   logic [BANKS-1:0]                   aw_valid;
   logic [BANKS-1:0]                   aw_word;
   logic [BANKS-1:0][1:0]              aw_port;
@@ -179,12 +180,12 @@ module txsched
   );
 
   // count core cycles
+  // The banks and the arbiter keep their own registers of now_next, equal
+  // to now in every cycle, so the count does not cross the block.
+  assign now_next = core_rst_n ? now + 1'b1 : '0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      now <= '0;
-    end else begin
-      now <= now + 1'b1;
-    end
+    now <= now_next;
   end
 
   // flag the core ready for register access
@@ -308,7 +309,7 @@ module txsched
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .clearing      (clearing),
-    .now           (now),
+    .now_next      (now_next),
     .list_quantum  (list_quantum),
     .credit_avail  (credit_avail),
     .app_valid     (app_valid),
@@ -327,16 +328,15 @@ module txsched
     .pick_conn     (pick_conn),
     .pick_group    (pick_group),
     .pick_length   (pick_length),
-    .visit_port    (visit_port),
     .v1_valid      (v1_valid),
     .v1_same       (v1_same),
     .v1_head       (v1_head),
     .v1_nonempty   (v1_nonempty),
     .v2_tail       (v2_tail),
     .v5_pick       (v5_pick),
-    .mg_valid      (mg_valid),
-    .mg_ptr        (mg_ptr),
-    .mg_length     (mg_length),
+    .mg4_valid     (mg4_valid),
+    .mg4_ptr       (mg4_ptr),
+    .mg4_length    (mg4_length),
     .ev_length     (ev_length),
     .ev_next       (ev_next),
     .ev_single     (ev_single),
@@ -344,6 +344,7 @@ module txsched
     .ev_dshort     (ev_dshort),
     .ev_wait       (ev_wait),
     .ev_touched    (ev_touched),
+    .ev_gone       (ev_gone),
     .rm_valid      (rm_valid),
     .aw_valid      (aw_valid),
     .aw_word       (aw_word),
@@ -371,18 +372,17 @@ module txsched
     ) u_bank (
       .clk           (clk),
       .core_rst_n    (core_rst_n),
-      .now           (now),
+      .now_next      (now_next),
       .list_quantum  (list_quantum),
-      .visit_port    (visit_port),
       .v1_valid      (v1_valid),
       .v1_same       (v1_same),
       .v1_head       (v1_head[bank]),
       .v1_nonempty   (v1_nonempty[bank]),
       .v2_tail       (v2_tail[bank]),
       .v5_pick       (v5_pick[bank]),
-      .mg_valid      (mg_valid[bank]),
-      .mg_ptr        (mg_ptr),
-      .mg_length     (mg_length),
+      .mg4_valid     (mg4_valid[bank]),
+      .mg4_ptr       (mg4_ptr),
+      .mg4_length    (mg4_length),
       .ev_length     (ev_length[bank]),
       .ev_next       (ev_next[bank]),
       .ev_single     (ev_single[bank]),
@@ -390,6 +390,7 @@ module txsched
       .ev_dshort     (ev_dshort[bank]),
       .ev_wait       (ev_wait[bank]),
       .ev_touched    (ev_touched[bank]),
+      .ev_gone       (ev_gone[bank]),
       .rm_valid      (rm_valid[bank]),
       .rm_conn       (rm_conn[bank]),
       .aw_valid      (aw_valid[bank]),

@@ -10,7 +10,7 @@ module txsched_arb
   input  logic                          clk,
   input  logic                          core_rst_n,
   output logic                          clearing,
-  input  logic [TIME_W-1:0]             now,
+  input  logic [TIME_W-1:0]             now_next,
   output logic [LEN_W-1:0]              list_quantum,
   input  logic [PORTS-1:0]              credit_avail,
 
@@ -37,16 +37,15 @@ module txsched_arb
   output logic [LEN_W-1:0]              pick_length,
 
   // visit slots to the banks
-  output logic [1:0]                    visit_port,
   output logic                          v1_valid,
   output logic                          v1_same,
   output logic [BANKS-1:0][PTR_W-1:0]   v1_head,
   output logic [BANKS-1:0]              v1_nonempty,
   output logic [BANKS-1:0][PTR_W-1:0]   v2_tail,
   output logic [BANKS-1:0]              v5_pick,
-  output logic [BANKS-1:0]              mg_valid,
-  output logic [PTR_W-1:0]              mg_ptr,
-  output logic [LEN_W-1:0]              mg_length,
+  output logic [BANKS-1:0]              mg4_valid,
+  output logic [PTR_W-1:0]              mg4_ptr,
+  output logic [LEN_W-1:0]              mg4_length,
 
   // head results from the banks
   input  logic [BANKS-1:0][LEN_W-1:0]   ev_length,
@@ -56,6 +55,7 @@ module txsched_arb
   input  logic [BANKS-1:0]              ev_dshort,
   input  logic [BANKS-1:0][4:0]         ev_wait,
   input  logic [BANKS-1:0]              ev_touched,
+  input  logic [BANKS-1:0]              ev_gone,
   input  logic [BANKS-1:0]              rm_valid,
 
   // append writes to the banks
@@ -161,6 +161,11 @@ module txsched_arb
   logic [1:0]          port2;
   logic [1:0]          port_next;
   logic [5:0]          clear_index;
+  logic [1:0]          slot_next;
+  logic [PORTS-1:0]    port1_hot;
+  logic [PORTS-1:0]    port_next_hot;
+  logic [PORTS-1:0]    append_row_free;
+  logic [PORTS-1:0]    append_row_second;
 
   // per group flops
   logic [255:0]        active;
@@ -243,8 +248,16 @@ module txsched_arb
   logic [WORD_W-1:0]   wb_mask_q;
   logic [BANKS-1:0]    new_nonempty;
   logic signed [15:0]  new_deficit;
-  logic [BANKS-1:0]    v6_busy;
-  logic [ROW_W-1:0]    v6_row;
+  logic [BANKS-1:0]    second_busy;
+  logic [BANKS-1:0]    mg_valid;
+  logic [PTR_W-1:0]    mg_ptr;
+  logic [LEN_W-1:0]    mg_length;
+
+  // grant fields, formed at V6 from the registered pick
+  logic [BANK_W-1:0]   p6_bank;
+  logic [1:0]          p6_port;
+  logic [PTR_W-1:0]    p6_head [BANKS];
+  logic [LEN_W-1:0]    p6_length [BANKS];
 
   // V6
   logic [4:0]          least_wait;
@@ -257,6 +270,21 @@ module txsched_arb
   logic                v6_sleep;
   logic [WORD_W-1:0]   v6_q;
   logic [WORD_W-1:0]   v6_mask_q;
+  logic                a6_recount;
+
+  // V7, group word write and sleep from registers
+  logic                a7_valid;
+  logic [GROUP_W-1:0]  a7_group;
+  logic [WORD_W-1:0]   a7_q;
+  logic                a7_sleep;
+  logic [2:0]          a7_class;
+  logic                a7_mark;
+
+  // local cycle count and early DRR state of the next slot's port
+  logic [TIME_W-1:0]   now;
+  logic [5:0]          current_early;
+  logic [63:0]         above_early;
+  logic                keep_early;
 
   // wake events, registered
   logic [2:0]          event_valid;
@@ -395,7 +423,25 @@ module txsched_arb
   assign port1 = slot_port(slot - 2'd1);
   assign port2 = slot_port(slot - 2'd2);
   assign port_next = slot_port(slot + 2'd1);
-  assign visit_port = port1;
+
+  // Decode the slot's ports a cycle ahead into one-hot registers
+  // They select the group macro rows and the bank rows of appends, and a
+  // decode of the slot count alone would drive all of these selects.
+  assign slot_next = core_rst_n ? slot + 2'd1 : 2'd0;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      port1_hot[q] <= slot_port(slot_next - 2'd1) == 2'(q);
+      port_next_hot[q] <= slot_port(slot_next + 2'd1) == 2'(q);
+      append_row_free[q] <= bank_row(2'(q)) != bank_row(slot_port(slot_next));
+      append_row_second[q] <= bank_row(2'(q)) == bank_row(slot_port(slot_next - 2'd1));
+    end
+  end
+
+  // Keep a copy of the cycle count beside the group flops
+  always_ff @(posedge clk) begin
+    now <= now_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -420,6 +466,11 @@ module txsched_arb
         end
       end
     end
+
+    // A group put to sleep at V7 is still ready in this cycle
+    if (a7_sleep) begin
+      candidates_next[a7_group[5:0]] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -430,14 +481,33 @@ module txsched_arb
     end
   end
 
-  // Use the V4 deficit when the current group's first visit is still in flight
-  assign v0_deficit_positive = (a4.valid && a4.group == {port0, current[port0]})
-                             ? (a4_deficit > 16'sd0) : deficit_positive[port0];
-  assign keep_allowed = found_eligible[port0] & v0_deficit_positive;
+  // Prepare the next slot's current group, its split mask and the keep rule
+  // Only the visits of other ports change these in the cycle before, so
+  // they can be registered a cycle ahead. The V4 deficit is used when the
+  // current group's first visit is still in flight, and here it is at V3.
+  assign v0_deficit_positive = (a3.valid && a3.group == {port_next, current[port_next]})
+                             ? (a3_deficit > 16'sd0) : deficit_positive[port_next];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      current_early <= 6'd63;
+      above_early <= '0;
+      keep_early <= 1'b0;
+    end else begin
+      current_early <= current[port_next];
+      for (int i = 0; i < 64; i++) begin
+        above_early[i] <= 6'(i) > current[port_next];
+      end
+      keep_early <= found_eligible[port_next] & v0_deficit_positive;
+    end
+  end
+
+  assign keep_allowed = keep_early;
 
   txsched_arb_drr u_drr (
     .candidates   (candidates),
-    .current      (current[port0]),
+    .current      (current_early),
+    .above_mask   (above_early),
     .keep_allowed (keep_allowed),
     .found        (v0_found),
     .group        (v0_group),
@@ -516,8 +586,12 @@ module txsched_arb
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      v1_head[b] = rd_h[port1][b*PTR_W +: PTR_W];
-      v1_nonempty[b] = rd_q[port1][Q_NONEMPTY + b];
+      v1_head[b] = '0;
+      v1_nonempty[b] = 1'b0;
+      for (int q = 0; q < PORTS; q++) begin
+        v1_head[b] = v1_head[b] | (rd_h[q][b*PTR_W +: PTR_W] & {PTR_W{port1_hot[q]}});
+        v1_nonempty[b] = v1_nonempty[b] | (rd_q[q][Q_NONEMPTY + b] & port1_hot[q]);
+      end
       v2_tail[b] = snap_t[port2][b*PTR_W +: PTR_W];
     end
   end
@@ -576,6 +650,15 @@ module txsched_arb
     mg_valid = '0;
     mg_valid[a5_merge_bank] = a5_merge;
   end
+
+  // Send the merge to the banks at V4, which register it beside their macros
+  always_comb begin
+    mg4_valid = '0;
+    mg4_valid[app_merge_conn[port0][BANK_W-1:0]] = merge_hit;
+  end
+
+  assign mg4_ptr = app_merge_conn[port0][8:BANK_W];
+  assign mg4_length = app_merge_length[port0];
 
   assign mg_ptr = a5_merge_ptr;
   assign mg_length = a5_merge_length;
@@ -663,27 +746,25 @@ module txsched_arb
     end
   end
 
+  // Register the picked bank with every head, and form the grant at V6
+  // The grant register of the east edge loads these fields at V6, so the
+  // grant leaves at the same cycle as if they were formed at V5.
   always_ff @(posedge clk) begin
-    if (|granted) begin
-      pick_port <= port1;
-      pick_group <= a5_group;
-      pick_conn <= {port1, v5_h[int'(picked_bank)*PTR_W +: PTR_W], picked_bank};
-      pick_length <= a5_length[picked_bank];
+    p6_bank <= picked_bank;
+    p6_port <= port1;
+    for (int b = 0; b < BANKS; b++) begin
+      p6_head[b] <= v5_h[b*PTR_W +: PTR_W];
+      p6_length[b] <= a5_length[b];
     end
   end
 
-  // Reserve the banks whose V6 write comes next cycle
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      v6_busy <= '0;
-    end else begin
-      v6_busy <= rm_valid | mg_valid;
-    end
-  end
+  assign pick_port = p6_port;
+  assign pick_group = a6_group;
+  assign pick_conn = {p6_port, p6_head[p6_bank], p6_bank};
+  assign pick_length = p6_length[p6_bank];
 
-  always_ff @(posedge clk) begin
-    v6_row <= bank_row(port1);
-  end
+  // Mark the banks whose V5 may claim their row again at V7, for a removal link or an appended word
+  assign second_busy = ev_gone | mg_valid;
 
   always_ff @(posedge clk) begin
     logic [BANK_W:0] removed;
@@ -721,7 +802,7 @@ module txsched_arb
   always_comb begin
     if (v6_progress) begin
       v6_fruitless = 10'd0;
-    end else if (recount[a6_group]) begin
+    end else if (a6_recount) begin
       v6_fruitless = 10'd1;
     end else if (a6_fruitless == COUNT_MAX) begin
       v6_fruitless = COUNT_MAX;
@@ -732,6 +813,36 @@ module txsched_arb
   assign v6_wake = v6_progress ? WAKE_NONE : (least_wait < a6_wake ? least_wait : a6_wake);
   assign v6_woken = woken_now(a6_woken, a6_group, event_valid, event_group[0], event_group[1], event_group[2]) | a6_append;
   assign v6_sleep = a6_valid & ~v6_progress & ~v6_woken & (v6_fruitless >= v6_count);
+
+  // Read the recount flag of the V5 group as it will be at V6
+  always_ff @(posedge clk) begin
+    logic set;
+    set = woken_now(1'b0, a5_group, event_valid, event_group[0], event_group[1], event_group[2])
+        | (a6_valid & a6_append & (a6_group == a5_group));
+    for (int q = 0; q < PORTS; q++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (app_finish[q][s] && app_blocked_group[q][s] == a5_group) begin
+          set = 1'b1;
+        end
+      end
+    end
+    a6_recount <= (recount[a5_group] & ~(a6_valid & (a6_group == a5_group))) | set;
+  end
+
+  // Register the V6 results, which are written and applied at V7
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      a7_valid <= 1'b0;
+      a7_sleep <= 1'b0;
+    end else begin
+      a7_valid <= a6_valid;
+      a7_sleep <= v6_sleep;
+    end
+    a7_group <= a6_group;
+    a7_q <= v6_q;
+    a7_class <= wake_class(v6_wake);
+    a7_mark <= timer_bit(now, wake_class(v6_wake));
+  end
 
   always_comb begin
     v6_q = '0;
@@ -803,9 +914,9 @@ module txsched_arb
           end
         end
       end
-      if (v6_sleep) begin
-        ready[a6_group] <= 1'b0;
-        timer_class[a6_group] <= wake_class(v6_wake);
+      if (a7_sleep) begin
+        ready[a7_group] <= 1'b0;
+        timer_class[a7_group] <= a7_class;
       end
       for (int g = 0; g < 256; g++) begin
         if (set_ready[g]) begin
@@ -825,8 +936,8 @@ module txsched_arb
   end
 
   always_ff @(posedge clk) begin
-    if (v6_sleep) begin
-      timer_mark[a6_group] <= timer_bit(now, wake_class(v6_wake));
+    if (a7_sleep) begin
+      timer_mark[a7_group] <= a7_mark;
     end
   end
 
@@ -911,12 +1022,14 @@ module txsched_arb
   // Group writes of appends wait for the visit writebacks of their row
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
-      app_write_grant[q] = app_write_request[q] && !clearing && !(2'(q) == port1 && a5_valid)
-                         && !(2'(q) == port2 && a6_valid);
+      app_write_grant[q] = app_write_request[q] && !clearing && !(port1_hot[q] && a5_valid)
+                         && !(port_next_hot[q] && a7_valid);
     end
   end
 
-  // Give each bank to the first waiting job whose row is free there
+  // Give each bank to the first waiting job whose row is free there in the next cycle
+  // The bank registers the job and claims its row a cycle later, when the
+  // visit writeback of port0's V5 and a V7 write of port1's V5 may hold rows.
   always_comb begin
     aw_valid = '0;
     aw_word = '0;
@@ -931,8 +1044,8 @@ module txsched_arb
       for (int j = 0; j < JOBS; j++) begin
         logic [BANK_W-1:0] bank;
         bank = job_bank[q][j];
-        if (job_request[q][j] && !aw_valid[bank] && bank_row(2'(q)) != bank_row(port1)
-            && !(v6_busy[bank] && v6_row == bank_row(2'(q)))) begin
+        if (job_request[q][j] && !aw_valid[bank] && append_row_free[q]
+            && !(second_busy[bank] && append_row_second[q])) begin
           aw_valid[bank] = 1'b1;
           aw_word[bank] = job_word[q][j];
           aw_port[bank] = 2'(q);
@@ -952,7 +1065,7 @@ module txsched_arb
   assign reg_read_go = reg_state == R_READ && !clearing && !(port0 == reg_group[7:6] && v0_found)
                      && !app_read[reg_group[7:6]];
   assign reg_write_go = reg_state == R_WRITE && !clearing && !(port1 == reg_group[7:6] && a5_valid)
-                      && !(port2 == reg_group[7:6] && a6_valid) && !app_write_grant[reg_group[7:6]];
+                      && !(port_next == reg_group[7:6] && a7_valid) && !app_write_grant[reg_group[7:6]];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -1023,7 +1136,7 @@ module txsched_arb
     end
   end
 
-  // Write the flag clear, V5, V6, an append, then the ring
+  // Write the flag clear, V5, V7, an append, then the ring
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
       wr_en_h[q] = 1'b0;
@@ -1045,7 +1158,7 @@ module txsched_arb
         wr_mask_h[q] = '1;
         wr_mask_t[q] = '1;
         wr_mask_q[q] = '1;
-      end else if (2'(q) == port1 && a5_valid) begin
+      end else if (port1_hot[q] && a5_valid) begin
         wr_en_h[q] = 1'b1;
         wr_en_t[q] = 1'b1;
         wr_en_q[q] = 1'b1;
@@ -1056,10 +1169,10 @@ module txsched_arb
         wr_mask_h[q] = wb_mask_h;
         wr_mask_t[q] = wb_mask_t;
         wr_mask_q[q] = wb_mask_q;
-      end else if (2'(q) == port2 && a6_valid) begin
+      end else if (port_next_hot[q] && a7_valid) begin
         wr_en_q[q] = 1'b1;
-        wr_addr[q] = a6_group[5:0];
-        wr_data_q[q] = v6_q;
+        wr_addr[q] = a7_group[5:0];
+        wr_data_q[q] = a7_q;
         wr_mask_q[q] = v6_mask_q;
       end else if (app_write_grant[q]) begin
         wr_en_h[q] = |app_mask_h[q];

@@ -95,6 +95,15 @@ module txsched_arb_append
   logic [GROUP_W-1:0] next_group [QUEUE];
   logic [LEN_W-1:0]   next_length [QUEUE];
   logic               write_slot;
+  logic               word_request;
+  logic [WORD_W-1:0]  word_h;
+  logic [WORD_W-1:0]  word_t;
+  logic [WORD_W-1:0]  word_q;
+  logic [WORD_W-1:0]  word_mask_h;
+  logic [WORD_W-1:0]  word_mask_t;
+  logic [WORD_W-1:0]  word_mask_q;
+  logic               held_request;
+  logic               held_slot;
 
   // batches in progress, one group each
   logic [1:0]         state [SLOTS];
@@ -266,7 +275,7 @@ module txsched_arb_append
           job_word_todo[s][j] <= job_valid[s][j];
         end
       end else begin
-        if (write_grant && write_slot == 1'(s)) begin
+        if (write_grant && held_slot == 1'(s)) begin
           group_todo[s] <= 1'b0;
         end
         for (int j = 0; j < JOBS; j++) begin
@@ -284,32 +293,52 @@ module txsched_arb_append
 
   // Group word of one slot with new tails, heads of empty lists, flags and count
   assign write_slot = ~((state[0] == S_WRITE) & group_todo[0]);
-  assign write_request = ((state[0] == S_WRITE) & group_todo[0]) | ((state[1] == S_WRITE) & group_todo[1]);
-  assign write_addr = group[write_slot][5:0];
+  assign word_request = ((state[0] == S_WRITE) & group_todo[0]) | ((state[1] == S_WRITE) & group_todo[1]);
+
+  // Register the word a cycle before it is requested
+  // The fields of a slot stay fixed while it writes, so the registered word
+  // is current for as long as its slot still has the group write to do.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      held_request <= 1'b0;
+    end else begin
+      held_request <= word_request;
+    end
+    held_slot <= write_slot;
+    write_addr <= group[write_slot][5:0];
+    write_h <= word_h;
+    write_t <= word_t;
+    write_q <= word_q;
+    write_mask_h <= word_mask_h;
+    write_mask_t <= word_mask_t;
+    write_mask_q <= word_mask_q;
+  end
+
+  assign write_request = held_request & (state[held_slot] == S_WRITE) & group_todo[held_slot];
 
   always_comb begin
-    write_h = '0;
-    write_t = '0;
-    write_q = '0;
-    write_mask_h = '0;
-    write_mask_t = '0;
-    write_mask_q = '0;
+    word_h = '0;
+    word_t = '0;
+    word_q = '0;
+    word_mask_h = '0;
+    word_mask_t = '0;
+    word_mask_q = '0;
     for (int j = 0; j < JOBS; j++) begin
       logic [BANK_W-1:0] bank;
       bank = bank_of(job_conn[write_slot][j]);
       if (job_valid[write_slot][j]) begin
-        write_t[int'(bank) * PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
-        write_mask_t[int'(bank) * PTR_W +: PTR_W] = '1;
-        write_q[Q_NONEMPTY + int'(bank)] = 1'b1;
-        write_mask_q[Q_NONEMPTY + int'(bank)] = 1'b1;
+        word_t[int'(bank) * PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
+        word_mask_t[int'(bank) * PTR_W +: PTR_W] = '1;
+        word_q[Q_NONEMPTY + int'(bank)] = 1'b1;
+        word_mask_q[Q_NONEMPTY + int'(bank)] = 1'b1;
         if (!job_listed[write_slot][j]) begin
-          write_h[int'(bank) * PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
-          write_mask_h[int'(bank) * PTR_W +: PTR_W] = '1;
+          word_h[int'(bank) * PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
+          word_mask_h[int'(bank) * PTR_W +: PTR_W] = '1;
         end
       end
     end
-    write_q[Q_COUNT +: 10] = count[write_slot];
-    write_mask_q[Q_COUNT +: 10] = '1;
+    word_q[Q_COUNT +: 10] = count[write_slot];
+    word_mask_q[Q_COUNT +: 10] = '1;
   end
 
   // Link each connection behind its tail, then write its word closing the circle

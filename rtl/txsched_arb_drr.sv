@@ -3,6 +3,7 @@
 module txsched_arb_drr (
   input  logic [63:0] candidates,
   input  logic [5:0]  current,
+  input  logic [63:0] above_mask,
   input  logic        keep_allowed,
   output logic        found,
   output logic [5:0]  group,
@@ -18,11 +19,7 @@ module txsched_arb_drr (
   assign keep = keep_allowed & candidates[current];
 
   // Split the candidates at the current group
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      above[i] = candidates[i] & (6'(i) > current);
-    end
-  end
+  assign above = candidates & above_mask;
 
   // Find the lowest candidate above, then the lowest overall
   always_comb begin

@@ -11,20 +11,19 @@ module txsched_bank
 ) (
   input  logic                  clk,
   input  logic                  core_rst_n,
-  input  logic [TIME_W-1:0]     now,
+  input  logic [TIME_W-1:0]     now_next,
   input  logic [LEN_W-1:0]      list_quantum,
 
   // visit slots from the arbiter
-  input  logic [1:0]            visit_port,
   input  logic                  v1_valid,
   input  logic                  v1_same,
   input  logic [PTR_W-1:0]      v1_head,
   input  logic                  v1_nonempty,
   input  logic [PTR_W-1:0]      v2_tail,
   input  logic                  v5_pick,
-  input  logic                  mg_valid,
-  input  logic [PTR_W-1:0]      mg_ptr,
-  input  logic [LEN_W-1:0]      mg_length,
+  input  logic                  mg4_valid,
+  input  logic [PTR_W-1:0]      mg4_ptr,
+  input  logic [LEN_W-1:0]      mg4_length,
 
   // head results to the arbiter
   output logic [LEN_W-1:0]      ev_length,
@@ -34,6 +33,7 @@ module txsched_bank
   output logic                  ev_dshort,
   output logic [4:0]            ev_wait,
   output logic                  ev_touched,
+  output logic                  ev_gone,
 
   // removal notice
   output logic                  rm_valid,
@@ -82,7 +82,7 @@ module txsched_bank
   localparam int ROW_W = LOC_W - ADDR_W;
   localparam int AB_W = 2 * WORD_W;
   localparam int SUM_W = 50;
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 14;
   localparam int B_SPARE_LO = B_NEXT_LO + PTR_W;
 
   // fields of the {B, A} word pair
@@ -240,6 +240,14 @@ module txsched_bank
   logic [WORD_W-1:0]     wr_mask_a [ROWS];
   logic [WORD_W-1:0]     wr_mask_b [ROWS];
 
+  // local slot count, cycle count and merged append
+  logic [1:0]            slot;
+  logic [1:0]            visit_port;
+  logic [TIME_W-1:0]     now;
+  logic                  mg_valid;
+  logic [PTR_W-1:0]      mg_ptr;
+  logic [LEN_W-1:0]      mg_length;
+
   // row schedule
   logic [ADDR_W-1:0]     visit_word_early;
   logic [ADDR_W-1:0]     next_word5;
@@ -257,6 +265,7 @@ module txsched_bank
   head_t                 v2_head;
   head_t                 v3_head;
   head_t                 v4_head;
+  head_t                 v5_head;
   logic [TOKEN_W-1:0]    s5_burst_less;
   logic [SUM_W-1:0]      fill;
   logic [SUM_W-1:0]      margin;
@@ -291,16 +300,19 @@ module txsched_bank
   logic [5:0]            short_top;
   logic [6:0]            wait_raw;
 
-  // last write of every row
+  // write registers on the macro pins, and the write of the cycle before
+  write_t                wr_reg [ROWS];
+  logic                  wr_reg_en_a [ROWS];
+  logic                  wr_reg_en_b [ROWS];
   write_t                last_write [ROWS];
 
   // update queue and update stage
   update_t               queue [QUEUE_DEPTH];
-  logic [2:0]            queue_count;
+  logic [3:0]            queue_count;
   logic                  hdu_push;
   update_t               incoming_hdu;
   update_t               incoming_dbu;
-  logic [2:0]            queue_base;
+  logic [3:0]            queue_base;
   logic                  dbu_push;
   logic                  op_issue;
   loc_t                  op_read_loc;
@@ -316,6 +328,7 @@ module txsched_bank
   logic                  op_hit3;
   logic                  op_hit4;
   logic                  op_hit5;
+  rule_t                 op_own;
   rule_t                 op_result;
   logic                  op_merge;
   logic                  op_write;
@@ -353,9 +366,44 @@ module txsched_bank
   logic                  claim_side [ROWS];
   write_t                row_write [ROWS];
   write_t                append_write;
-  loc_t      append_loc;
+  loc_t                  append_loc;
+  logic                  aw_q_valid;
+  logic                  aw_q_word;
+  logic [1:0]            aw_q_port;
+  logic [PTR_W-1:0]      aw_q_ptr;
+  logic [PTR_W-1:0]      aw_q_next;
+  logic [LEN_W-1:0]      aw_q_length;
+  logic [ROWS-1:0]       s2_row_hot [8];
   write_t                op_write_word;
   write_t                side_write_word;
+
+  // Keep copies of the slot count and the cycle count beside the macros
+  // Both equal those of the arbiter and the top in every cycle, so the
+  // bank needs no wire from the center for them.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    now <= now_next;
+  end
+
+  assign visit_port = slot_port(slot - 2'd1);
+
+  // Register the merged append next to the macros
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      mg_valid <= 1'b0;
+    end else begin
+      mg_valid <= mg4_valid;
+    end
+    mg_ptr <= mg4_ptr;
+    mg_length <= mg4_length;
+  end
 
   assign visit_word_early = ADDR_W'({visit_port, visit_ptr_early});
   assign next_word5 = ADDR_W'({visit_port, s5.next});
@@ -511,19 +559,35 @@ module txsched_bank
     end
   end
 
+  // Register the read row one-hot, in one copy per 16 bits of the word,
+  // because a single select would drive all 128 bits of every row.
   always_ff @(posedge clk) begin
     s2_loc <= {visit_port, visit_ptr};
+    for (int copy = 0; copy < 8; copy++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        s2_row_hot[copy][r] <= visit_row == ROW_W'(r);
+      end
+    end
   end
 
   // ------------------------------------------------------------------
   // V2, read data with the writes it missed, then evaluation
 
-  // Forward the V5 write of the read cycle and the V6 write of this cycle
+  // Forward the writes of the read cycle and of this cycle, and the V6 write
+  // The visit writeback of V5 reaches the pins at V6, and the removal link or
+  // appended word of V6 at V7, so the next visit's V2 meets both in flight.
   always_comb begin
     logic [ROW_W-1:0] row;
     row = s2_loc.row;
-    v2_data = {rd_b[row], rd_a[row]};
+    v2_data = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int copy = 0; copy < 8; copy++) begin
+        v2_data[16*copy +: 16] = v2_data[16*copy +: 16]
+                               | (16'({rd_b[r], rd_a[r]} >> (16 * copy)) & {16{s2_row_hot[copy][r]}});
+      end
+    end
     v2_data = overlay(v2_data, last_write[row], s2_loc.word);
+    v2_data = overlay(v2_data, wr_reg[row], s2_loc.word);
     if (s6_row == row) begin
       v2_data = overlay(v2_data, s6, s2_loc.word);
     end
@@ -554,6 +618,7 @@ module txsched_bank
     .length       (v2_head.length),
     .fill         (fill),
     .margin       (margin),
+    .short_by     (short_by),
     .rate_ceiling (rate_ceiling),
     .rate_zero    (rate_zero)
   );
@@ -570,12 +635,16 @@ module txsched_bank
     if (op_hit3 && op_done) begin
       v4_head = merge_head(s3, op_result.state, op_result.length, op_result.state_set, op_result.length_set);
     end
+    v5_head = s4;
+    if (op_hit4 && op_done) begin
+      v5_head = merge_head(s4, op_result.state, op_result.length, op_result.state_set, op_result.length_set);
+    end
   end
 
   always_ff @(posedge clk) begin
     s3 <= v3_head;
     s4 <= v4_head;
-    s5 <= (op_hit4 && op_done) ? merge_head(s4, op_result.state, op_result.length, op_result.state_set, op_result.length_set) : s4;
+    s5 <= v5_head;
     s5_burst_less <= burst_tokens(s4.burst) - {{(TOKEN_W-LEN_W-TOKEN_FRAC){1'b0}}, s4.length, {TOKEN_FRAC{1'b0}}};
     if (!core_rst_n) begin
       s3.valid <= 1'b0;
@@ -599,6 +668,16 @@ module txsched_bank
   assign gone5 = (s5.live_state != ST_VALID) && (s5.live_state != ST_PENDING) && (s5.live_state != ST_HELD);
   assign single5 = s5.next == s5.loc.word[PTR_W-1:0];
 
+  // Tell the arbiter from a register that a removal link may follow at V7
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ev_gone <= 1'b0;
+    end else begin
+      ev_gone <= v5_head.valid & (v5_head.live_state != ST_VALID) & (v5_head.live_state != ST_PENDING)
+               & (v5_head.live_state != ST_HELD);
+    end
+  end
+
   assign ev_elig = eligible5;
   assign ev_dshort = deficit_short5;
 
@@ -606,7 +685,7 @@ module txsched_bank
   always_comb begin
     cancel_queued = op_valid & ~op.hdu & (op.loc == s5.loc);
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (3'(i) < queue_count && !queue[i].hdu && queue[i].loc == s5.loc) begin
+      if (4'(i) < queue_count && !queue[i].hdu && queue[i].loc == s5.loc) begin
         cancel_queued = 1'b1;
       end
     end
@@ -618,7 +697,7 @@ module txsched_bank
   always_comb begin
     touched5 = s5.state_set | s5.length_set | (op_valid & (op.loc == s5.loc));
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (3'(i) < queue_count && queue[i].loc == s5.loc) begin
+      if (4'(i) < queue_count && queue[i].loc == s5.loc) begin
         touched5 = 1'b1;
       end
     end
@@ -690,7 +769,7 @@ module txsched_bank
     end
   end
 
-  // Issue the removal link or the appended word in the cycle after V5
+  // Claim the removal link or the appended word in the cycle after V5, for the pins at V7
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       s6.valid <= 1'b0;
@@ -713,7 +792,6 @@ module txsched_bank
   end
 
   // Find the wait exponent of a head short of tokens
-  assign short_by = ~margin + SUM_W'(1);
 
   always_comb begin
     short_top = '0;
@@ -754,7 +832,7 @@ module txsched_bank
 
   assign hdu_push = hdu_valid & hdu_ready;
   assign dbu_push = dbu_valid & dbu_ready;
-  assign hdu_ready = queue_count <= 3'(QUEUE_DEPTH - 2);
+  assign hdu_ready = queue_count <= 4'(QUEUE_DEPTH - 2);
   assign dbu_ready = hdu_ready;
 
   // Take head-length updates before doorbells of the same cycle
@@ -762,23 +840,23 @@ module txsched_bank
     if (!core_rst_n) begin
       queue_count <= '0;
     end else begin
-      queue_count <= queue_count - 3'(op_capture) + 3'(hdu_push) + 3'(dbu_push);
+      queue_count <= queue_count - 4'(op_capture) + 4'(hdu_push) + 4'(dbu_push);
     end
   end
 
   assign incoming_hdu = '{hdu: 1'b1, loc: hdu_conn[CONN_W-1:BANK_W], length: hdu_length, empty: hdu_empty};
   assign incoming_dbu = '{hdu: 1'b0, loc: dbu_conn[CONN_W-1:BANK_W], length: dbu_length, empty: 1'b0};
-  assign queue_base = queue_count - 3'(op_capture);
+  assign queue_base = queue_count - 4'(op_capture);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (op_capture && i < QUEUE_DEPTH - 1) begin
         queue[i] <= queue[i+1];
       end
-      if ((hdu_push || dbu_push) && 3'(i) == queue_base) begin
+      if ((hdu_push || dbu_push) && 4'(i) == queue_base) begin
         queue[i] <= hdu_push ? incoming_hdu : incoming_dbu;
       end
-      if (hdu_push && dbu_push && 3'(i) == queue_base + 3'd1) begin
+      if (hdu_push && dbu_push && 4'(i) == queue_base + 4'd1) begin
         queue[i] <= incoming_dbu;
       end
     end
@@ -792,7 +870,7 @@ module txsched_bank
 
   // Read the next update behind one whose data is taken now, for one update per cycle
   assign op_read_loc = op_reading ? queue[1].loc : queue[0].loc;
-  assign op_issue = (op_reading ? (op_capture & (queue_count >= 3'd2)) : (queue_count != '0))
+  assign op_issue = (op_reading ? (op_capture & (queue_count >= 4'd2)) : (queue_count != '0))
                   & (op_read_loc.row != visit_row);
 
   always_comb begin
@@ -800,6 +878,7 @@ module txsched_bank
     logic [AB_W-1:0] data;
     row = queue[0].loc.row;
     data = overlay({rd_b[row], rd_a[row]}, last_write[row], queue[0].loc.word);
+    data = overlay(data, wr_reg[row], queue[0].loc.word);
     capture_state = STATE_W'(data >> (WORD_W + B_STATE_LO));
     capture_length = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
   end
@@ -832,6 +911,7 @@ module txsched_bank
     base[WORD_W + B_STATE_LO +: STATE_W] = op_state;
     base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length;
     base = overlay(base, last_write[op.loc.row], op.loc.word);
+    base = overlay(base, wr_reg[op.loc.row], op.loc.word);
     held_state = base[WORD_W + B_STATE_LO +: STATE_W];
     held_length = base[WORD_W + B_LENGTH_LO +: LEN_W];
   end
@@ -842,6 +922,9 @@ module txsched_bank
   assign op_hit4 = op_valid & s4.valid & (s4.loc == op.loc);
   assign op_hit5 = op_valid & s5.valid & (s5.loc == op.loc);
 
+  // The update's own write depends on the held data only, never on a visit's
+  assign op_own = apply_update(op.hdu, op.empty, op.length, held_state, held_length);
+
   always_comb begin
     if (op_hit2) begin
       op_result = apply_update(op.hdu, op.empty, op.length, v2_head.live_state, v2_head.live_length);
@@ -850,12 +933,12 @@ module txsched_bank
     end else if (op_hit4) begin
       op_result = apply_update(op.hdu, op.empty, op.length, s4.live_state, s4.live_length);
     end else begin
-      op_result = apply_update(op.hdu, op.empty, op.length, held_state, held_length);
+      op_result = op_own;
     end
   end
 
   assign op_merge = op_hit2 | op_hit3 | op_hit4;
-  assign op_write = op_valid & ~op_merge & ~op_hit5 & (op_result.state_set | op_result.length_set);
+  assign op_write = op_valid & ~op_merge & ~op_hit5 & (op_own.state_set | op_own.length_set);
   assign op_done = op_valid & ~op_hit5 & (op_merge | ~op_write | op_slot);
   assign hdu_stale = op_done & op_result.stale;
 
@@ -863,10 +946,10 @@ module txsched_bank
     op_write_word = '0;
     op_write_word.valid = op_write;
     op_write_word.word = op.loc.word;
-    op_write_word.fields[F_STATE] = op_result.state_set;
-    op_write_word.fields[F_LENGTH] = op_result.length_set;
-    op_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = op_result.state;
-    op_write_word.data[WORD_W + B_LENGTH_LO +: LEN_W] = op_result.length;
+    op_write_word.fields[F_STATE] = op_own.state_set;
+    op_write_word.fields[F_LENGTH] = op_own.length_set;
+    op_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = op_own.state;
+    op_write_word.data[WORD_W + B_LENGTH_LO +: LEN_W] = op_own.length;
   end
 
   // ------------------------------------------------------------------
@@ -898,6 +981,7 @@ module txsched_bank
     logic [ROW_W-1:0] row;
     row = side_loc.row;
     side_data = overlay({rd_b[row], rd_a[row]}, last_write[row], side_loc.word);
+    side_data = overlay(side_data, wr_reg[row], side_loc.word);
   end
 
   always_ff @(posedge clk) begin
@@ -1003,16 +1087,32 @@ module txsched_bank
   // ------------------------------------------------------------------
   // write ports
 
-  assign append_loc = {aw_port, aw_ptr};
+  // Register the append write beside the macros
+  // The arbiter grants it one cycle ahead, into a row that neither the
+  // visit writeback nor a V6 write claims in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      aw_q_valid <= 1'b0;
+    end else begin
+      aw_q_valid <= aw_valid;
+    end
+    aw_q_word <= aw_word;
+    aw_q_port <= aw_port;
+    aw_q_ptr <= aw_ptr;
+    aw_q_next <= aw_next;
+    aw_q_length <= aw_length;
+  end
+
+  assign append_loc = {aw_q_port, aw_q_ptr};
 
   always_comb begin
     append_write = '0;
-    append_write.valid = aw_valid;
+    append_write.valid = aw_q_valid;
     append_write.word = append_loc.word;
-    append_write.fields = aw_word ? WORD_FIELDS : FIELDS'(1 << F_NEXT);
-    append_write.data[WORD_W + B_LENGTH_LO +: LEN_W] = aw_length;
+    append_write.fields = aw_q_word ? WORD_FIELDS : FIELDS'(1 << F_NEXT);
+    append_write.data[WORD_W + B_LENGTH_LO +: LEN_W] = aw_q_length;
     append_write.data[WORD_W + B_STATE_LO +: STATE_W] = ST_VALID;
-    append_write.data[WORD_W + B_NEXT_LO +: PTR_W] = aw_next;
+    append_write.data[WORD_W + B_NEXT_LO +: PTR_W] = aw_q_next;
   end
 
   // Grant each row in order: visit writeback, V6 write, append, update, side write
@@ -1021,7 +1121,7 @@ module txsched_bank
     sw_slot = 1'b0;
     for (int r = 0; r < ROWS; r++) begin
       claim_v6[r] = s6.valid & (s6_row == ROW_W'(r));
-      claim_append[r] = aw_valid & (append_loc.row == ROW_W'(r));
+      claim_append[r] = aw_q_valid & (append_loc.row == ROW_W'(r));
       claim_op[r] = op_write & (op.loc.row == ROW_W'(r));
       claim_side[r] = side_write_word.valid & (sw_loc.row == ROW_W'(r));
       row_write[r] = '0;
@@ -1041,30 +1141,42 @@ module txsched_bank
     end
   end
 
-  always_comb begin
+  // Register the granted write of each row, which drives the macro pins in the next cycle
+  always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
       logic [AB_W-1:0] mask;
       mask = field_mask(row_write[r].fields);
-      wr_addr[r] = row_write[r].word;
-      wr_data_a[r] = row_write[r].data[WORD_W-1:0];
-      wr_data_b[r] = row_write[r].data[AB_W-1:WORD_W];
-      wr_mask_a[r] = mask[WORD_W-1:0];
-      wr_mask_b[r] = mask[AB_W-1:WORD_W];
-      wr_en_a[r] = row_write[r].valid & (|mask[WORD_W-1:0]);
-      wr_en_b[r] = row_write[r].valid & (|mask[AB_W-1:WORD_W]);
+      if (!core_rst_n) begin
+        wr_reg[r].valid <= 1'b0;
+        wr_reg_en_a[r] <= 1'b0;
+        wr_reg_en_b[r] <= 1'b0;
+        last_write[r].valid <= 1'b0;
+      end else begin
+        wr_reg[r].valid <= row_write[r].valid;
+        wr_reg_en_a[r] <= row_write[r].valid & (|mask[WORD_W-1:0]);
+        wr_reg_en_b[r] <= row_write[r].valid & (|mask[AB_W-1:WORD_W]);
+        last_write[r].valid <= wr_reg[r].valid;
+      end
+      wr_reg[r].word <= row_write[r].word;
+      wr_reg[r].fields <= row_write[r].fields;
+      wr_reg[r].data <= row_write[r].data;
+      last_write[r].word <= wr_reg[r].word;
+      last_write[r].fields <= wr_reg[r].fields;
+      last_write[r].data <= wr_reg[r].data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      if (!core_rst_n) begin
-        last_write[r].valid <= 1'b0;
-      end else begin
-        last_write[r].valid <= row_write[r].valid;
-      end
-      last_write[r].word <= row_write[r].word;
-      last_write[r].fields <= row_write[r].fields;
-      last_write[r].data <= row_write[r].data;
+      logic [AB_W-1:0] mask;
+      mask = field_mask(wr_reg[r].fields);
+      wr_addr[r] = wr_reg[r].word;
+      wr_data_a[r] = wr_reg[r].data[WORD_W-1:0];
+      wr_data_b[r] = wr_reg[r].data[AB_W-1:WORD_W];
+      wr_mask_a[r] = mask[WORD_W-1:0];
+      wr_mask_b[r] = mask[AB_W-1:WORD_W];
+      wr_en_a[r] = wr_reg_en_a[r];
+      wr_en_b[r] = wr_reg_en_b[r];
     end
   end
 
@@ -1075,7 +1187,7 @@ module txsched_bank
     if (core_rst_n) begin
       assert (!v5_pick || eligible5)
         else $error("bank %0d: pick of a head that is not eligible", BANK_INDEX);
-      assert (!aw_valid || (append_loc.row != visit_row && !claim_v6[append_loc.row]))
+      assert (!aw_q_valid || (append_loc.row != visit_row && !claim_v6[append_loc.row]))
         else $error("bank %0d: append write into a busy row", BANK_INDEX);
       assert (!(dbu_valid && dbu_ready) || dbu_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
         else $error("bank %0d: doorbell update for another bank", BANK_INDEX);

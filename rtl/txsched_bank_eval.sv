@@ -3,7 +3,9 @@
 module txsched_bank_eval
   import txsched_pkg::*;
 #(
-  localparam int SUM_W = 50
+  localparam int SUM_W = 50,
+  localparam int LOW_W = 25,
+  localparam int HIGH_W = SUM_W - LOW_W
 ) (
   input  logic                clk,
 
@@ -14,9 +16,10 @@ module txsched_bank_eval
   input  logic [TOKEN_W-1:0]  tokens,
   input  logic [LEN_W-1:0]    length,
 
-  // V5, registered
+  // V5, from the registered halves
   output logic [SUM_W-1:0]    fill,
   output logic [SUM_W-1:0]    margin,
+  output logic [SUM_W-1:0]    short_by,
   output logic [4:0]          rate_ceiling,
   output logic                rate_zero
 );
@@ -30,7 +33,7 @@ module txsched_bank_eval
   logic [DIGITS-1:0] booth_one;
   logic [DIGITS-1:0] booth_two;
 
-  logic [TIME_W-1:0] v3_elapsed;
+  logic [TIME_W-1:0] v3_elapsed [3];
   logic [DIGITS-1:0] v3_neg;
   logic [DIGITS-1:0] v3_one;
   logic [DIGITS-1:0] v3_two;
@@ -42,12 +45,10 @@ module txsched_bank_eval
   logic [SUM_W-1:0] level1 [10];
   logic [SUM_W-1:0] level2 [7];
   logic [SUM_W-1:0] level3 [5];
-  logic [SUM_W-1:0] level4 [4];
-  logic [SUM_W-1:0] level5 [3];
   logic [4:0] rate_top;
   logic rate_power;
 
-  logic [SUM_W-1:0] v4_rows [3];
+  logic [SUM_W-1:0] v4_rows [5];
   logic [SUM_W-1:0] v4_minus_length;
   logic [4:0] v4_ceiling;
   logic v4_zero;
@@ -55,6 +56,14 @@ module txsched_bank_eval
   logic [SUM_W-1:0] fill_carry;
   logic [SUM_W-1:0] margin_sum;
   logic [SUM_W-1:0] margin_carry;
+
+  logic [LOW_W:0] fill_low;
+  logic [HIGH_W-1:0] fill_high [2];
+  logic [LOW_W:0] margin_low;
+  logic [HIGH_W-1:0] margin_high [2];
+  logic [SUM_W-1:0] short_carry;
+  logic [LOW_W:0] short_low;
+  logic [HIGH_W-1:0] short_high [2];
 
   // Add three rows into a sum row and a carry row
   function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
@@ -90,6 +99,30 @@ module txsched_bank_eval
     return half ^ {generate_bits[SUM_W-2:0], carry_in};
   endfunction
 
+  // Add two halves with a parallel-prefix carry network, carry out on top
+  function automatic logic [LOW_W:0] half_add(input logic [LOW_W-1:0] a, input logic [LOW_W-1:0] b,
+                                              input logic carry_in);
+    logic [LOW_W-1:0] generate_bits;
+    logic [LOW_W-1:0] propagate_bits;
+    logic [LOW_W-1:0] next_generate;
+    logic [LOW_W-1:0] next_propagate;
+    logic [LOW_W-1:0] half;
+    half = a ^ b;
+    generate_bits = (a & b) | {{(LOW_W-1){1'b0}}, half[0] & carry_in};
+    propagate_bits = half;
+    for (int distance = 1; distance < LOW_W; distance = distance * 2) begin
+      next_generate = generate_bits;
+      next_propagate = propagate_bits;
+      for (int i = distance; i < LOW_W; i++) begin
+        next_generate[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        next_propagate[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+      generate_bits = next_generate;
+      propagate_bits = next_propagate;
+    end
+    return {generate_bits[LOW_W-1], half ^ {generate_bits[LOW_W-2:0], carry_in}};
+  endfunction
+
   // V2, elapsed time and radix-4 recoding of the rate
   assign elapsed = TIME_W'(fast_add({{(SUM_W-TIME_W){1'b0}}, now}, {{(SUM_W-TIME_W){1'b1}}, ~last}, 1'b1));
   assign rate_ext = {2'b00, rate};
@@ -109,7 +142,9 @@ module txsched_bank_eval
   end
 
   always_ff @(posedge clk) begin
-    v3_elapsed <= elapsed;
+    for (int copy = 0; copy < 3; copy++) begin
+      v3_elapsed[copy] <= elapsed;
+    end
     v3_neg <= booth_neg;
     v3_one <= booth_one;
     v3_two <= booth_two;
@@ -119,14 +154,16 @@ module txsched_bank_eval
   end
 
   // V3, partial products, with the negation carries in a row of their own
+  // Elapsed is held in three copies, each feeding five digits or fewer, so
+  // that no register drives all 26 selects of a bit.
   always_comb begin
     logic [SUM_W-1:0] carries;
     carries = '0;
     for (int i = 0; i < DIGITS; i++) begin
       logic [TIME_W:0] magnitude;
       logic [SUM_W-1:0] product;
-      magnitude = ({(TIME_W+1){v3_one[i]}} & {1'b0, v3_elapsed})
-                | ({(TIME_W+1){v3_two[i]}} & {v3_elapsed, 1'b0});
+      magnitude = ({(TIME_W+1){v3_one[i]}} & {1'b0, v3_elapsed[i / 5]})
+                | ({(TIME_W+1){v3_two[i]}} & {v3_elapsed[i / 5], 1'b0});
       product = {{(SUM_W-TIME_W-1){1'b0}}, magnitude};
       if (v3_neg[i]) begin
         product = ~product;
@@ -138,7 +175,7 @@ module txsched_bank_eval
     rows[DIGITS+1] = {{(SUM_W-TOKEN_W){1'b0}}, v3_tokens};
   end
 
-  // Reduce fifteen rows to three
+  // Reduce fifteen rows to five
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       {level1[2*i+1], level1[2*i]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
@@ -151,11 +188,6 @@ module txsched_bank_eval
       {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
     end
     level3[4] = level2[6];
-    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    level4[3] = level3[4];
-    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
   end
 
   // Find ceil(log2(rate)) beside the tree
@@ -171,29 +203,55 @@ module txsched_bank_eval
   assign rate_power = (v3_rate & (v3_rate - RATE_W'(1))) == '0;
 
   always_ff @(posedge clk) begin
-    v4_rows[0] <= level5[0];
-    v4_rows[1] <= level5[1];
-    v4_rows[2] <= level5[2];
+    for (int i = 0; i < 5; i++) begin
+      v4_rows[i] <= level3[i];
+    end
     v4_minus_length <= ~({{(SUM_W-LEN_W-TOKEN_FRAC){1'b0}}, v3_length, {TOKEN_FRAC{1'b0}}});
     v4_ceiling <= rate_top + 5'(~rate_power);
     v4_zero <= v3_rate == '0;
   end
 
-  // V4, final reduction and the two sums
-  // The margin adds the inverted length and takes the missing +1 in bit 0 of
-  // its carry row, which is always free after the shift.
+  // V4, five rows to two for the refill, and with the inverted length for the margin
+  // The margin takes the missing +1 of the inverted length in bit 0 of its
+  // carry row, which is always free after the shift.
   always_comb begin
+    logic [SUM_W-1:0] first [2];
+    logic [SUM_W-1:0] length_pair [2];
+    logic [SUM_W-1:0] fill_pair [2];
+    logic [SUM_W-1:0] margin_pair [2];
     logic [SUM_W-1:0] margin_carry_raw;
-    {fill_carry, fill_sum} = compress(v4_rows[0], v4_rows[1], v4_rows[2]);
-    {margin_carry_raw, margin_sum} = compress(fill_sum, fill_carry, v4_minus_length);
+    {first[1], first[0]} = compress(v4_rows[0], v4_rows[1], v4_rows[2]);
+    {fill_pair[1], fill_pair[0]} = compress(first[0], first[1], v4_rows[3]);
+    {fill_carry, fill_sum} = compress(fill_pair[0], fill_pair[1], v4_rows[4]);
+    {length_pair[1], length_pair[0]} = compress(v4_rows[3], v4_rows[4], v4_minus_length);
+    {margin_pair[1], margin_pair[0]} = compress(first[0], first[1], length_pair[0]);
+    {margin_carry_raw, margin_sum} = compress(margin_pair[0], margin_pair[1], length_pair[1]);
     margin_carry = margin_carry_raw | {{(SUM_W-1){1'b0}}, 1'b1};
   end
 
+  // Negate the margin beside it for the wait exponent
+  // -margin is ~sum + ~carry + 2. Bit 0 of ~carry is always 0, so setting it
+  // adds one, and the carry into the low half adds the other.
+  assign short_carry = ~margin_carry | {{(SUM_W-1){1'b0}}, 1'b1};
+
+  // Add the low halves, and the high halves for either carry
+  // V5 then takes each sum through one select on the registered carry.
   always_ff @(posedge clk) begin
-    fill <= fast_add(fill_sum, fill_carry, 1'b0);
-    margin <= fast_add(margin_sum, margin_carry, 1'b0);
+    fill_low <= half_add(fill_sum[LOW_W-1:0], fill_carry[LOW_W-1:0], 1'b0);
+    margin_low <= half_add(margin_sum[LOW_W-1:0], margin_carry[LOW_W-1:0], 1'b0);
+    for (int carry = 0; carry < 2; carry++) begin
+      fill_high[carry] <= HIGH_W'(half_add(fill_sum[SUM_W-1:LOW_W], fill_carry[SUM_W-1:LOW_W], 1'(carry)));
+      margin_high[carry] <= HIGH_W'(half_add(margin_sum[SUM_W-1:LOW_W], margin_carry[SUM_W-1:LOW_W], 1'(carry)));
+      short_high[carry] <= HIGH_W'(half_add(~margin_sum[SUM_W-1:LOW_W], short_carry[SUM_W-1:LOW_W], 1'(carry)));
+    end
+    short_low <= half_add(~margin_sum[LOW_W-1:0], short_carry[LOW_W-1:0], 1'b1);
     rate_ceiling <= v4_ceiling;
     rate_zero <= v4_zero;
   end
+
+  // V5, whole sums
+  assign fill = {fill_high[fill_low[LOW_W]], fill_low[LOW_W-1:0]};
+  assign margin = {margin_high[margin_low[LOW_W]], margin_low[LOW_W-1:0]};
+  assign short_by = {short_high[short_low[LOW_W]], short_low[LOW_W-1:0]};
 
 endmodule

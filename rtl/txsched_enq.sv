@@ -50,12 +50,26 @@ module txsched_enq
   localparam int SLICE_BITS = 1 << SLICE_W;
   localparam int SLICES = CONNS / SLICE_BITS;
 
-  logic running;
+  localparam int SKID = 3;
 
-  logic               skid_valid;
-  logic [CONN_W-1:0]  skid_conn;
-  logic [GROUP_W-1:0] skid_group;
-  logic [LEN_W-1:0]   skid_length;
+  logic running;
+  logic running_next;
+
+  logic               pin_valid;
+  logic [CONN_W-1:0]  pin_conn;
+  logic [GROUP_W-1:0] pin_group;
+  logic [LEN_W-1:0]   pin_length;
+
+  logic [SKID-1:0]    skid_valid;
+  logic [CONN_W-1:0]  skid_conn [SKID];
+  logic [GROUP_W-1:0] skid_group [SKID];
+  logic [LEN_W-1:0]   skid_length [SKID];
+  logic               skid_pop;
+  logic               skid_push;
+  logic [SKID-1:0]    skid_valid_next;
+  logic               intake_valid_next;
+  logic [2:0]         held_next;
+  logic [CONN_W-1:0]  load_conn;
 
   logic               intake_valid;
   logic [CONN_W-1:0]  intake_conn;
@@ -94,6 +108,17 @@ module txsched_enq
   logic               intake_set_now;
   logic               intake_clear_now;
   logic               intake_listed;
+  logic [SLICE_BITS-1:0] intake_slice;
+  logic [SLICE_BITS-1:0] slice_held;
+  logic [SLICE_BITS-1:0] slice_loaded;
+  logic               intake_took;
+  logic               set_valid_before;
+  logic [CONN_W-1:0]  set_conn_before;
+  logic [BANKS-1:0]             clear_valid_before;
+  logic [BANKS-1:0][CONN_W-1:0] clear_conn_before;
+  logic               intake_set_before;
+  logic               intake_clear_before;
+  logic               intake_bit;
 
   logic [31:0]        refused_count;
   logic               reg_request;
@@ -101,32 +126,79 @@ module txsched_enq
 
   // Open the port one cycle after the flag clear, as the east ports do, so
   // that no ready rises while credit_init is still high
+  assign running_next = core_rst_n & ~clearing & ~bist_mode;
+
   always_ff @(posedge clk) begin
-    running <= core_rst_n & ~clearing & ~bist_mode;
+    running <= running_next;
   end
 
-  // Take doorbells into a skid register
-  // db_ready depends on the skid register and the mode inputs only, never
-  // on the readies of the arbiter or the banks.
-  assign db_ready = running & core_rst_n & ~skid_valid;
+  // Register the doorbell pins
   assign db_fire = db_valid & db_ready;
-  assign intake_take = ~intake_valid | intake_advance;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      skid_valid <= 1'b0;
-    end else if (intake_take) begin
-      skid_valid <= 1'b0;
-    end else if (db_fire) begin
-      skid_valid <= 1'b1;
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= db_fire;
+    end
+    pin_conn <= db_data[DB_CONN_LO +: CONN_W];
+    pin_group <= db_data[DB_GROUP_LO +: GROUP_W];
+    pin_length <= db_data[DB_LENGTH_LO +: LEN_W];
+  end
+
+  // Hold doorbells in two skid entries while the intake register stalls
+  assign intake_take = ~intake_valid | intake_advance;
+  assign skid_pop = intake_take & skid_valid[0];
+  assign skid_push = pin_valid & ~(intake_take & ~skid_valid[0]);
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (skid_pop) begin
+      skid_valid_next = skid_valid >> 1;
+    end
+    if (skid_push) begin
+      skid_valid_next = {skid_valid_next[SKID-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (db_fire && !intake_take) begin
-      skid_conn <= db_data[DB_CONN_LO +: CONN_W];
-      skid_group <= db_data[DB_GROUP_LO +: GROUP_W];
-      skid_length <= db_data[DB_LENGTH_LO +: LEN_W];
+    if (!core_rst_n) begin
+      skid_valid <= '0;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  // Write a pushed doorbell into the first entry left free after the pop
+  always_ff @(posedge clk) begin
+    logic [SKID-1:0] kept;
+    kept = skid_pop ? (skid_valid >> 1) : skid_valid;
+    for (int i = 0; i < SKID; i++) begin
+      if (skid_pop && i < SKID - 1) begin
+        skid_conn[i] <= skid_conn[i+1];
+        skid_group[i] <= skid_group[i+1];
+        skid_length[i] <= skid_length[i+1];
+      end
+      if (skid_push && !kept[i] && (i == 0 || kept[(i == 0) ? 0 : i - 1])) begin
+        skid_conn[i] <= pin_conn;
+        skid_group[i] <= pin_group;
+        skid_length[i] <= pin_length;
+      end
+    end
+  end
+
+  // Raise db_ready from its own register, a cycle ahead
+  // The ready on the pins must leave room for the doorbell in the pin
+  // register and the one that may transfer with it. The third skid entry
+  // lets the ready stay high through a single cycle of stall.
+  assign intake_valid_next = intake_take ? (skid_valid[0] | pin_valid) : intake_valid;
+  assign held_next = 3'(intake_valid_next) + 3'(skid_valid_next[0]) + 3'(skid_valid_next[1]) + 3'(skid_valid_next[2]);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      db_ready <= 1'b0;
+    end else begin
+      db_ready <= running_next & ((held_next + 3'(db_fire)) <= 3'd3);
     end
   end
 
@@ -134,24 +206,37 @@ module txsched_enq
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       intake_valid <= 1'b0;
-    end else if (intake_take) begin
-      intake_valid <= skid_valid | db_fire;
+    end else begin
+      intake_valid <= intake_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (intake_take) begin
-      if (skid_valid) begin
-        intake_conn <= skid_conn;
-        intake_group <= skid_group;
-        intake_length <= skid_length;
+      if (skid_valid[0]) begin
+        intake_conn <= skid_conn[0];
+        intake_group <= skid_group[0];
+        intake_length <= skid_length[0];
       end else begin
-        intake_conn <= db_data[DB_CONN_LO +: CONN_W];
-        intake_group <= db_data[DB_GROUP_LO +: GROUP_W];
-        intake_length <= db_data[DB_LENGTH_LO +: LEN_W];
+        intake_conn <= pin_conn;
+        intake_group <= pin_group;
+        intake_length <= pin_length;
       end
     end
   end
+
+  // Read the slices of listed bits of the connection held and of the one that may load
+  // The choice between them is made a cycle later, so that the stall of
+  // the intake does not reach the slice select.
+  assign load_conn = skid_valid[0] ? skid_conn[0] : pin_conn;
+
+  always_ff @(posedge clk) begin
+    slice_held <= listed[intake_conn[CONN_W-1:SLICE_W] * SLICE_BITS +: SLICE_BITS];
+    slice_loaded <= listed[load_conn[CONN_W-1:SLICE_W] * SLICE_BITS +: SLICE_BITS];
+    intake_took <= intake_take;
+  end
+
+  assign intake_slice = intake_took ? slice_loaded : slice_held;
 
   // Refuse bad doorbells
   assign intake_refused = (intake_group[GROUP_W-1 -: 2] != intake_conn[CONN_W-1 -: 2]) | (intake_length == '0);
@@ -166,16 +251,20 @@ module txsched_enq
   end
 
   // Look up the listed bit
-  // Appends and removals reach the listed bits one cycle late, so the
-  // lookup also applies the registered ones and then those of this cycle,
-  // in that order. One connection never has both kinds in one cycle.
+  // The slice was read a cycle ago, and appends and removals reach the
+  // listed bits one cycle late. The lookup applies those that reached the
+  // bits when the slice was taken, then the registered ones, then those of
+  // this cycle, in that order. One connection never has both kinds in one cycle.
   assign intake_bank = intake_conn[BANK_W-1:0];
-  assign intake_lookup = listed[intake_conn];
+  assign intake_lookup = intake_slice[intake_conn[SLICE_W-1:0]];
+  assign intake_set_before = set_valid_before & (set_conn_before == intake_conn);
+  assign intake_clear_before = clear_valid_before[intake_bank] & (clear_conn_before[intake_bank] == intake_conn);
   assign intake_set_late = set_valid & (set_conn == intake_conn);
   assign intake_clear_late = clear_valid[intake_bank] & (clear_conn[intake_bank] == intake_conn);
   assign intake_set_now = app_fire & (sorted_conn == intake_conn);
   assign intake_clear_now = rm_valid[intake_bank] & (rm_conn[intake_bank] == intake_conn);
-  assign intake_listed = intake_set_now | (~intake_clear_now & (intake_set_late | (intake_lookup & ~intake_clear_late)));
+  assign intake_bit = intake_set_before | (intake_lookup & ~intake_clear_before);
+  assign intake_listed = intake_set_now | (~intake_clear_now & (intake_set_late | (intake_bit & ~intake_clear_late)));
 
   // Present an append or a doorbell op
   assign sorted_bank = sorted_conn[BANK_W-1:0];
@@ -249,6 +338,19 @@ module txsched_enq
   always_ff @(posedge clk) begin
     set_conn <= sorted_conn;
     clear_conn <= rm_conn;
+  end
+
+  // Keep the events applied at the last edge for the slice read before it
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      set_valid_before <= 1'b0;
+      clear_valid_before <= '0;
+    end else begin
+      set_valid_before <= set_valid;
+      clear_valid_before <= clear_valid;
+    end
+    set_conn_before <= set_conn;
+    clear_conn_before <= clear_conn;
   end
 
   // Decode set and clear masks

@@ -43,13 +43,14 @@ module txsched_rate
 
   localparam int BANK_W = $clog2(BANKS);
   localparam int SCRUB_STEP_W = 8;
-  localparam int DIGIT_W = 6;
+  localparam int DIGIT_W = 3;
   localparam int DIGITS = RATE_W / DIGIT_W;
   localparam int PART_W = DIGIT_W + TIME_W;
-  localparam int HALF_W = PART_W + DIGIT_W;
+  localparam int QUAD_W = PART_W + DIGIT_W;
+  localparam int HALF_W = QUAD_W + 2 * DIGIT_W;
   localparam int PRODUCT_W = RATE_W + TIME_W;
   localparam int TOTAL_W = PRODUCT_W + 1;
-  localparam int REFRESH_LAST = 4;
+  localparam int REFRESH_LAST = 6;
   localparam logic [1:0] OP_RING = 2'd3;
 
   typedef enum logic [2:0] {
@@ -61,7 +62,12 @@ module txsched_rate
   } step_t;
 
   logic running;
+  logic running_next;
   step_t step;
+
+  logic               pin_valid;
+  logic [47:0]        pin_data;
+  logic               cc_pending_next;
 
   logic               cc_fire;
   logic               cc_refused;
@@ -107,8 +113,10 @@ module txsched_rate
   logic [2:0]         refresh_stage;
   logic [TIME_W-1:0]  elapsed;
   logic [DIGITS-1:0][PART_W-1:0] parts;
+  logic [3:0][QUAD_W-1:0] quads;
   logic [HALF_W-1:0]  low_half;
   logic [HALF_W-1:0]  high_half;
+  logic [PRODUCT_W-1:0] product;
   logic [TOTAL_W-1:0] total;
   logic [TOKEN_W-1:0] burst_old;
   logic [TOKEN_W-1:0] burst_new;
@@ -119,34 +127,59 @@ module txsched_rate
 
   // Open the port one cycle after the flag clear, as the east ports do, so
   // that no ready rises while credit_init is still high
+  assign running_next = core_rst_n & ~clearing & ~bist_mode;
+
   always_ff @(posedge clk) begin
-    running <= core_rst_n & ~clearing & ~bist_mode;
+    running <= running_next;
   end
 
-  // Take rate updates
-  assign cc_ready = running & core_rst_n & ~cc_pending;
+  // Register the rate update pins
   assign cc_fire = cc_valid & cc_ready;
-  assign cc_refused = (cc_data[CC_BURST_LO +: BURST_W] < BURST_CODE_MIN) | (cc_data[CC_GROUP_LO + GROUP_W - 1 -: 2] != cc_data[CC_CONN_LO + CONN_W - 1 -: 2]);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= cc_fire;
+    end
+    pin_data <= cc_data;
+  end
+
+  // Take the update from the pin register, or refuse it
+  assign cc_refused = (pin_data[CC_BURST_LO +: BURST_W] < BURST_CODE_MIN)
+                    | (pin_data[CC_GROUP_LO + GROUP_W - 1 -: 2] != pin_data[CC_CONN_LO + CONN_W - 1 -: 2]);
+  assign cc_pending_next = (cc_pending & ~start_cc) | (pin_valid & ~cc_refused);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cc_pending <= 1'b0;
       refused_count <= '0;
     end else begin
-      cc_pending <= (cc_pending & ~start_cc) | (cc_fire & ~cc_refused);
-      if (cc_fire && cc_refused) begin
+      cc_pending <= cc_pending_next;
+      if (pin_valid && cc_refused) begin
         refused_count <= refused_count + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cc_fire) begin
-      cc_conn <= cc_data[CC_CONN_LO +: CONN_W];
-      cc_group <= cc_data[CC_GROUP_LO +: GROUP_W];
-      cc_rate <= cc_data[CC_RATE_LO +: RATE_W];
-      cc_code <= cc_data[CC_BURST_LO +: BURST_W];
-      cc_init <= cc_data[CC_INIT_BIT];
+    if (pin_valid) begin
+      cc_conn <= pin_data[CC_CONN_LO +: CONN_W];
+      cc_group <= pin_data[CC_GROUP_LO +: GROUP_W];
+      cc_rate <= pin_data[CC_RATE_LO +: RATE_W];
+      cc_code <= pin_data[CC_BURST_LO +: BURST_W];
+      cc_init <= pin_data[CC_INIT_BIT];
+    end
+  end
+
+  // Raise cc_ready from its own register, a cycle ahead
+  // One update is held at a time, so the ready stays low while one is in
+  // the pin register or held, and in the cycle after a transfer.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cc_ready <= 1'b0;
+    end else begin
+      cc_ready <= running_next & ~cc_pending_next & ~cc_fire;
     end
   end
 
@@ -292,9 +325,9 @@ module txsched_rate
   end
 
   // Refresh tokens at the stored rate
-  // The 24 x 24 product is split into four 6-bit digits of the rate and
-  // summed over three registered steps to meet the clock at the slow
-  // corner.
+  // The 24 x 24 product is split into eight 3-bit digits of the rate and
+  // summed over four registered steps, and the tokens are added in a fifth,
+  // to meet the clock at the slow corner.
   assign burst_old = burst_tokens(word_a[A_BURST_LO +: BURST_W]);
   assign burst_new = burst_tokens(op_code);
 
@@ -309,11 +342,19 @@ module txsched_rate
         end
       end
       if (refresh_stage == 3'd2) begin
-        low_half <= HALF_W'(parts[0]) + (HALF_W'(parts[1]) << DIGIT_W);
-        high_half <= HALF_W'(parts[2]) + (HALF_W'(parts[3]) << DIGIT_W);
+        for (int quad = 0; quad < 4; quad++) begin
+          quads[quad] <= QUAD_W'(parts[2*quad]) + (QUAD_W'(parts[2*quad+1]) << DIGIT_W);
+        end
       end
       if (refresh_stage == 3'd3) begin
-        total <= TOTAL_W'(word_a[A_TOKENS_LO +: TOKEN_W]) + TOTAL_W'(low_half) + (TOTAL_W'(high_half) << (2 * DIGIT_W));
+        low_half <= HALF_W'(quads[0]) + (HALF_W'(quads[1]) << (2 * DIGIT_W));
+        high_half <= HALF_W'(quads[2]) + (HALF_W'(quads[3]) << (2 * DIGIT_W));
+      end
+      if (refresh_stage == 3'd4) begin
+        product <= PRODUCT_W'(low_half) + (PRODUCT_W'(high_half) << (4 * DIGIT_W));
+      end
+      if (refresh_stage == 3'd5) begin
+        total <= TOTAL_W'(word_a[A_TOKENS_LO +: TOKEN_W]) + TOTAL_W'(product);
       end
     end
   end
