@@ -146,7 +146,20 @@ ci:
 	sh scripts/open_item.sh late_doorbell $(MAKE) -f tools/sim.mk late-doorbell SIM_DIR=build/tb
 	$(MAKE) pacing-negative
 	$(MAKE) place
+	sh scripts/open_item.sh utilization $(MAKE) check-utilization
+	$(MAKE) utilization-negative
+	sh scripts/open_item.sh slvt $(MAKE) check-slvt
+	$(MAKE) slvt-negative
+	sh scripts/open_item.sh scan_chains $(MAKE) check-scan
+	sh scripts/open_item.sh scan_shift $(MAKE) scan-shift
+	sh scripts/open_item.sh reset_x $(MAKE) xcheck
+	$(MAKE) xcheck-negative
+	sh scripts/open_item.sh credit_latency $(MAKE) check-latency
+	$(MAKE) latency-negative
 	sh scripts/open_item.sh floorplan $(MAKE) check-floorplan
 	sh scripts/open_item.sh placed_slack $(MAKE) timing
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early -j $(THREADS)
 	sh scripts/open_item.sh equivalence $(MAKE) equivalence EQUIV_WALL=900
+
+# own checks beside sign-off
+include scripts/checks.mk
