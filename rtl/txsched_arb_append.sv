@@ -323,17 +323,20 @@ module txsched_arb_append
     word_mask_h = '0;
     word_mask_t = '0;
     word_mask_q = '0;
+    // Decode the bank to fields at constant offsets
+    // Yosys reads a field written at a bank-dependent offset as a part-select
+    // of the narrow value at a negative base, which the simulator returns as zero.
     for (int j = 0; j < JOBS; j++) begin
-      logic [BANK_W-1:0] bank;
-      bank = bank_of(job_conn[write_slot][j]);
-      if (job_valid[write_slot][j]) begin
-        word_t[int'(bank) * PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
-        word_mask_t[int'(bank) * PTR_W +: PTR_W] = '1;
-        word_q[Q_NONEMPTY + int'(bank)] = 1'b1;
-        word_mask_q[Q_NONEMPTY + int'(bank)] = 1'b1;
-        if (!job_listed[write_slot][j]) begin
-          word_h[int'(bank) * PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
-          word_mask_h[int'(bank) * PTR_W +: PTR_W] = '1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (job_valid[write_slot][j] && bank_of(job_conn[write_slot][j]) == BANK_W'(b)) begin
+          word_t[b*PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
+          word_mask_t[b*PTR_W +: PTR_W] = '1;
+          word_q[Q_NONEMPTY + b] = 1'b1;
+          word_mask_q[Q_NONEMPTY + b] = 1'b1;
+          if (!job_listed[write_slot][j]) begin
+            word_h[b*PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
+            word_mask_h[b*PTR_W +: PTR_W] = '1;
+          end
         end
       end
     end
