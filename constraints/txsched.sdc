@@ -61,6 +61,12 @@ set_input_delay {*}$clk_outside -max $south_budget [get_ports {scan_en scan_in[*
 set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*] bist_done bist_fail}]
 set_output_delay {*}$clk_outside -max $south_budget [get_ports {scan_out[*] bist_done bist_fail}]
 
+# Outside shift mode scan_out carries the last register of each chain, which nothing reads, so it
+# is not timed there. Shift mode times it against its own 5 ns clock.
+if {$scan_en_value == 0} {
+    set_false_path -to [get_ports {scan_out[*]}]
+}
+
 # south: register ring
 set ring_outside [at_mean_arrival ring_clk]
 set ring_budget [expr {$ring_period / 2}]
