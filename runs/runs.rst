@@ -51,3 +51,13 @@ yet.
      - 7,453 edges
      - not run
      - 42,723
+   * - `pipeline restructuring <2026-12-23-pipeline-restructuring.rst>`_
+     - 156e7f9
+     - clock tree
+     - 115,744
+     - -261 placed, -153 after the tree
+     - -406 placed, -352 after the tree
+     - -28 ps after the tree
+     - 9,680 edges
+     - not run
+     - 48,732
