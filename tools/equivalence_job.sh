@@ -29,6 +29,7 @@ reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 4
 control_rule: off
 hints: ['in/stages']
+${EQUIV_CONSTANTS:+constants: {$EQUIV_CONSTANTS}}
 budget_wall_s: ${EQUIV_WALL:-3600}
 threads: 8
 report_json: 'report.json'
