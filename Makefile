@@ -28,31 +28,54 @@ export FAST_LIBS := $(call corner_libs,FF)
 PACKAGES := $(wildcard rtl/*_pkg.sv)
 RTL_FILES := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/func.sdc
+SDC_FLOW := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 # outputs
 SYNTH_DIR := $(BUILD)/synth
 EQUIV_DIR := $(shell readlink -f build)/$(patsubst build/%,%,$(BUILD))/equiv
 export NETLIST := $(SYNTH_DIR)/txsched.v
-export SDC_FILE := $(SDC_FUNC)
+export SDC_FILE := $(SDC_FLOW)
 export FLOW_DIR := $(BUILD)
 SIGNOFF_CONFIG ?= signoff/txsched.toml
+SIGNOFF_JOBS ?= 4
 
-.PHONY: all synth floorplan place cts route final early equivalence check-floorplan timing picture east-pins clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds signoff early equivalence equivalence-final \
+	check-floorplan check-layout scan-chains timing picture east-pins clean FORCE
 all: place
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_eco.odb
+final: $(BUILD)/final.def $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+
+# hooks that a layout stage sources: the constraints hook and its own
+hooks = $(wildcard tools/hooks/constraints.tcl tools/hooks/$(1).tcl)
 
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
 # changes, so a stage reruns only if the one before it gave a different result.
 synth_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-floorplan_INPUTS = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(wildcard tools/hooks/*.tcl)
-place_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl $(wildcard tools/hooks/*.tcl)
+floorplan_INPUTS = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(call hooks,floorplan)
+place_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl scripts/scan_chains.tcl \
+	$(call hooks,global_placement)
+cts_INPUTS = $(BUILD)/3_place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl $(call hooks,cts)
+global_route_INPUTS = $(BUILD)/4_cts.odb $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(call hooks,global_route)
+route_INPUTS = $(BUILD)/5_1_global_route.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl $(call hooks,route)
+eco_INPUTS = $(BUILD)/5_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl $(call hooks,eco)
+final_INPUTS = $(BUILD)/6_eco.odb flow/setup.tcl flow/final.tcl scripts/scan_chains.tcl $(call hooks,final)
 
 $(BUILD)/floorplan.digest: $(NETLIST)
 $(BUILD)/place.digest: $(BUILD)/2_floorplan.odb
+$(BUILD)/cts.digest: $(BUILD)/3_place.odb
+$(BUILD)/global_route.digest: $(BUILD)/4_cts.odb
+$(BUILD)/route.digest: $(BUILD)/5_1_global_route.odb
+$(BUILD)/eco.digest: $(BUILD)/5_route.odb
+$(BUILD)/final.digest: $(BUILD)/6_eco.odb
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($*_INPUTS) > $@.new
@@ -72,10 +95,43 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.digest
 # placement
 $(BUILD)/3_place.odb: $(BUILD)/place.digest
 	@echo "place: from $(BUILD)/2_floorplan.odb"
-	$(call run_layout,flow/place.tcl,$(BUILD)/3_place.log,Design area|worst slack|tns max|GRT-9010)
+	$(call run_layout,flow/place.tcl,$(BUILD)/3_place.log,^scan:|Design area|worst slack|tns max|GRT-9010)
 
-cts route final:
-	@echo "$@: not part of the flow yet"; exit 1
+# clock trees, then setup and hold repair at both corners
+$(BUILD)/4_cts.odb: $(BUILD)/cts.digest
+	@echo "cts: from $(BUILD)/3_place.odb"
+	$(call run_layout,flow/cts.tcl,$(BUILD)/4_cts.log,^cts:|Design area|worst slack|tns max|skew)
+
+# global route, with repair on its wires; it stops on overflow
+$(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.digest
+	@echo "global route: from $(BUILD)/4_cts.odb"
+	$(call run_layout,flow/global_route.tcl,$(BUILD)/5_1_global_route.log,^global_route:|GRT-9010|Design area|worst slack|tns max|skew)
+
+# detailed route and fill
+$(BUILD)/5_route.odb: $(BUILD)/route.digest
+	@echo "route: from $(BUILD)/5_1_global_route.odb"
+	$(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,^route:|Design area|worst slack|tns max|skew)
+
+# repair on extracted wires, then route the changed nets again
+$(BUILD)/6_eco.odb: $(BUILD)/eco.digest
+	@echo "eco: from $(BUILD)/5_route.odb"
+	$(call run_layout,flow/eco.tcl,$(BUILD)/6_eco.log,^eco:|Design area|worst slack|tns max|skew)
+
+# final DEF, netlist and scan chain list
+$(BUILD)/final.def: $(BUILD)/final.digest
+	@echo "final: from $(BUILD)/6_eco.odb"
+	$(call run_layout,flow/final.tcl,$(BUILD)/final.log,^final:|Design area|worst slack|tns max)
+
+# GDS of the final DEF with the cells' layouts. The register files ship none and stay empty cells.
+GDS_FILES := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
+	@echo "gds: from $(BUILD)/final.def"
+	@klayout -zz -r scripts/gds_merge.py -rd def_file=$(BUILD)/final.def \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" \
+		-rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ \
+		> $(BUILD)/gds.log 2>&1 || { rm -f $@; tail -5 $(BUILD)/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/gds.log
 
 # worst placed paths by pipeline stage and interface
 timing: $(BUILD)/3_place.odb
@@ -90,6 +146,17 @@ check-floorplan: $(BUILD)/3_place.odb
 	@echo "check-floorplan: $(CHECK_DB)"
 	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log,^(pass|FAIL|note|check))
 
+# floorplan and scan chain checks on the final layout
+check-layout: export CHECK_DB = $(BUILD)/final.odb
+check-layout: $(BUILD)/final.def
+	@echo "check-layout: $(CHECK_DB)"
+	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_layout.log,^(pass|FAIL|note|check))
+
+# committed copy of the scan chain list, which the shift bench reads
+scan-chains: $(BUILD)/final.def
+	@cp $(BUILD)/scan_chains.txt flow/scan_chains.txt
+	@echo "scan-chains: flow/scan_chains.txt updated"
+
 # sign-off's early checks on the placed layout
 early: $(BUILD)/3_place.odb
 	@echo "early: $(BUILD)/3_place.def"
@@ -99,12 +166,32 @@ early: $(BUILD)/3_place.odb
 equivalence: $(NETLIST)
 	$(run_equivalence)
 
-# layout picture
+# final netlist, scan stitched, against the RTL
+FINAL_EQUIV_DIR := $(shell readlink -f build)/$(patsubst build/%,%,$(BUILD))/equiv_final
+equivalence-final: $(BUILD)/final.def
+	$(run_final_equivalence)
+
+# Sign-off on this build: the configuration's files are taken from $(BUILD), through a copy of it
+# there when that is not the folder it names. SIGNOFF_ONLY limits the run to some checks.
+SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD))
+signoff_config = $(if $(filter build/flow,$(BUILD)),$(SIGNOFF_CONFIG),$(BUILD)/signoff.toml)
+$(BUILD)/signoff.toml: $(SIGNOFF_CONFIG)
+	@sed 's|"build/flow/|"$(BUILD)/|' $< > $@
+signoff: $(BUILD)/final.gds $(signoff_config)
+	signoff run $(signoff_config) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+	$(MAKE) check-layout
+	$(MAKE) equivalence-final
+
+# layout pictures, placed and final
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/3_place.odb scripts/picture.tcl
 	@LAYOUT_DEF=$(BUILD)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/picture.log; exit 1; }
+$(BUILD)/final.png: $(BUILD)/final.def scripts/picture.tcl
+	@LAYOUT_DEF=$(BUILD)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/final_picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/final_picture.log; exit 1; }
 
 # committed copy of the east pin order
 east-pins: $(BUILD)/2_floorplan.odb
@@ -123,7 +210,7 @@ $(PACING_DIR)/verilator/pacing_accuracy: $(PACING_FILES)
 	verilator --binary --timing -j 2 --top-module pacing_accuracy --Mdir $(PACING_DIR)/verilator \
 		-o pacing_accuracy $(PACING_FILES) > $(PACING_DIR)/build.log 2>&1 || { tail -20 $(PACING_DIR)/build.log; exit 1; }
 
-.PHONY: pacing pacing-negative bench ci
+.PHONY: pacing pacing-negative bench mutants ci
 pacing: $(PACING_DIR)/verilator/pacing_accuracy
 	$< | tee $(PACING_DIR)/pacing.log
 	@grep -qx 'PACING PASS' $(PACING_DIR)/pacing.log
@@ -139,9 +226,14 @@ pacing-negative: $(PACING_DIR)/verilator/pacing_accuracy
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
+# sign-off's mutant check on the bench; every bench run must pass first
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
+
 # what CI runs on every landing; own checks that fail must be listed in signoff/pending
 ci:
 	$(MAKE) bench
+	$(MAKE) mutants
 	sh scripts/open_item.sh pacing $(MAKE) pacing
 	sh scripts/open_item.sh late_doorbell $(MAKE) -f tools/sim.mk late-doorbell SIM_DIR=build/tb
 	$(MAKE) pacing-negative
@@ -160,6 +252,9 @@ ci:
 	sh scripts/open_item.sh placed_slack $(MAKE) timing
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early -j $(THREADS)
 	sh scripts/open_item.sh equivalence $(MAKE) equivalence EQUIV_WALL=900
+	$(MAKE) route
+	sh scripts/open_item.sh route_drc sh scripts/check_route.sh drc $(BUILD)
+	sh scripts/open_item.sh routed_slack sh scripts/check_route.sh slack $(BUILD)
 
 # own checks beside sign-off
 include scripts/checks.mk

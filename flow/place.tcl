@@ -10,6 +10,9 @@ set place_density 0.70
 global_placement -timing_driven -routability_driven -density $place_density
 run_hook global_placement
 
+# stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

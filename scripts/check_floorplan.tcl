@@ -202,16 +202,24 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+
+# The database gives no shapes of routed wires here, so they are read from the DEF written with it.
+set layout_def [file rootname $::env(CHECK_DB)].def
+if {[file exists $layout_def]} {
+    set file [open $layout_def]
+    set inside 0
+    while {[gets $file line] >= 0} {
+        if {[string match "NETS *" $line]} {
+            set inside 1
+        } elseif {[string match "END NETS*" $line]} {
+            break
+        } elseif {$inside && [regexp {\m(M8|M9)\M} $line]} {
             incr high
         }
     }
+    close $file
+} else {
+    puts "note  signal layers: $layout_def is missing, routed wires not judged"
 }
 verdict "signal layers" [expr {$high == 0}] "$high signal pins or wires above M7"
 
@@ -252,35 +260,30 @@ foreach inst [$block getInsts] {
 }
 verdict "scan flops" [expr {[llength $plain] == 0}] "$scan_flops scan flops, [llength $plain] plain flops besides the reset synchronizers"
 
-set lengths {}
-foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set length 0
-    while {$net ne "NULL" && $length <= $scan_flops} {
-        set next "NULL"
-        foreach term [$net getITerms] {
-            if {[[$term getMTerm] getName] eq "SI"} {
-                set next [[[$term getInst] findITerm QN] getNet]
-                incr length
-                break
-            }
-        }
-        set net $next
-    }
-    if {$length > 0} {
-        lappend lengths $length
+source [file join [file dirname [info script]] scan_chains.tcl]
+set chains {}
+foreach chain [trace_scan_chains $block] {
+    if {[llength [dict get $chain flops]]} {
+        lappend chains $chain
     }
 }
-if {[llength $lengths] == 0} {
+if {[llength $chains] == 0} {
     puts "note  chains: not stitched yet, count and balance not judged"
 } else {
+    set lengths [lmap chain $chains {llength [dict get $chain flops]}]
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    verdict chains [expr {[llength $lengths] <= 24 && ($longest - $shortest) <= 0.05 * $longest}] \
-        "[llength $lengths] chains of $shortest to $longest flops"
+    set stitched [tcl::mathop::+ {*}$lengths]
+    set wrong_ends {}
+    foreach chain $chains {
+        if {[dict get $chain end] ne "scan_out\[[dict get $chain index]\]"} {
+            lappend wrong_ends [dict get $chain index]
+        }
+    }
+    verdict chains [expr {[llength $chains] <= 24 && ($longest - $shortest) <= 0.05 * $longest}] \
+        "[llength $chains] chains of $shortest to $longest flops"
+    verdict "chain ends" [expr {[llength $wrong_ends] == 0 && $stitched == $scan_flops}] \
+        "$stitched of $scan_flops scan flops on chains, [llength $wrong_ends] chains miss their own scan_out [lrange $wrong_ends 0 4]"
 }
 
 puts "check: $failures failed"

@@ -28,3 +28,14 @@ model = ["models/txsched_sram_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from ring_clk to clk flops"
