@@ -593,6 +593,17 @@ The core clock has one tree. Clock gates (``txsched_clock_gate``) switch off
 the 32 slices of listed bits while none of their bits changes. The setup uncertainty
 is 25 ps and the hold uncertainty 8 ps.
 
+The layout builds one tree for each clock from LVT buffers under a BUFx24
+root. Clock wires are estimated on M5, and the tree builder bounds skew to
+30 ps. The register files' clock pins are kept off the tree builder. Each
+macro then gets a buffer of its own beside its pins, driven from the same net
+as the leaf buffer of its nearest register, so the macros are clocked with
+their registers. Setup and hold are repaired at the SS and FF corners. Hold
+repair may use the HB delay cells, because every register-file input needs
+about 50 ps of hold. The layout constraints leave ``scan_en`` free, so that it
+gets a buffer tree and the shift paths get hold repair. Sign-off's modes hold
+it by case analysis.
+
 Resets
 ======
 
@@ -663,6 +674,24 @@ state. The BIST multiplexers are the one added gate level on the macros'
 inputs, and nothing is added on their read data. The clock gates take
 ``scan_en`` as their test enable.
 
+Scan
+====
+
+Every flip-flop except the four reset synchronizer stages is a scan
+flip-flop. After a first global placement, the layout stitches them into 24
+chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. The chains
+are cut from one Hilbert curve over the die, so each covers a compact region,
+and their lengths differ by one flop at most (983 or 984 at 4 banks). The
+225 ``ring_clk`` flops are too few for a chain of their own. They lead one
+chain and are followed by a lockup latch (DLLx1, transparent while
+``ring_clk`` is low) and then ``clk`` flops. No chain ends on the first stage
+of a ``txsched_sync`` synchronizer. The kit's scan flop has only an inverted
+output, so a chain returns its input inverted when it holds an odd number of
+inverting stages. The final layout lists each chain with its inversion in
+``build/flow/scan_chains.txt``. In shift mode ``scan_en`` is 1 and both
+clocks run at 200 MHz. Outside shift mode ``scan_out`` is not timed, because
+it carries only the last register of each chain.
+
 Register ring
 =============
 
@@ -687,12 +716,12 @@ The outline is a rectangle of 1.4 to 1 at 62% utilization, about 224 x 160 um
 all bank heads converge on the pick at the center, so the farthest bank sets
 the floorplan.
 
-* Banks 0 to 3 stand along the north edge and banks 4 to 7 along the south
-  edge, one bank per quarter of the width. A bank's four macros stand upright
-  as two back-to-back pairs in the order B0 A0, A1 B1. Column A pins face the
-  channel between the pairs, and column B pins face the channels between
-  banks. Bank logic lies between the macros and the center and reaches the
-  pins through the channels.
+* The first half of the banks stands along the north edge and the second
+  half along the south edge. At 4 banks, banks 0 and 1 are north and 2 and 3
+  south, each over half the width. A bank's eight macros stand upright as
+  back-to-back pairs in the order B0 A0, A1 B1, B2 A2, A3 B3. Bank logic lies
+  between the macros and the center and reaches the pins through the
+  channels between the pairs.
 * The pick and the DRR lie at the center, with the 12 group macros just west
   of it in two rows (ports 0 and 1 above, 2 and 3 below), each row three
   back-to-back pairs. Every bank is then about the same distance from the
@@ -705,7 +734,8 @@ the floorplan.
 * East pins stand in a fixed order, north to south: credits, credit ready and
   init, grant, head-length update. The floorplan stage writes that order with
   each pin's position, for the packet engine's team.
-* Signals route on M1 to M7. Power straps lie on M8 and M9 only, as a mesh,
+* Signals route on M2 to M7, with the cells' pins on M1, and the rows are
+  filled with decap and filler cells before detailed routing. Power straps lie on M8 and M9 only, as a mesh,
   with at least two M9 straps over each macro and via stacks down to the
   macros' M4 rails and the cells' rails.
 
