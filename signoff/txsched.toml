@@ -39,3 +39,8 @@ reason = "scan chains are stitched by location after global placement; scan_out 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from ring_clk to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["db_data[33]", "db_data[34]", "db_data[35]", "db_data[36]", "db_data[37]", "db_data[38]", "db_data[39]", "db_data[40]", "db_data[41]", "db_data[42]", "db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]", "db_data[48]", "db_data[49]", "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]", "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]", "head_data[34]", "head_data[35]", "head_data[36]", "head_data[37]", "head_data[38]", "head_data[39]", "head_data[40]", "head_data[41]", "head_data[42]", "head_data[43]", "head_data[44]", "head_data[45]", "head_data[46]", "head_data[47]"]
+reason = "reserved bits of the doorbell and head-length words, which the interface says the block ignores"
