@@ -12,6 +12,12 @@ for lib in "$@"; do
     libs="$libs${libs:+, }'$lib'"
 done
 
+# held inputs, such as scan_en of a stitched netlist
+constants=""
+if [ -n "$EQUIV_CONSTANTS" ]; then
+    constants="constants: {$EQUIV_CONSTANTS}"
+fi
+
 # Both clocks are listed, so the rule on glitches at controls is off and crossings are left unchecked.
 # The resets are held for four cycles, past the two-stage reset synchronizers.
 cat <<JOB
@@ -29,7 +35,7 @@ reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 4
 control_rule: off
 hints: ['in/stages']
-${EQUIV_CONSTANTS:+constants: {$EQUIV_CONSTANTS}}
+$constants
 budget_wall_s: ${EQUIV_WALL:-3600}
 threads: 8
 report_json: 'report.json'
