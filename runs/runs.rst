@@ -61,3 +61,13 @@ yet.
      - 9,680 edges
      - not run
      - 48,732
+   * - `first routed layout and sign-off <2026-12-23-first-signoff.rst>`_
+     - 156e7f9 and the append rewrite, flow 70ca875
+     - GDS, full sign-off
+     - 115,744 synthesized
+     - -201
+     - -200
+     - -8 ps
+     - none
+     - 3,048
+     - 48,732
