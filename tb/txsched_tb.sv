@@ -1566,6 +1566,89 @@ module txsched_tb;
     check_counters();
   endtask
 
+  // Read column A of a connection word, repeating until both halves come from the same refresh.
+  task automatic read_conn_tokens(input int c, output longint unsigned tokens, output int last);
+    logic [1:0] kind;
+    logic [31:0] high_first;
+    logic [31:0] low;
+    logic [31:0] high_second;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_read(REG_CONN_WORD + 24'(4 * c + 1), kind, high_first);
+      if (kind != KIND_OK) break;
+      ring_read(REG_CONN_WORD + 24'(4 * c), kind, low);
+      if (kind != KIND_OK) break;
+      ring_read(REG_CONN_WORD + 24'(4 * c + 1), kind, high_second);
+      if (kind != KIND_OK) break;
+      if (high_first == high_second) begin
+        tokens = {30'h0, high_first[1:0], low};
+        last = int'(high_first[25:2]);
+        return;
+      end
+    end
+    fail($sformatf("no consistent CONN_WORD A of connection %0d, last kind %0d", c, kind));
+    tokens = 0;
+    last = 0;
+  endtask
+
+  // Hold a long head short of tokens, and wake its group with single packets of a neighbour so
+  // that its visits refresh the head. Each stored refresh must follow the refill rule from the
+  // previous one. The group sleeps between the wakes, which lets the two halves be read.
+  task automatic check_refresh_arithmetic();
+    int short_conns [PORTS];
+    int neighbours [PORTS];
+    int rates [PORTS];
+    longint unsigned tokens [PORTS];
+    longint unsigned expected;
+    longint unsigned next_tokens;
+    int last [PORTS];
+    int next_last;
+    int refreshes;
+    rates[0] = 24'h01_2345;
+    rates[1] = 24'h00_9A6B;
+    rates[2] = 24'h02_F0E1;
+    rates[3] = 24'h00_3C5D;
+    for (int p = 0; p < PORTS; p++) begin
+      short_conns[p] = conn_number(p, 4 * (p % 2), 60);
+      neighbours[p] = conn_number(p, 4 * (p % 2) + 1, 60);
+      add_conn(short_conns[p], group_number(p, 60), rates[p], 3, 16383, 16383);
+      add_conn(neighbours[p], group_number(p, 60), RATE_MAX, 15, 64, 64);
+    end
+    settle_rates();
+
+    // empty each bucket with one long packet, then queue a second that waits for tokens
+    for (int p = 0; p < PORTS; p++) new_packet(short_conns[p], 16383, cycle);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) wait_quiet(short_conns[p], 2000);
+    for (int p = 0; p < PORTS; p++) new_packet(short_conns[p], 16383, cycle);
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) read_conn_tokens(short_conns[p], tokens[p], last[p]);
+
+    // hold every step of the stored words to min(burst, tokens + rate * elapsed)
+    refreshes = 0;
+    for (int round = 0; round < 12; round++) begin
+      for (int p = 0; p < PORTS; p++) new_packet(neighbours[p], 64, cycle + p * (round % 3));
+      wait_cycles(150 + 37 * (round % 4));
+      for (int p = 0; p < PORTS; p++) begin
+        read_conn_tokens(short_conns[p], next_tokens, next_last);
+        expected = tokens[p] + longint'(rates[p]) * longint'((next_last - last[p]) & 24'hFF_FFFF);
+        if (expected > burst_tokens(3)) expected = burst_tokens(3);
+        if (next_tokens != expected) begin
+          fail($sformatf("connection %0d refreshed from %h at %0d to %h at %0d, expected %h", short_conns[p],
+                         tokens[p], last[p], next_tokens, next_last, expected));
+        end
+        if (next_last != last[p]) refreshes++;
+        tokens[p] = next_tokens;
+        last[p] = next_last;
+      end
+    end
+    $display("refresh arithmetic: %0d stored refreshes checked", refreshes);
+    if (refreshes < 24) fail($sformatf("only %0d refreshes of the waiting heads were seen", refreshes));
+
+    // release the long heads at full rate
+    for (int p = 0; p < PORTS; p++) send_rate(short_conns[p], RATE_MAX, 3, 1'b0, cycle);
+    settle_rates();
+  endtask
+
   // rate updates aimed at heads under visit
 
   task automatic test_rate();
@@ -1637,6 +1720,7 @@ module txsched_tb;
         fail($sformatf("connection %0d lost tokens across a rate update without credit", conns[p]));
       end
     end
+    check_refresh_arithmetic();
     drain(20000);
     check_counters();
   endtask
@@ -2367,6 +2451,9 @@ module txsched_tb;
     $display("%s: BIST session took %0d cycles", name, cycle - bist_start_cycle);
     if (name == "clean") $display("FIGURE bist_cycles %0d", cycle - bist_start_cycle);
     if (cycle - bist_start_cycle > 40000) fail("BIST session longer than 40000 cycles");
+    if (cycle - bist_start_cycle < BIST_ACCESS_CYCLES) begin
+      fail($sformatf("%s: BIST session shorter than its %0d access cycles", name, BIST_ACCESS_CYCLES));
+    end
     if (bist_fail !== ((fail_low | fail_high) != 0)) fail($sformatf("%s: bist_fail is %b", name, bist_fail));
     expect_read(REG_BIST_DONE, 32'h1, "BIST_DONE");
     expect_read(REG_BIST_FAIL_LO, fail_low, "BIST_FAIL_LO");

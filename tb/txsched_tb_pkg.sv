@@ -13,6 +13,7 @@ package txsched_tb_pkg;
   localparam int RING_FORWARD_CYCLES = 2;
   localparam int RING_QUIET_CYCLES = 2;
   localparam int CLEAR_CYCLES = 64;
+  localparam int BIST_ACCESS_CYCLES = 2560;
   localparam int EVALUATION_LEAD = 5;
   localparam int CREDIT_LATENCY_MAX = 9;
   localparam logic [31:0] ID_VALUE = 32'h7C5D_0001;
