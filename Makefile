@@ -226,9 +226,9 @@ pacing-negative: $(PACING_DIR)/verilator/pacing_accuracy
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
-# sign-off's mutant check on the bench; every bench run must pass first
+# sign-off's coverage and mutant checks on the bench; every bench run must pass first
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(THREADS)
 
 # what CI runs on every landing; own checks that fail must be listed in signoff/pending
 ci:
