@@ -44,8 +44,9 @@ or in wider channels at the pin edges, and was not tried in this session.
 Sign-off
 --------
 
-Excerpt of the run's report (the run was still going when this record was
-written; the rest of its lines are in the README's status table):
+Excerpt of the run's report. The run had not ended when the session closed
+(gate-level simulation, mutants, routing, DRC, IR drop and the remaining
+checks were still to come), so those items have no verdict here:
 
 ::
 
@@ -61,7 +62,25 @@ written; the rest of its lines are in the README's status table):
    FAIL  lvs          6 of 7 items passed
            fail shorts: 91 shorts: VDD to VSS to g_bank[0].u_bank._03290_ ...
    PASS  macros       11 of 11 items passed
+   FAIL  crossings    2 of 4 items passed
+           fail unlisted/func: 98 crossings with no [[crossing]] entry
+   PASS  power        4 of 4 items passed
+   PASS  coverage     (lines and branches above 90%; only the stale pending row failed)
+   PASS  bench        16 of 16 items passed
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/SS: 1 pins over; worst hold96384/Y 0.3493 ns (at most 0.32)
+           fail port_buffers: 5 ports meet logic with no buffer or pad between
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        61 of 63 items passed
+           fail setup/func/SS: -0.031463 ns (at least 0), u_arb.candidates[61]$_SDFF_PP0_/QN
+                to u_arb.u_group_q3.u_macro/raddr_in[1]; 18 of 51696 endpoints miss
+   PASS  corners      14 of 14 items passed
 
-The unread inputs are the reserved bits of the doorbell and head-length
-words, now listed under ``[[allow]]``. The shorts are the router's shorts at
-the macro pins above, one of them joining VDD and VSS through signal wires.
+Sign-off's own extraction and timing give -31 ps of setup at SS, against
+-201 ps in the flow's report: the flow's layout constraints leave
+``scan_en`` free, which is more pessimistic than the modes' case analysis.
+Hold is met in every mode. The unread inputs are the reserved bits of the
+doorbell and head-length words, and the crossings are the ring's handshake
+and the two resets; both lists were written into the configuration after the
+run and have not been run again. The shorts are the router's shorts at the
+macro pins above, one of them joining VDD and VSS through signal wires.
