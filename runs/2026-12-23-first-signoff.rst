@@ -45,7 +45,7 @@ Sign-off
 --------
 
 Excerpt of the run's report. The run had not ended when the session closed
-(gate-level simulation, mutants, routing, DRC, IR drop and the remaining
+(gate-level simulation, mutants, routing, DRC and the remaining
 checks were still to come), so those items have no verdict here:
 
 ::
@@ -75,6 +75,9 @@ checks were still to come), so those items have no verdict here:
            fail setup/func/SS: -0.031463 ns (at least 0), u_arb.candidates[61]$_SDFF_PP0_/QN
                 to u_arb.u_group_q3.u_macro/raddr_in[1]; 18 of 51696 endpoints miss
    PASS  corners      14 of 14 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.2124 % (at most 3), 22.5 mV at u_arb.u_group_t2.u_macro
+           fail drop/VSS: 4.1214 % (at most 3), 28.9 mV at u_arb.u_group_h3.u_macro
 
 Sign-off's own extraction and timing give -31 ps of setup at SS, against
 -201 ps in the flow's report: the flow's layout constraints leave
