@@ -279,6 +279,7 @@ module txsched_arb
   logic                a7_sleep;
   logic [2:0]          a7_class;
   logic                a7_mark;
+  logic [7:0]          a7_marks;
 
   // local cycle count and early DRR state of the next slot's port
   logic [TIME_W-1:0]   now;
@@ -783,13 +784,18 @@ module txsched_arb
   // ------------------------------------------------------------------
   // V6, fruitless count, wake exponent and sleep
 
+  // Find the least wait exponent of the banks by a tree of pairs
   always_comb begin
-    least_wait = WAKE_NONE;
+    logic [4:0] level [BANKS];
     for (int b = 0; b < BANKS; b++) begin
-      if (ev_wait[b] < least_wait) begin
-        least_wait = ev_wait[b];
+      level[b] = ev_wait[b];
+    end
+    for (int width = BANKS / 2; width > 0; width = width / 2) begin
+      for (int b = 0; b < width; b++) begin
+        level[b] = (level[2*b+1] < level[2*b]) ? level[2*b+1] : level[2*b];
       end
     end
+    least_wait = level[0];
   end
 
   // An update that reached a head, or a removal, counts as progress, as a found head does
@@ -841,8 +847,13 @@ module txsched_arb
     a7_group <= a6_group;
     a7_q <= v6_q;
     a7_class <= wake_class(v6_wake);
-    a7_mark <= timer_bit(now, wake_class(v6_wake));
+    for (int c = 0; c < 8; c++) begin
+      a7_marks[c] <= timer_bit(now, 3'(c));
+    end
   end
+
+  // Take the timer bit of the wake class here, so that V6 ends at the class
+  assign a7_mark = a7_marks[a7_class];
 
   always_comb begin
     v6_q = '0;

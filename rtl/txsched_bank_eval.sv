@@ -48,8 +48,11 @@ module txsched_bank_eval
   logic [4:0] rate_top;
   logic rate_power;
 
-  logic [SUM_W-1:0] v4_rows [5];
-  logic [SUM_W-1:0] v4_minus_length;
+  logic [SUM_W-1:0] first [2];
+  logic [SUM_W-1:0] length_pair [2];
+  logic [SUM_W-1:0] v4_first [2];
+  logic [SUM_W-1:0] v4_rows [2];
+  logic [SUM_W-1:0] v4_length_pair [2];
   logic [4:0] v4_ceiling;
   logic v4_zero;
   logic [SUM_W-1:0] fill_sum;
@@ -202,30 +205,36 @@ module txsched_bank_eval
 
   assign rate_power = (v3_rate & (v3_rate - RATE_W'(1))) == '0;
 
+  // Reduce the first three of the five rows, and the last two with the inverted length
+  // This fourth level sits in V3, which has the slack for it, so that V4 keeps two levels
+  // ahead of its adders.
+  always_comb begin
+    logic [SUM_W-1:0] minus_length;
+    minus_length = ~({{(SUM_W-LEN_W-TOKEN_FRAC){1'b0}}, v3_length, {TOKEN_FRAC{1'b0}}});
+    {first[1], first[0]} = compress(level3[0], level3[1], level3[2]);
+    {length_pair[1], length_pair[0]} = compress(level3[3], level3[4], minus_length);
+  end
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++) begin
-      v4_rows[i] <= level3[i];
-    end
-    v4_minus_length <= ~({{(SUM_W-LEN_W-TOKEN_FRAC){1'b0}}, v3_length, {TOKEN_FRAC{1'b0}}});
+    v4_first <= first;
+    v4_rows[0] <= level3[3];
+    v4_rows[1] <= level3[4];
+    v4_length_pair <= length_pair;
     v4_ceiling <= rate_top + 5'(~rate_power);
     v4_zero <= v3_rate == '0;
   end
 
-  // V4, five rows to two for the refill, and with the inverted length for the margin
+  // V4, two levels to a sum and a carry row for the refill and for the margin
   // The margin takes the missing +1 of the inverted length in bit 0 of its
   // carry row, which is always free after the shift.
   always_comb begin
-    logic [SUM_W-1:0] first [2];
-    logic [SUM_W-1:0] length_pair [2];
     logic [SUM_W-1:0] fill_pair [2];
     logic [SUM_W-1:0] margin_pair [2];
     logic [SUM_W-1:0] margin_carry_raw;
-    {first[1], first[0]} = compress(v4_rows[0], v4_rows[1], v4_rows[2]);
-    {fill_pair[1], fill_pair[0]} = compress(first[0], first[1], v4_rows[3]);
-    {fill_carry, fill_sum} = compress(fill_pair[0], fill_pair[1], v4_rows[4]);
-    {length_pair[1], length_pair[0]} = compress(v4_rows[3], v4_rows[4], v4_minus_length);
-    {margin_pair[1], margin_pair[0]} = compress(first[0], first[1], length_pair[0]);
-    {margin_carry_raw, margin_sum} = compress(margin_pair[0], margin_pair[1], length_pair[1]);
+    {fill_pair[1], fill_pair[0]} = compress(v4_first[0], v4_first[1], v4_rows[0]);
+    {fill_carry, fill_sum} = compress(fill_pair[0], fill_pair[1], v4_rows[1]);
+    {margin_pair[1], margin_pair[0]} = compress(v4_first[0], v4_first[1], v4_length_pair[0]);
+    {margin_carry_raw, margin_sum} = compress(margin_pair[0], margin_pair[1], v4_length_pair[1]);
     margin_carry = margin_carry_raw | {{(SUM_W-1){1'b0}}, 1'b1};
   end
 
