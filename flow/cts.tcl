@@ -108,6 +108,9 @@ report_worst_slack -min
 # repair setup, then hold at both corners
 repair_timing -setup
 repair_hold
+
+# mend the slew of delay cells that hold repair put before heavy loads
+repair_design
 detailed_placement
 check_placement -verbose
 

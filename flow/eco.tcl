@@ -43,6 +43,9 @@ repair_design
 repair_timing -setup -skip_pin_swap
 repair_hold
 
+# mend the slew of delay cells that hold repair put before heavy loads
+repair_design
+
 # Only new and resized cells move in legalization: the rest are locked for it.
 set locked {}
 foreach inst [$block getInsts] {

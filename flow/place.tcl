@@ -5,6 +5,37 @@ source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(SDC_FILE)
 run_hook constraints
 
+# buffer inputs that reach logic straight from their pins
+# An input that only feeds register data pins, or one buffer, is left as it is.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk ring_clk} || [string match scan_* $name]} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set logic 0
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        set pin [[$load getMTerm] getName]
+        set register [expr {[string match SDFH* [$master getName]] && $pin eq "D"}]
+        set buffer [expr {[string match BUF* [$master getName]] && [llength [$net getITerms]] == 1}]
+        if {!$register && !$buffer} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    regsub -all {[^A-Za-z0-9_]} $name _ label
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer_$label -net_name port_net_$label
+    puts "place: buffer on input $name"
+}
+
 # global placement
 set place_density 0.70
 global_placement -timing_driven -routability_driven -density $place_density
@@ -16,6 +47,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
+
+# repair setup on the placed wires
+repair_timing -setup -setup_margin 0
 
 # legalize and refine
 detailed_placement
