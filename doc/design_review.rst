@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Rows R1 to R11 come from that review and
-rows S1 to S6 from a second reading of the corrected plan. Every row but S4
-is fixed in the specification. Bench runs are named by their ``+test`` argument. A
+rows S1 to S6 from a second reading of the corrected plan. Every row is fixed
+in the specification, S4 in part. Bench runs are named by their ``+test`` argument. A
 run marked "not run yet" waits for the flow.
 
 .. list-table::
@@ -142,14 +142,16 @@ run marked "not run yet" waits for the flow.
      - high
      - A doorbell that arrives after its packet's head-length update stays
        held and later causes a second grant of the packet.
-     - Open. A doorbell at state VALID is discarded, and the orders are
-       worked through in the plan, but a doorbell delayed past its own
-       packet's grant still gives a second grant of that packet, which spends
-       tokens. A packet sequence number in doorbells and updates would need
-       bits that neither connection word has spare.
-     - ``+test=order``, doorbell in every cycle around the update;
-       ``make -f tools/sim.mk late-doorbell``, which fails on the second
-       grant and is listed as an open item
+     - A two-bit doorbell balance in column B records whether the doorbell
+       of every packet known is in. An update that names a packet while the
+       granted one's doorbell is the last one in marks the doorbell owed, and
+       the owed doorbell is discarded when it comes. An EMPTY connection that
+       owes one stays listed until it arrives. After a doorbell arrives ahead
+       of the packets known the balance is unknown until the connection
+       leaves its list, and an extra grant remains possible there.
+     - ``make -f tools/sim.mk late-doorbell`` (no second grant);
+       ``+test=order``, doorbell in every cycle around the update, with no
+       extra grant
    * - S5
      - high
      - A core reset in mid-traffic clears credits that the engine has already

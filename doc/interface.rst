@@ -403,12 +403,25 @@ stranded.
      - the connection stays or is appended again, exactly once
    * - doorbell and head-length update in the same cycle
      - order free
-   * - doorbell after the grant of its own packet
-     - one extra grant with that length follows, which the engine answers by rule 4
+   * - update naming the packet, grant, then its doorbell
+     - the doorbell is discarded, the packet is granted once
+   * - the same, after doorbells of the connection ran ahead of its grants
+     - one extra grant with that length may follow, which the engine answers by rule 4
 
-The last order arises only when a doorbell is delayed past the grant of its
-own packet, which needs the engine to have reported the packet first. The
-block cannot tell such a doorbell from one for a new packet.
+The last two orders arise only when a doorbell is delayed past the grant of
+its own packet, which needs the engine to have named the packet first. The
+block counts, per connection, whether the doorbell of every packet it knows
+has come in, and takes a doorbell that is owed as the late one. A connection
+that owes a doorbell stays listed after the engine reports its queue empty,
+until the doorbell arrives. The count is exact only while no doorbell has
+arrived ahead of the packets that the block knows. After that, and until the
+connection leaves its list, the block cannot tell a late doorbell from a new
+packet. The *txsched specification* (section Doorbell and head-length orders)
+works through the cases.
+
+The block relies on rule 1 here. A doorbell that is refused, or one that the
+host never sends, leaves the connection owing it, and the next doorbell of the
+connection is then taken as the late one and its packet is lost.
 
 Rate update and visit
 ---------------------

@@ -151,7 +151,9 @@ At V5 every bank with a non-empty list handles its head as follows.
    * - PENDING or HELD
      - tokens and time refreshed, rotate
    * - EMPTY
-     - removed from the list, state IDLE, listed bit cleared
+     - removed from the list, state IDLE, balance EVEN, listed bit cleared
+   * - EMPTY, doorbell owed
+     - tokens and time refreshed, rotate
    * - IDLE
      - removed like EMPTY
 
@@ -193,7 +195,8 @@ length       37:24             head packet length in bytes
 state        40:38             length state, see below
 deficit      54:41             connection deficit in bytes, unsigned
 next         60:55 (61:55)     next connection in the bank list, 6 bits at 8 banks (7 at 4)
-spare        63:61 (63:62)     0
+spare        61 (none)         0
+balance      63:62             doorbell balance, see below
 ============ ================= ===========================================
 
 A pointer names one of the connections of one port in one bank, ``C[8:3]`` at
@@ -211,6 +214,22 @@ code  state     meaning
 
 Codes 5 to 7 are not used.
 
+The doorbell balance compares the doorbells that the bank has taken for a
+listed connection with the packets it knows of (the head, or the held packet
+in state HELD).
+
+===== ========= ==================================================================
+code  balance   meaning
+===== ========= ==================================================================
+0     UNKNOWN   doorbells may be ahead of the packets known, no doorbell is owed
+1     EVEN      every known packet's doorbell is in, and no other
+2     OWED      an update named the head before its doorbell came in
+===== ========= ==================================================================
+
+Code 3 is not used. An init update and a removal set EVEN, and an append
+keeps it, so a connection starts every time it is listed with its own doorbell
+counted.
+
 Doorbell and head-length rules
 ------------------------------
 
@@ -221,11 +240,14 @@ state.
 state of c           doorbell
 ==================== ====================================================
 not listed           append c to its group's list in its bank, VALID, length L, deficit 0, set listed bit
-VALID                discard, the update after the head's grant covers the new packet
+OWED balance         discard, the doorbell belongs to a packet already named, balance EVEN
+VALID                discard, the update after the head's grant covers the new packet, balance EVEN becomes UNKNOWN
 PENDING              HELD, length L
-HELD                 discard, the held packet is the next head
-EMPTY                VALID, length L, c stays listed
+HELD                 discard, the held packet is the next head, balance EVEN becomes UNKNOWN
+EMPTY                VALID, length L, balance EVEN, c stays listed
 ==================== ====================================================
+
+The OWED row comes first. It applies in states VALID, PENDING and EMPTY.
 
 ===================== ============================= ==========================
 state of c            update with length L          update with ``empty``
@@ -236,6 +258,12 @@ VALID                 VALID, length L               EMPTY
 EMPTY                 VALID, length L               EMPTY
 not listed            dropped, ``HEAD_STALE`` + 1   dropped, ``HEAD_STALE`` + 1
 ===================== ============================= ==========================
+
+An update with a length in state PENDING turns an EVEN balance into OWED,
+because no doorbell beyond the granted packet has come in, so the named
+packet's doorbell is still to come. Every other update keeps the balance.
+An OWED balance stays OWED when a further update names a packet, so the later
+of two owed doorbells is not recognized.
 
 The VALID rows of the update table need a second update without a grant,
 which a correct engine never sends. They are defined so that the state stays
@@ -471,14 +499,30 @@ is the case where the doorbell arrives after its packet's update: VALID
 discards it, so it causes no second grant. No sequence numbers are needed for
 these orders.
 
-One order remains that the block cannot tell apart from a new packet: D2
-arrives after p2 itself was granted. The state is then PENDING (p2), D2 makes
-it HELD, and an update(empty) makes p2 VALID again. The block grants it a
-second time. The engine answers a grant of an empty queue by sending nothing,
-returning the credit and sending update(empty), so no packet is sent twice and
-the connection leaves the list at its next visit. This order needs the doorbell
-to be delayed by more than the engine's update plus a full visit, and costs
-one slot.
+D2 can also arrive after p2 itself was granted, when the update after p1
+named p2 first. The update found p1 PENDING with an EVEN balance, so it left
+p2 VALID with the balance OWED, and the grant of p2 keeps it. D2 is then
+discarded in PENDING or EMPTY and makes the balance EVEN, and the update after
+p2's grant decides the head alone. An EMPTY connection that owes a doorbell
+rotates instead of being removed, so that the late doorbell cannot append it
+again. It is removed at the first visit after the doorbell.
+
+The balance is exact while the bank has taken no doorbell beyond the packets
+it knows. A doorbell taken in VALID or HELD makes it UNKNOWN, because the
+count of doorbells ahead is not stored, and it stays UNKNOWN until the
+connection leaves the list, or an EMPTY connection is made VALID by a doorbell.
+With an UNKNOWN balance the block cannot tell a late doorbell from a new
+packet, so a doorbell delayed past the grant of its own packet still gives one
+extra grant of that packet. The engine answers it by sending nothing,
+returning the credit and sending update(empty). This needs a connection whose
+doorbells ran ahead of its grants and later fell behind them by more than the
+engine's update and a visit.
+
+The balance can only be wrong toward UNKNOWN, which costs at most an extra
+grant. It is never OWED for a doorbell that is not owed, because such a
+doorbell would be discarded and its packet stranded. A doorbell that the
+enqueue unit sends for a connection whose appended word is not yet written
+finds state IDLE and sets the balance UNKNOWN for that reason.
 
 Rate updates and the scrubber
 -----------------------------

@@ -84,6 +84,12 @@ module txsched_bank
   localparam int SUM_W = 50;
   localparam int QUEUE_DEPTH = 14;
   localparam int B_SPARE_LO = B_NEXT_LO + PTR_W;
+  localparam int B_BALANCE_LO = WORD_W - 2;
+
+  // doorbell balance of a listed connection
+  localparam logic [1:0] BALANCE_UNKNOWN = 2'd0;
+  localparam logic [1:0] BALANCE_EVEN = 2'd1;
+  localparam logic [1:0] BALANCE_OWED = 2'd2;
 
   // fields of the {B, A} word pair
   localparam int F_TOKENS = 0;
@@ -96,13 +102,14 @@ module txsched_bank
   localparam int F_DEFICIT = 7;
   localparam int F_NEXT = 8;
   localparam int F_SPARE_B = 9;
-  localparam int FIELDS = 10;
+  localparam int F_BALANCE = 10;
+  localparam int FIELDS = 11;
 
   localparam logic [FIELDS-1:0] WORD_FIELDS = FIELDS'((1 << F_LENGTH) | (1 << F_STATE) | (1 << F_DEFICIT)
                                                       | (1 << F_NEXT) | (1 << F_SPARE_B));
   localparam logic [FIELDS-1:0] INIT_FIELDS = FIELDS'((1 << F_TOKENS) | (1 << F_LAST) | (1 << F_BURST)
                                                       | (1 << F_SPARE_A) | (1 << F_RATE) | (1 << F_STATE)
-                                                      | (1 << F_DEFICIT));
+                                                      | (1 << F_DEFICIT) | (1 << F_BALANCE));
 
   typedef struct packed {
     logic [ROW_W-1:0]  row;
@@ -128,8 +135,10 @@ module txsched_bank
     logic                 deficit_ok;
     logic [STATE_W-1:0]   live_state;
     logic [LEN_W-1:0]     live_length;
+    logic [1:0]           live_balance;
     logic                 state_set;
     logic                 length_set;
+    logic                 balance_set;
   } head_t;
 
   typedef struct packed {
@@ -142,8 +151,10 @@ module txsched_bank
   typedef struct packed {
     logic [STATE_W-1:0] state;
     logic [LEN_W-1:0]   length;
+    logic [1:0]         balance;
     logic               state_set;
     logic               length_set;
+    logic               balance_set;
     logic               stale;
   } rule_t;
 
@@ -160,7 +171,10 @@ module txsched_bank
     if (fields[F_STATE]) mask[WORD_W + B_STATE_LO +: STATE_W] = '1;
     if (fields[F_DEFICIT]) mask[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '1;
     if (fields[F_NEXT]) mask[WORD_W + B_NEXT_LO +: PTR_W] = '1;
-    if (fields[F_SPARE_B]) mask[AB_W-1:WORD_W+B_SPARE_LO] = '1;
+    for (int i = B_SPARE_LO; i < B_BALANCE_LO; i++) begin
+      mask[WORD_W + i] = fields[F_SPARE_B];
+    end
+    if (fields[F_BALANCE]) mask[WORD_W + B_BALANCE_LO +: 2] = '1;
     return mask;
   endfunction
 
@@ -172,26 +186,49 @@ module txsched_bank
     return (data & ~mask) | (write.data & mask);
   endfunction
 
-  // Apply a doorbell or head-length update to a state and length
+  // Apply a doorbell or head-length update to a state, length and balance
+  // The balance tells whether the doorbell of the newest packet known is in. A
+  // doorbell that a connection owes belongs to a packet that an update has
+  // already named, so it is taken as that doorbell and changes nothing else.
   function automatic rule_t apply_update(input logic hdu, input logic empty, input logic [LEN_W-1:0] update_length,
-                                         input logic [STATE_W-1:0] state, input logic [LEN_W-1:0] length);
+                                         input logic [STATE_W-1:0] state, input logic [LEN_W-1:0] length,
+                                         input logic [1:0] balance);
     rule_t result;
     result.state = state;
     result.length = length;
+    result.balance = balance;
     result.state_set = 1'b0;
     result.length_set = 1'b0;
+    result.balance_set = 1'b0;
     result.stale = 1'b0;
     if (!hdu) begin
-      if (state == ST_PENDING) begin
+      if (balance == BALANCE_OWED && (state == ST_VALID || state == ST_PENDING || state == ST_EMPTY)) begin
+        result.balance = BALANCE_EVEN;
+        result.balance_set = 1'b1;
+      end else if (state == ST_PENDING) begin
         result.state = ST_HELD;
         result.length = update_length;
         result.state_set = 1'b1;
         result.length_set = 1'b1;
-      end else if (state != ST_VALID && state != ST_HELD) begin
+      end else if (state == ST_VALID || state == ST_HELD) begin
+        if (balance == BALANCE_EVEN) begin
+          result.balance = BALANCE_UNKNOWN;
+          result.balance_set = 1'b1;
+        end
+      end else if (state == ST_IDLE) begin
         result.state = ST_VALID;
         result.length = update_length;
+        result.balance = BALANCE_UNKNOWN;
         result.state_set = 1'b1;
         result.length_set = 1'b1;
+        result.balance_set = 1'b1;
+      end else begin
+        result.state = ST_VALID;
+        result.length = update_length;
+        result.balance = BALANCE_EVEN;
+        result.state_set = 1'b1;
+        result.length_set = 1'b1;
+        result.balance_set = 1'b1;
       end
     end else if (state == ST_IDLE || state > ST_HELD) begin
       result.stale = 1'b1;
@@ -200,6 +237,10 @@ module txsched_bank
       result.length = update_length;
       result.state_set = 1'b1;
       result.length_set = 1'b1;
+      if (state == ST_PENDING && balance == BALANCE_EVEN) begin
+        result.balance = BALANCE_OWED;
+        result.balance_set = 1'b1;
+      end
     end else if (state == ST_HELD) begin
       result.state = ST_VALID;
       result.state_set = 1'b1;
@@ -211,18 +252,20 @@ module txsched_bank
   endfunction
 
   // Carry a merged update into the next visit stage
-  function automatic head_t merge_head(input head_t head, input logic [STATE_W-1:0] state,
-                                      input logic [LEN_W-1:0] length, input logic state_set,
-                                      input logic length_set);
+  function automatic head_t merge_head(input head_t head, input rule_t rule);
     head_t merged;
     merged = head;
-    if (state_set) begin
-      merged.live_state = state;
+    if (rule.state_set) begin
+      merged.live_state = rule.state;
       merged.state_set = 1'b1;
     end
-    if (length_set) begin
-      merged.live_length = length;
+    if (rule.length_set) begin
+      merged.live_length = rule.length;
       merged.length_set = 1'b1;
+    end
+    if (rule.balance_set) begin
+      merged.live_balance = rule.balance;
+      merged.balance_set = 1'b1;
     end
     return merged;
   endfunction
@@ -322,8 +365,10 @@ module txsched_bank
   logic                  op_valid;
   logic [STATE_W-1:0]    op_state;
   logic [LEN_W-1:0]      op_length;
+  logic [1:0]            op_balance;
   logic [STATE_W-1:0]    held_state;
   logic [LEN_W-1:0]      held_length;
+  logic [1:0]            held_balance;
   logic                  op_hit2;
   logic                  op_hit3;
   logic                  op_hit4;
@@ -336,6 +381,7 @@ module txsched_bank
   logic                  op_done;
   logic [STATE_W-1:0]    capture_state;
   logic [LEN_W-1:0]      capture_length;
+  logic [1:0]            capture_balance;
 
   // side port
   logic                  side_pending;
@@ -605,8 +651,10 @@ module txsched_bank
     v2_head.deficit_ok = v2_head.deficit >= v2_head.length;
     v2_head.live_state = v2_head.state;
     v2_head.live_length = v2_head.length;
+    v2_head.live_balance = v2_data[WORD_W + B_BALANCE_LO +: 2];
     v2_head.state_set = 1'b0;
     v2_head.length_set = 1'b0;
+    v2_head.balance_set = 1'b0;
   end
 
   txsched_bank_eval u_eval (
@@ -630,14 +678,14 @@ module txsched_bank
     v3_head = v2_head;
     v4_head = s3;
     if (op_hit2 && op_done) begin
-      v3_head = merge_head(v2_head, op_result.state, op_result.length, op_result.state_set, op_result.length_set);
+      v3_head = merge_head(v2_head, op_result);
     end
     if (op_hit3 && op_done) begin
-      v4_head = merge_head(s3, op_result.state, op_result.length, op_result.state_set, op_result.length_set);
+      v4_head = merge_head(s3, op_result);
     end
     v5_head = s4;
     if (op_hit4 && op_done) begin
-      v5_head = merge_head(s4, op_result.state, op_result.length, op_result.state_set, op_result.length_set);
+      v5_head = merge_head(s4, op_result);
     end
   end
 
@@ -665,7 +713,9 @@ module txsched_bank
   assign eligible5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & ~margin[SUM_W-1];
   assign deficit_short5 = s5.valid & (s5.state == ST_VALID) & ~s5.deficit_ok;
   assign token_short5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & margin[SUM_W-1];
-  assign gone5 = (s5.live_state != ST_VALID) && (s5.live_state != ST_PENDING) && (s5.live_state != ST_HELD);
+  // Keep an EMPTY head listed while it owes a doorbell, so that the doorbell cannot append it again
+  assign gone5 = (s5.live_state != ST_VALID) && (s5.live_state != ST_PENDING) && (s5.live_state != ST_HELD)
+               && !(s5.live_state == ST_EMPTY && s5.live_balance == BALANCE_OWED);
   assign single5 = s5.next == s5.loc.word[PTR_W-1:0];
 
   // Tell the arbiter from a register that a removal link may follow at V7
@@ -730,6 +780,8 @@ module txsched_bank
     // state and length
     writeback.fields[F_STATE] = v5_pick | removing | s5.state_set;
     writeback.fields[F_LENGTH] = s5.length_set;
+    writeback.fields[F_BALANCE] = removing | s5.balance_set;
+    writeback.data[WORD_W + B_BALANCE_LO +: 2] = removing ? BALANCE_EVEN : s5.live_balance;
     writeback.data[WORD_W + B_LENGTH_LO +: LEN_W] = s5.live_length;
     if (v5_pick) begin
       writeback.data[WORD_W + B_STATE_LO +: STATE_W] = ST_PENDING;
@@ -766,6 +818,7 @@ module txsched_bank
       writeback.data[WORD_W + B_RATE_LO +: RATE_W] = sw_data[WORD_W + B_RATE_LO +: RATE_W];
       writeback.data[WORD_W + B_STATE_LO +: STATE_W] = ST_IDLE;
       writeback.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '0;
+      writeback.data[WORD_W + B_BALANCE_LO +: 2] = BALANCE_EVEN;
     end
   end
 
@@ -881,6 +934,7 @@ module txsched_bank
     data = overlay(data, wr_reg[row], queue[0].loc.word);
     capture_state = STATE_W'(data >> (WORD_W + B_STATE_LO));
     capture_length = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
+    capture_balance = 2'(data >> (WORD_W + B_BALANCE_LO));
   end
 
   always_ff @(posedge clk) begin
@@ -898,9 +952,11 @@ module txsched_bank
       op <= queue[0];
       op_state <= capture_state;
       op_length <= capture_length;
+      op_balance <= capture_balance;
     end else begin
       op_state <= held_state;
       op_length <= held_length;
+      op_balance <= held_balance;
     end
   end
 
@@ -910,10 +966,12 @@ module txsched_bank
     base = '0;
     base[WORD_W + B_STATE_LO +: STATE_W] = op_state;
     base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length;
+    base[WORD_W + B_BALANCE_LO +: 2] = op_balance;
     base = overlay(base, last_write[op.loc.row], op.loc.word);
     base = overlay(base, wr_reg[op.loc.row], op.loc.word);
     held_state = base[WORD_W + B_STATE_LO +: STATE_W];
     held_length = base[WORD_W + B_LENGTH_LO +: LEN_W];
+    held_balance = base[WORD_W + B_BALANCE_LO +: 2];
   end
 
   // A held connection takes the update into its visit instead of a write
@@ -923,22 +981,23 @@ module txsched_bank
   assign op_hit5 = op_valid & s5.valid & (s5.loc == op.loc);
 
   // The update's own write depends on the held data only, never on a visit's
-  assign op_own = apply_update(op.hdu, op.empty, op.length, held_state, held_length);
+  assign op_own = apply_update(op.hdu, op.empty, op.length, held_state, held_length, held_balance);
 
   always_comb begin
     if (op_hit2) begin
-      op_result = apply_update(op.hdu, op.empty, op.length, v2_head.live_state, v2_head.live_length);
+      op_result = apply_update(op.hdu, op.empty, op.length, v2_head.live_state, v2_head.live_length,
+                               v2_head.live_balance);
     end else if (op_hit3) begin
-      op_result = apply_update(op.hdu, op.empty, op.length, s3.live_state, s3.live_length);
+      op_result = apply_update(op.hdu, op.empty, op.length, s3.live_state, s3.live_length, s3.live_balance);
     end else if (op_hit4) begin
-      op_result = apply_update(op.hdu, op.empty, op.length, s4.live_state, s4.live_length);
+      op_result = apply_update(op.hdu, op.empty, op.length, s4.live_state, s4.live_length, s4.live_balance);
     end else begin
       op_result = op_own;
     end
   end
 
   assign op_merge = op_hit2 | op_hit3 | op_hit4;
-  assign op_write = op_valid & ~op_merge & ~op_hit5 & (op_own.state_set | op_own.length_set);
+  assign op_write = op_valid & ~op_merge & ~op_hit5 & (op_own.state_set | op_own.length_set | op_own.balance_set);
   assign op_done = op_valid & ~op_hit5 & (op_merge | ~op_write | op_slot);
   assign hdu_stale = op_done & op_result.stale;
 
@@ -948,6 +1007,8 @@ module txsched_bank
     op_write_word.word = op.loc.word;
     op_write_word.fields[F_STATE] = op_own.state_set;
     op_write_word.fields[F_LENGTH] = op_own.length_set;
+    op_write_word.fields[F_BALANCE] = op_own.balance_set;
+    op_write_word.data[WORD_W + B_BALANCE_LO +: 2] = op_own.balance;
     op_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = op_own.state;
     op_write_word.data[WORD_W + B_LENGTH_LO +: LEN_W] = op_own.length;
   end
@@ -1080,6 +1141,7 @@ module txsched_bank
     side_write_word.data = sw_data;
     side_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = ST_IDLE;
     side_write_word.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '0;
+    side_write_word.data[WORD_W + B_BALANCE_LO +: 2] = BALANCE_EVEN;
   end
 
   assign sw_done = sw_valid & (sw_hit5 | (~sw_held & (sw_drop | sw_slot)));
