@@ -36,6 +36,12 @@ foreach bterm [$block getBTerms] {
     puts "place: buffer on input $name"
 }
 
+# keep the port buffers through repair, which would take them out again on late paths
+set port_buffers [get_cells -quiet port_buffer_*]
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
+
 # global placement
 set place_density 0.70
 global_placement -timing_driven -routability_driven -density $place_density
