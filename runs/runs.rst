@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow on the full-size design (44 macros, 8
-banks up to the four-bank run and 4 after it) at the SS corner with a 833.3 ps clock. Slack is placed timing with
-ideal clocks, 5% derates and 25 ps setup uncertainty. Overflow is the
-router's congestion estimate after placement (gcell edges over the adjusted
-capacity, none over the real capacity). Routing, hold and DRC are not reached
-yet.
+banks up to the four-bank run and 4 after it) at the SS corner with a 833.3 ps clock. Slack is the
+last stage's timing with 5% derates and 25 ps setup uncertainty, ideal clocks
+at placement. Up to the first routed layout the flow read timing with the
+layout tool's crosstalk factors, and from the timing-closure run on by the
+tables alone, as sign-off does. Overflow is the router's congestion estimate
+after placement (gcell edges over the adjusted capacity, none over the real
+capacity). DRC is the router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +73,23 @@ yet.
      - none
      - 3,048
      - 48,732
+   * - `timing closure <2026-12-23-timing-closure.rst>`_
+     - edc71c3, flow 5c794e2
+     - GDS
+     - 116,868 synthesized
+     - +17.0 placed, +1.1 routed
+     - 0
+     - +6.3 ps
+     - 6,438 edges
+     - 2,800
+     - 48,732
+   * - `timing closure <2026-12-23-timing-closure.rst>`_ (doorbell balance)
+     - 40deb2b, flow 5c794e2
+     - GDS
+     - 117,284 synthesized
+     - +18.0 placed, +8.7 routed
+     - 0
+     - +5.0 ps
+     - 5,835 edges
+     - 2,751
+     - 49,013
