@@ -755,8 +755,8 @@ high once the flag clear has finished, in BIST mode too.
 Floorplan (first cut)
 =====================
 
-The outline is a rectangle of 1.4 to 1 at 62% utilization, about 224 x 160 um
-(derived below), fixed at RTL freeze from the synthesized area. Every cycle,
+The outline is a rectangle of 1.4 to 1 at 62% utilization, 261.954 x 187.11 um
+of core (derived below), fixed at RTL freeze from the synthesized area. Every cycle,
 all bank heads converge on the pick at the center, so the farthest bank sets
 the floorplan.
 
@@ -795,18 +795,25 @@ table. They are estimates too.
 Outline
 -------
 
+The outline was fixed at RTL freeze (commit 40deb2b) from the synthesized
+area after the scan flops are swapped in. Utilization counts cells and macros
+over the core.
+
 ================================ =============== ==========================
 item                             area (um2)      basis
 ================================ =============== ==========================
-cells, about 80,000              10,500          planned count, estimate
+cells, 117,284 synthesized       18,581          scan flops included
 32 macros 128x64                 8,990           8.36 x 33.6 um each
 12 macros 64x64                  2,810           8.36 x 28.0 um each
-total                            22,300
-core at 62%                      35,970          224 x 160 um at 1.4:1
+total                            30,379
+core at 62%                      49,013          261.954 x 187.11 um at 1.4:1
+die                              49,988          264.114 x 189.27 um
 ================================ =============== ==========================
 
-The cell figure is replaced by the synthesized area at RTL freeze, and the
-outline follows from it.
+The core is 693 rows of 4,851 sites, with a 1.08 um margin to the die on
+every side. Taps, the clock tree, repair and hold cells bring the routed
+utilization to about 66%. The first estimate, before the first synthesis,
+was 80,000 cells in 10,500 um2 and a core of 224 x 160 um.
 
 East edge, 290 ps
 -----------------
@@ -968,3 +975,19 @@ connections and 44 macros at 4 banks, so the planned size is corrected to
 about 97,000 cells. The arbiter shrinks little with the bank count because
 its group macros, DRR state and append units serve all four ports whatever
 the banks.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 40deb2b. The last changes before it each came
+from a report or a failing test:
+
+* V4's carry-save levels, the group pick's lowest-candidate search, the
+  banks' least wait and the wake timer bit were shortened after placed
+  timing at SS missed the clock in those paths (commit edc71c3, runs record
+  "timing closure").
+* The doorbell balance in column B was added after the late-doorbell run
+  gave a second grant of one packet (commit 40deb2b, design review row S4).
+
+From this commit on, an RTL change needs a reason from a report, a review
+finding or a failing test, and the outline above stays as it is.
