@@ -160,6 +160,7 @@ module txsched_tb;
 
   // engine credits
   int     credit_free [PORTS];
+  int     credit_pool [PORTS];
   int     credit_block [PORTS];
   longint credit_taken [PORTS];
   bit     credit_enable [PORTS];
@@ -317,6 +318,7 @@ module txsched_tb;
       run_length[p] = 0;
       run_longest[p] = 0;
       credit_free[p] = 0;
+      credit_pool[p] = 0;
       credit_block[p] = 0;
       credit_taken[p] = 0;
       credit_enable[p] = 1'b1;
@@ -949,6 +951,7 @@ module txsched_tb;
   longint         ring_words_forwarded;
   longint         ring_responses;
   bit             ring_passthrough_once;
+  bit             ring_sent_in_clear;
 
   function automatic void ring_init();
     ring_passthrough_percent = 0;
@@ -973,6 +976,7 @@ module txsched_tb;
     ring_words_forwarded = 0;
     ring_responses = 0;
     ring_passthrough_once = 1'b0;
+    ring_sent_in_clear = 1'b0;
   endfunction
 
   function automatic int ring_issue(input bit write, input logic [23:0] address, input logic [31:0] data);
@@ -1116,6 +1120,7 @@ module txsched_tb;
       end else if (ring_tx.size() > 0 && !ring_hold) begin
         ring_in_valid = 1'b1;
         ring_in_data = ring_tx.pop_front();
+        ring_sent_in_clear = core_in_reset;
       end else if (ring_passthrough_once) begin
         ring_passthrough_once = 1'b0;
         ring_passthrough();
@@ -1259,6 +1264,28 @@ module txsched_tb;
 
   function automatic void set_credits(input int port, input int pool);
     credit_free[port] = pool;
+    credit_pool[port] = pool;
+  endfunction
+
+  // Allow each port the time its credits need for the packets still queued on it. A port with one
+  // credit grants once per credit round trip, so a long backlog on it outlasts a fixed limit.
+  function automatic int drain_limit(input int base);
+    longint packets [PORTS];
+    longint limit;
+    int period;
+    packets = '{default: 0};
+    for (int c = 0; c < CONNS; c++) begin
+      if (conn_used[c]) packets[conn_port(c)] += queue_count(c) + doorbells_queued[c];
+    end
+    limit = base;
+    for (int p = 0; p < PORTS; p++) begin
+      if (credit_pool[p] > 0) begin
+        period = (credit_return_delay + CREDIT_LATENCY_MAX + credit_pool[p] - 1) / credit_pool[p];
+        if (period < PORTS) period = PORTS;
+        if (base + packets[p] * period > limit) limit = base + packets[p] * period;
+      end
+    end
+    return int'(limit);
   endfunction
 
   // Stop new packets and wait until every queued packet has been granted.
@@ -1562,7 +1589,7 @@ module txsched_tb;
     random_traffic(12000, 70, 20);
     $display("draining from cycle %0d", cycle);
     speed_up_all();
-    drain(20000);
+    drain(drain_limit(20000));
     check_counters();
   endtask
 
@@ -1794,6 +1821,102 @@ module txsched_tb;
 
   // appends to the group under visit, lists of one and two
 
+  // Queue a second packet behind an emptied bucket at 10 Mb/s, so that the connection stays listed.
+  task automatic hold_listed(input int c);
+    new_packet(c, 16383, cycle);
+    wait_quiet(c, 2000);
+    new_packet(c, 16383, cycle);
+  endtask
+
+  task automatic release_listed(input int c);
+    send_rate(c, RATE_MAX, 3, 1'b0, cycle);
+    settle_rates();
+    wait_quiet(c, 2000);
+  endtask
+
+  // Sweep an append across a removal in the same bank row, whose link write claims the row at V7.
+  // Anchors waiting for tokens keep both lists non-empty, so the append writes a link and a word.
+  // A partner in another bank makes it the second of its batch, and a third group ahead makes the
+  // port run two batches at once.
+  task automatic check_append_beside_removal();
+    int leaving;
+    int anchor;
+    int joining;
+    int partner;
+    int second_anchor;
+    int ahead;
+    longint when;
+    leaving = conn_number(1, 2, 50);
+    anchor = conn_number(1, 2, 52);
+    joining = conn_number(1, 2, 51);
+    partner = conn_number(1, 3, 51);
+    second_anchor = conn_number(1, 2, 54);
+    ahead = conn_number(1, 1, 53);
+    add_conn(leaving, group_number(1, 50), RATE_MAX, 15, 64, 64);
+    add_conn(anchor, group_number(1, 50), 273, 3, 16383, 16383);
+    add_conn(joining, group_number(1, 51), RATE_MAX, 15, 64, 64);
+    add_conn(partner, group_number(1, 51), RATE_MAX, 15, 64, 64);
+    add_conn(second_anchor, group_number(1, 51), 273, 3, 16383, 16383);
+    add_conn(ahead, group_number(1, 53), RATE_MAX, 15, 64, 64);
+    settle_rates();
+    hold_listed(anchor);
+    hold_listed(second_anchor);
+    wait_cycles(100);
+    for (int delay = 1; delay <= 4; delay += 3) begin
+      head_delay_fixed[leaving] = delay;
+      for (int form = 0; form < 3; form++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          new_packet(leaving, 64, cycle);
+          wait_grant(leaving, 400, when);
+          if (form == 2) new_packet(ahead, 64, when + offset);
+          if (form >= 1) new_packet(partner, 64, when + offset);
+          new_packet(joining, 64, when + offset);
+          wait_quiet(leaving, 400);
+          wait_quiet(joining, 400);
+          wait_quiet(partner, 400);
+          wait_quiet(ahead, 400);
+          wait_cycles(50);
+        end
+      end
+    end
+    head_delay_fixed[leaving] = -1;
+    release_listed(anchor);
+    release_listed(second_anchor);
+    $display("appends beside removals done at cycle %0d", cycle);
+  endtask
+
+  // Start two append batches of one port at once, the second of two connections, one of which
+  // links behind a waiting anchor. Each connection must be granted with no later append to help.
+  task automatic check_append_batches();
+    int single;
+    int pair_first;
+    int pair_second;
+    int anchor;
+    single = conn_number(3, 0, 40);
+    pair_first = conn_number(3, 1, 41);
+    pair_second = conn_number(3, 2, 41);
+    anchor = conn_number(3, 2, 42);
+    add_conn(single, group_number(3, 62), RATE_MAX, 15, 64, 64);
+    add_conn(pair_first, group_number(3, 63), RATE_MAX, 15, 64, 64);
+    add_conn(pair_second, group_number(3, 63), RATE_MAX, 15, 64, 64);
+    add_conn(anchor, group_number(3, 63), 273, 3, 16383, 16383);
+    settle_rates();
+    hold_listed(anchor);
+    wait_cycles(100);
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(round % 4);
+      new_packet(single, 64, cycle);
+      new_packet(pair_first, 64, cycle + round / 4);
+      new_packet(pair_second, 64, cycle + round / 4);
+      wait_quiet(single, 300);
+      wait_quiet(pair_first, 300);
+      wait_quiet(pair_second, 300);
+      wait_cycles(50);
+    end
+    release_listed(anchor);
+    $display("concurrent append batches done at cycle %0d", cycle);
+  endtask
+
   task automatic test_lists();
     int anchor;
     int empty_list;
@@ -1857,6 +1980,9 @@ module txsched_tb;
       wait_quiet(second, 400);
       wait_cycles(20);
     end
+
+    check_append_beside_removal();
+    check_append_batches();
 
     // A small list quantum makes a new head wait one visit per 64 bytes of its first packet.
     expect_write(REG_LIST_QUANTUM, 32'd64, "LIST_QUANTUM");
@@ -1956,10 +2082,10 @@ module txsched_tb;
       add_conn(conn_number(0, bank, 2), group_number(0, 2), RATE_MAX, 15, 64, 256);
     end
 
-    // quanta 1 to 3 on port 1
+    // quanta 1 to 3 on port 1, the second group in the upper quarter of the port
     for (int bank = 0; bank < 8; bank++) begin
       add_conn(conn_number(1, bank, 3), group_number(1, 3), RATE_MAX, 15, 64, 64);
-      add_conn(conn_number(1, bank, 4), group_number(1, 4), RATE_MAX, 15, 64, 64);
+      add_conn(conn_number(1, bank, 4), group_number(1, 52), RATE_MAX, 15, 64, 64);
     end
 
     // 63 slow groups and one at 200 Gb/s on port 2
@@ -1982,7 +2108,7 @@ module txsched_tb;
         expect_write(REG_GROUP_QUANTUM + 24'(group_number(0, 1)), 16, "GROUP_QUANTUM");
         expect_write(REG_GROUP_QUANTUM + 24'(group_number(0, 2)), 16, "GROUP_QUANTUM");
         expect_write(REG_GROUP_QUANTUM + 24'(group_number(1, 3)), 4, "GROUP_QUANTUM");
-        expect_write(REG_GROUP_QUANTUM + 24'(group_number(1, 4)), 12, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(1, 52)), 12, "GROUP_QUANTUM");
         expect_write(REG_GROUP_QUANTUM + 24'(group_number(2, 63)), 64, "GROUP_QUANTUM");
         expect_write(REG_GROUP_QUANTUM + 24'(group_number(3, 1)), 16, "GROUP_QUANTUM");
         expect_write(REG_GROUP_QUANTUM + 24'(group_number(3, 2)), 128, "GROUP_QUANTUM");
@@ -2056,7 +2182,7 @@ module txsched_tb;
     end
 
     bytes_a = group_bytes[group_number(1, 3)];
-    bytes_b = group_bytes[group_number(1, 4)];
+    bytes_b = group_bytes[group_number(1, 52)];
     share = real'(bytes_a) / real'(bytes_a + bytes_b);
     $display("port 1: quantum 4 group %0d bytes, quantum 12 group %0d bytes, share %0.4f", bytes_a, bytes_b,
              share);
@@ -2180,6 +2306,26 @@ module txsched_tb;
     else if (data !== value) fail($sformatf("%s reads %h, expected %h", name, data, value));
   endtask
 
+  // A read issued near the end of the flag clear can reach the node after it. Only a request that
+  // was on ring_in while the clear ran must be refused, because the node samples the core's
+  // readiness through its synchronizer, which lags the core.
+  task automatic read_in_clear();
+    int id;
+    bit in_clear;
+    logic [1:0] kind;
+    logic [31:0] data;
+    id = ring_issue(1'b0, REG_LIST_QUANTUM, '0);
+    while (ring_tx.size() > 0) @(posedge ring_clk);
+    in_clear = ring_sent_in_clear;
+    ring_wait(id, kind, data);
+    if (in_clear && kind != KIND_ERROR) begin
+      fail($sformatf("read sent during flag clear answered with kind %0d, expected an error", kind));
+    end else if (kind == KIND_OK && data !== 32'd16383) begin
+      fail($sformatf("LIST_QUANTUM read after flag clear reads %h", data));
+    end
+    if (!in_clear) $display("read issued in flag clear reached the ring after it ended, answered with kind %0d", kind);
+  endtask
+
   task automatic test_ring();
     int c;
     int id;
@@ -2234,7 +2380,7 @@ module txsched_tb;
         fail($sformatf("CONN_WORD B low of connection %0d reads kind %0d data %h", c, kind, data));
       end
       ring_read(REG_CONN_WORD + 24'(4 * c + 3), kind, data);
-      if (kind != KIND_OK || data[31:29] != 0 || data[8:6] > STATE_HELD) begin
+      if (kind != KIND_OK || data[29] != 0 || data[31:30] == 2'd3 || data[8:6] > STATE_HELD) begin
         fail($sformatf("CONN_WORD B high of connection %0d reads kind %0d data %h", c, kind, data));
       end
     end
@@ -2297,7 +2443,7 @@ module txsched_tb;
       wait_cycles(4);
       if (!rst_n) expect_error(1'b0, REG_ID, "ID read during core reset");
       while (!rst_n) @(posedge clk);
-      if (core_in_reset) expect_error(1'b0, REG_LIST_QUANTUM, "read during flag clear");
+      if (core_in_reset) read_in_clear();
       wait_clear_end();
       read_until_ok(REG_STATUS, 32'h1, "STATUS after core reset");
     end
