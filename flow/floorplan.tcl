@@ -25,22 +25,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# size the core at 62% utilization and 1.4:1
-set utilization 0.62
-set aspect 1.4
+# The outline was fixed at RTL freeze: 18,581 um2 of cells and 11,798 um2 of macros at 62%
+# utilization and 1.4:1 give 693 rows of 4,851 sites.
 set site_width 0.054
 set row_height 0.270
 set core_margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(round($aspect * $rows * $row_height / $site_width))}]
+set rows 693
+set sites 4851
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows)" \
-    $cell_area $macro_area $core_width $core_height $rows]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows), %.1f%% utilization" \
+    $cell_area $macro_area $core_width $core_height $rows [expr {100 * $utilization}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -70,12 +69,47 @@ if {[llength $conn_macros] != 32 || [llength $group_macros] != 12} {
     error "floorplan: found [llength $conn_macros] connection and [llength $group_macros] group macros, expected 32 and 12"
 }
 
-# Macros are placed on the site grid and on whole rows. place_macro then moves each by a few nm
-# to put its pins on tracks, so neighbours stand one site apart.
+# M5 tracks and the register files' pin columns, in database units
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+proc pin_column {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            return [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+
+# Macros are placed on the site grid and on whole rows, and each is then moved up to seven sites
+# outwards, away from its back-to-back neighbour, so that its M4 pin column lies midway between
+# two M5 tracks. Where a track crosses the column, the router drops access vias into the pins,
+# and their M4 pads come within 40 nm of the ends of the macro's own supply rails. Eight sites
+# cover every offset of the 54 nm sites against the 48 nm tracks.
 proc place_on_grid {name x y orient} {
-    set x [expr {$::core_margin + round(($x - $::core_margin) / $::site_width) * $::site_width}]
+    set site [expr {round($::site_width * $::dbu)}]
+    set x [expr {round($::core_margin * $::dbu) + round(($x - $::core_margin) / $::site_width) * $site}]
     set y [expr {$::core_margin + floor(($y - $::core_margin) / $::row_height + 1e-6) * $::row_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set column [pin_column $master]
+    set step -$site
+    if {$orient eq "MY"} {
+        set column [expr {[$master getWidth] - $column}]
+        set step $site
+    }
+    set best_x $x
+    set best_error $::m5_pitch
+    for {set shift 0} {$shift < 8} {incr shift} {
+        set candidate [expr {$x + $shift * $step}]
+        set error [expr {abs(($candidate + $column - $::m5_origin) % $::m5_pitch - $::m5_pitch / 2)}]
+        if {$error < $best_error} {
+            set best_x $candidate
+            set best_error $error
+        }
+    }
+    place_macro -macro_name $name -location [list [expr {double($best_x) / $::dbu}] $y] -orientation $orient
 }
 proc grid_width {width} {
     expr {(ceil($width / $::site_width - 1e-6) + 1) * $::site_width}
@@ -188,7 +222,18 @@ set_io_pin_constraint -pin_names [ports_matching {clk rst_n ring_clk ring_rst_n}
     -region bottom:[expr {$centre_x - 4.0}]-[expr {$centre_x + 4.0}]
 set_io_pin_constraint -pin_names [ports_matching {ring_in* ring_out* scan_* bist_*}] \
     -region bottom:[expr {$centre_x - $south_span / 2}]-[expr {$centre_x + $south_span / 2}]
-place_pins -hor_layers M4 -ver_layers M5
+
+# Close the south edge under the macros to pins. A pin there reaches its channel only by wires
+# along the die edge beneath the macro, which crowded that strip past its tracks.
+set pin_excludes {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] < ($core_bottom + 1.0) * $dbu} {
+        lappend pin_excludes -exclude [format "bottom:%.3f-%.3f" \
+            [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box xMax] / double($dbu) + 1.0}]]
+    }
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
 
 # list the registers on the ports' paths, with the buffers and inverters between them and the pins
 proc port_registers {patterns} {

@@ -6,41 +6,41 @@ read_sdc $::env(SDC_FILE)
 run_hook constraints
 
 # buffer inputs that reach logic straight from their pins
-# An input that only feeds register data pins, or one buffer, is left as it is.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || $name in {clk ring_clk} || [string match scan_* $name]} {
-        continue
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-        continue
-    }
-    set logic 0
-    foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        set pin [[$load getMTerm] getName]
-        set register [expr {[string match SDFH* [$master getName]] && $pin eq "D"}]
-        set buffer [expr {[string match BUF* [$master getName]] && [llength [$net getITerms]] == 1}]
-        if {!$register && !$buffer} {
-            set logic 1
+# An input that only feeds register data pins, or one buffer, is left as it is. Each buffer is
+# kept through repair, which would take it out again on a late path.
+proc buffer_inputs {pattern skip} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || $name in {clk ring_clk}
+            || ![string match $pattern $name] || [string match $skip $name]} {
+            continue
         }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+            continue
+        }
+        set logic 0
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            set pin [[$load getMTerm] getName]
+            set register [expr {[string match SDFH* [$master getName]] && $pin eq "D"}]
+            set buffer [expr {[string match BUF* [$master getName]] && [llength [$net getITerms]] == 1}]
+            if {!$register && !$buffer} {
+                set logic 1
+            }
+        }
+        if {!$logic} {
+            continue
+        }
+        regsub -all {[^A-Za-z0-9_]} $name _ label
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name port_buffer_$label -net_name port_net_$label
+        set_dont_touch [get_cells port_buffer_${label}*]
+        puts "place: buffer on input $name"
     }
-    if {!$logic} {
-        continue
-    }
-    regsub -all {[^A-Za-z0-9_]} $name _ label
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name port_buffer_$label -net_name port_net_$label
-    puts "place: buffer on input $name"
 }
-
-# keep the port buffers through repair, which would take them out again on late paths
-set port_buffers [get_cells -quiet port_buffer_*]
-if {[llength $port_buffers]} {
-    set_dont_touch $port_buffers
-}
+buffer_inputs * scan_*
 
 # global placement
 set place_density 0.70
@@ -49,6 +49,9 @@ run_hook global_placement
 
 # stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# the scan inputs exist from here on
+buffer_inputs scan_in* {}
 
 # repair slew, load and fanout
 estimate_parasitics -placement

@@ -21,6 +21,15 @@ detailed_route \
     -output_drc $::env(FLOW_DIR)/5_route_drc.rpt \
     -verbose 1
 
+# A second call goes on from the markers of the first, and finish_route mends what is left.
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_time_limit 300 \
+    -verbose 1
+set markers [finish_route]
+puts "route: $markers markers after finish_route"
+
 # The router's patches are lost on extraction, so the layout is written first.
 write_db $::env(FLOW_DIR)/5_route.odb
 write_def $::env(FLOW_DIR)/5_route.def
