@@ -93,3 +93,23 @@ capacity). DRC is the router's violation count.
      - 5,835 edges
      - 2,751
      - 49,013
+   * - `pin edges and IR <2026-12-23-pin-edges-and-ir.rst>`_
+     - 40deb2b, flow of the work tree
+     - GDS, sign-off ir, lvs, routing
+     - 117,284 synthesized
+     - -5.9 routed
+     - -0.02
+     - +6.2 ps
+     - not recorded
+     - 0
+     - 49,013
+   * - `sign-off of the frozen RTL <2026-12-23-final-signoff.rst>`_
+     - 40deb2b, flow dd4a117
+     - GDS, full sign-off
+     - 117,284 synthesized
+     - +16.6 placed, +20.8 routed
+     - 0
+     - +5.7 ps
+     - 6,674 edges
+     - 0
+     - 49,013
