@@ -32,7 +32,20 @@ Verdicts
          (the same pin in shift and bist)
    FAIL  drc          3 of 4 items passed
          fail rule/M7.W.2: 4793 of 'Max. horizontal width of M7 : 640nm' at (131.68, 129.60) ...
-REMAINING_VERDICTS
+   PASS  exceptions, clocks, constrained, sdc, goals
+   N/A   levels, faults, frozen, antenna, rebuilt
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for txsched: run once with --record, and commit it
+   SIGNOFF FAIL txsched (not signed off): 26 passed; failed: drc, electrical, record
+
+The run took 6,586 s (about 110 minutes) at 3 jobs. Its figures line:
+
+::
+
+   figures: bench_grants_per_cycle=1 bench_bist_cycles=2568 bench_credit_to_grant_cycles=7
+   synth_cells=1.1724e+05 die_area_um2=49989 core_area_um2=49014 cell_area_um2=20146
+   wire_length_um=1.3207e+06 power_mw=455.64 period_ns=0.8333 setup_slack_ns=0.025312
+   hold_slack_ns=0.005484 timed_endpoints=1.5593e+05 exceptions=9 excepted_endpoints=648
 
 Figures from the reports:
 
