@@ -44,7 +44,8 @@ repair_timing -setup -skip_pin_swap
 repair_hold
 
 # mend the slew of delay cells that hold repair put before heavy loads
-repair_design
+# A 10% margin covers the wires that routing adds: one such cell read 326 ps against 320.
+repair_design -slew_margin 10
 
 # Only new and resized cells move in legalization: the rest are locked for it.
 set locked {}

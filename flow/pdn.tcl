@@ -13,7 +13,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_ring -grid core -layers {M8 M9} -widths {0.4 0.4} -spacings {0.12 0.12} -core_offsets {0.1 0.1}
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 2.8 -pitch 7.2 -offset 1.0 -extend_to_core_ring
+# The straps are 0.6 um wide: a via stack takes the strap's width on every layer below it, and
+# M7 allows no wider shape across its direction (640 nm).
+add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 3.0 -pitch 7.2 -offset 1.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 # A cut pitch of 98 nm keeps the stacks' V6 cuts 45 nm apart, which the generated 66 nm pitch
 # breaks.

@@ -73,5 +73,26 @@ than 640 nm. The slew miss is one hold delay cell before a heavy load, which
 the repair after hold repair left 6 ps over after routing.
 
 Both are fixed after this run: the M9 straps are 0.6 um wide, and the slew
-repair after hold repair keeps a 10% margin. See the note below on the run
-that checked them.
+repair after hold repair keeps a 10% margin.
+
+Check of the fixes
+------------------
+
+The flow ran again with both fixes on the same RTL (placed +16.6 ps, routed
++16.6 ps setup and +7.3 ps hold, 0 router violations), and sign-off ran
+only ``drc,electrical,grid,ir,lvs,routing,slack`` on it, at 6 jobs:
+
+::
+
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  lvs          7 of 7 items passed, 445 s
+   PASS  electrical   19 of 19 items passed, 985 s
+   PASS  slack        63 of 63 items passed, 989 s
+   PASS  ir           2 of 2 items passed, 1380 s
+   PASS  routing      6 of 6 items passed, 1468 s
+   PASS  drc          3 of 3 items passed, 1564 s
+
+Setup +23.7 ps at SS in func and bist, hold +7.3 ps at FF; drop 2.10% on
+VDD and 2.24% on VSS with the narrower straps. The deck again ran on 103 of
+513 windows. The other checks were not run again on this layout, and no
+full run with ``--record`` followed.
