@@ -95,3 +95,14 @@ min = 1.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 40000
+
+# credit to grant, without contention
+[[goal]]
+figure = "bench_credit_to_grant_cycles"
+max = 9
+
+# outline fixed at RTL freeze: 62% utilization at 1.4:1 gives a die of 264.114 x 189.27 um
+[[goal]]
+figure = "die_area_um2"
+min = 49900
+max = 50100
