@@ -378,8 +378,9 @@ The block keeps one length state per connection, and the doorbell and
 head-length rules in the specification (section Doorbell and head-length
 rules) decide
 each meeting. The table lists the orders in which the three events for one
-connection can meet. In every order the packet is granted once and none is
-stranded.
+connection can meet. No packet is stranded in any order, and every packet is
+granted once in every order but the last, where the doorbell balance reaches
+its limit (below).
 
 .. list-table::
    :header-rows: 1
@@ -406,18 +407,22 @@ stranded.
    * - update naming the packet, grant, then its doorbell
      - the doorbell is discarded, the packet is granted once
    * - the same, after doorbells of the connection ran ahead of its grants
-     - one extra grant with that length may follow, which the engine answers by rule 4
+     - the doorbell may be taken as a new packet, so one extra grant with that
+       length may follow, which the engine answers by rule 4
 
 The last two orders arise only when a doorbell is delayed past the grant of
 its own packet, which needs the engine to have named the packet first. The
 block counts, per connection, whether the doorbell of every packet it knows
 has come in, and takes a doorbell that is owed as the late one. A connection
 that owes a doorbell stays listed after the engine reports its queue empty,
-until the doorbell arrives. The count is exact only while no doorbell has
-arrived ahead of the packets that the block knows. After that, and until the
+until the doorbell arrives.
+
+The balance has one limit. It is exact only while no doorbell has arrived
+ahead of the packets that the block knows. Once one has, and until the
 connection leaves its list, the block cannot tell a late doorbell from a new
-packet. The *txsched specification* (section Doorbell and head-length orders)
-works through the cases.
+packet, and one extra grant of the connection is possible. The *txsched
+specification* (section Doorbell and head-length orders) works through the
+cases.
 
 The block relies on rule 1 here. A doorbell that is refused, or one that the
 host never sends, leaves the connection owing it, and the next doorbell of the
