@@ -193,7 +193,7 @@ signoff: $(BUILD)/final.gds $(signoff_config)
 	echo "signoff: sign-off run and every own step passed"
 
 # routed slack under the layout tool's default reading, with its crosstalk factors; not a crosstalk analysis
-crosstalk-reading: $(BUILD)/final.def
+crosstalk-reading: $(BUILD)/final.def $(call hooks,crosstalk_reading)
 	$(call run_layout,scripts/crosstalk_reading.tcl,$(BUILD)/crosstalk_reading.log,^crosstalk_reading:|worst slack|tns)
 
 # layout pictures, placed and final

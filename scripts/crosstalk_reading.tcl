@@ -1,7 +1,7 @@
 # Routed slack under the layout tool's default reading
 
-# The flow and sign-off time by the Liberty tables alone. This script leaves out the constraints
-# hook, so the layout tool adds its own crosstalk and stacked-input factors. Nothing here is a
+# The flow and sign-off time by the Liberty tables alone. This script sets the layout tool back to
+# its own reading, which adds crosstalk and stacked-input factors. Nothing here is a
 # crosstalk analysis: it only shows how far that reading lies from sign-off's.
 read_db $::env(FLOW_DIR)/final.odb
 set timing_corners slow
@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# return to the tool's own factors, which the database does not keep
+run_hook crosstalk_reading
 
 # extract the routed wires and time the slow corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
