@@ -274,3 +274,6 @@ ci:
 
 # own checks beside sign-off
 include scripts/checks.mk
+
+# hand-off views for chip integration
+include scripts/handoff.mk
