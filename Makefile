@@ -262,6 +262,8 @@ ci:
 	sh scripts/open_item.sh scan_shift $(MAKE) scan-shift
 	sh scripts/open_item.sh reset_x $(MAKE) xcheck
 	$(MAKE) xcheck-negative
+	sh scripts/open_item.sh reset_start $(MAKE) reset-check
+	$(MAKE) reset-check-negative
 	sh scripts/open_item.sh credit_latency $(MAKE) check-latency
 	$(MAKE) latency-negative
 	sh scripts/open_item.sh floorplan $(MAKE) check-floorplan
@@ -271,6 +273,9 @@ ci:
 	$(MAKE) route
 	sh scripts/open_item.sh route_drc sh scripts/check_route.sh drc $(BUILD)
 	sh scripts/open_item.sh routed_slack sh scripts/check_route.sh slack $(BUILD)
+	$(MAKE) gds
+	sh scripts/open_item.sh views $(MAKE) handoff
+	$(MAKE) views-negative
 
 # own checks beside sign-off
 include scripts/checks.mk

@@ -1,6 +1,7 @@
 # Own checks beside sign-off
 
 include tools/checks_sim.mk
+include scripts/reset.mk
 
 CHECKS_DIR := build/checks
 
@@ -26,8 +27,9 @@ LATENCY_DIR := $(CHECKS_DIR)/latency
 	check-scan scan-negative scan-shift scan-shift-negative xcheck xcheck-negative \
 	check-latency latency-negative checks-force
 
-checks: check-utilization check-slvt check-scan scan-shift xcheck check-latency
-checks-negative: utilization-negative slvt-negative scan-negative scan-shift-negative xcheck-negative latency-negative
+checks: check-utilization check-slvt check-scan scan-shift xcheck reset-check check-latency
+checks-negative: utilization-negative slvt-negative scan-negative scan-shift-negative xcheck-negative \
+	reset-check-negative latency-negative
 
 # utilization of the core
 check-utilization: export LAYOUT_FILE = $(CHECK_LAYOUT)
