@@ -1,5 +1,5 @@
 #!/bin/sh
-# Equivalence job for the synthesized netlist
+# Equivalence job
 
 # usage: equivalence_job.sh FOLDER TOP LIB...
 folder=$1
@@ -37,6 +37,7 @@ control_rule: off
 hints: ['in/stages']
 $constants
 budget_wall_s: ${EQUIV_WALL:-3600}
-threads: 8
+budget_rss_gb: ${EQUIV_MEMORY_GB:-12}
+threads: ${EQUIV_THREADS:-4}
 report_json: 'report.json'
 JOB
