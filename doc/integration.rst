@@ -2,13 +2,34 @@
 txsched integration notes
 =========================
 
-``txsched`` is a flat hard block, one per 800 Gb/s transmit pipe, so the chip
-places two instances. Each instance sits between the host queue manager and
-the congestion-control engine on its west side and the transmit packet engine
-on its east side, with the register ring, scan and BIST on its south side.
-The ports and their protocols are in the *txsched interface*, and the
-function in the *txsched specification*. This note lists what you need to
-place and connect the block.
+``txsched`` is a flat hard block that schedules one 800 Gb/s transmit pipe,
+so the chip places two instances, one per pipe. Each instance sits between
+the host queue manager and the congestion-control engine on its west side and
+the transmit packet engine on its east side, with the register ring, scan and
+BIST on its south side. The ports and their protocols are in the *txsched
+interface*, and the function in the *txsched specification*. These notes give
+what you need to place, connect, clock, test and power the block.
+
+Outline and pins
+================
+
+The die is 264.114 x 189.27 um (49,988 um2), with the core inset by 1.08 um
+on every side. Signals use M1 to M7, and the supply grid uses M8 and M9 only.
+
+======= ========================================================= ====================
+edge    pins                                                      position
+======= ========================================================= ====================
+west    ``db_*``, ``cc_*``                                        middle 120 um
+east    ``credit_*``, ``credit_init``, ``grant_*``, ``head_*``    fixed order
+south   ``clk``, ``ring_clk``, resets, ``ring_*``, ``scan_*``,    middle 90 um
+        ``bist_*``
+======= ========================================================= ====================
+
+The east pins stand in a fixed order from north to south, so that the packet
+engine can be laid out before the block is final. ``flow/east_pins.txt`` is
+the planned order, and ``make handoff`` writes the order as routed, with each
+pin's direction, layer and position along the edge, and fails if the two
+differ.
 
 Clocks
 ======
@@ -23,26 +44,9 @@ clock           func and bist    shift            relation
 Both clocks enter on the south edge. The block has no generated or divided
 clock, and every crossing between the two clocks is inside the ring unit.
 The setup uncertainty is 25 ps and the hold uncertainty 8 ps. The port budgets
-below count from the mean arrival of the clock at the block's port registers,
-so the chip must balance its clock to that mean on both sides of each
+count from the mean arrival of each clock at the block's port registers, so
+you must balance the chip's clock to that mean arrival, on both sides of each
 interface.
-
-Resets
-======
-
-Drive ``rst_n`` and ``ring_rst_n`` from the chip's reset controller. Both
-may be asserted at any time, without regard to their clocks, and each is
-released through a synchronizer inside the block. Hold ``rst_n`` for at least
-48 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The
-two can be used alone or together in any overlap. After ``rst_n`` the block
-needs about 66 cycles before its core ports become ready, and the packet
-engine must follow ``credit_init`` as the interface describes.
-
-After every core reset, software must:
-
-1. write ``GROUP_QUANTUM`` of every group in use and, if wanted,
-   ``LIST_QUANTUM``;
-2. send an init rate update for every connection before its first doorbell.
 
 Port budgets
 ============
@@ -59,24 +63,41 @@ ports                            edge         budget outside   clock
 ``scan_*``, ``bist_*``           south        50% of period    ``clk``
 ================================ ============ ================ ==================
 
-Each budget holds for inputs and outputs alike. Inputs are assumed driven by
-``BUFx4_ASAP7_75t_R`` and outputs to load 10 fF. ``bist_mode`` and
-``scan_en`` are static in the modes that do not use them. The 540 ps on the
-east side is 65% of the period, because the packet engine arbitrates on grants
-combinationally. Every east port has its own register beside its pin inside
-the block.
+Each budget is the time that the logic outside the block may take, for inputs
+and outputs alike. The block meets its part with inputs driven by
+``BUFx4_ASAP7_75t_R`` and outputs loaded with 10 fF. The 540 ps on the east
+side is 65% of the period, because the packet engine arbitrates on grants
+combinationally. Every east port has its own register beside its pin, with no
+logic between pin and register.
 
-Pins
-====
+Resets
+======
 
-The east pins stand in a fixed order from north to south, which the floorplan
-stage writes with each pin's position. The packet engine's team takes that
-order as delivered. West pins lie in the middle 120 um of the west edge, and
-the south pins in the middle 90 um of the south edge.
+======================== ================================== ===========================================
+reset                    minimum length                     while asserted
+======================== ================================== ===========================================
+``rst_n``                48 ``clk`` cycles (40 ns)          core ports not ready, no grant, ``credit_init`` high
+``ring_rst_n``           4 ``ring_clk`` cycles (16 ns)      ring node idle, ``ring_out_valid`` low, core keeps running
+======================== ================================== ===========================================
 
-``scan_out`` is tied to 0 in the RTL and driven by the 24 chains stitched in
-layout. ``scan_en`` is also the test enable of every clock gate, so hold it
-low in functional and BIST mode.
+Drive both from the chip's reset controller. Either can be asserted at any
+time, without regard to its clock, alone or overlapping the other in any way,
+and each is released through a synchronizer inside the block. After ``rst_n``
+the block clears its group flags, which takes about 66 cycles, and then raises
+``credit_ready`` and lowers ``credit_init`` in the same cycle.
+
+The credit procedure after every core reset is:
+
+1. While ``credit_init`` is high, the block holds no credit, and the engine
+   must count no credit as given.
+2. When ``credit_init`` falls, the engine returns all of its free credits for
+   every port, as credits transferred from that cycle on.
+3. A grant issued before the reset stays valid to the engine, which drops its
+   head-length update.
+
+Software must then write ``GROUP_QUANTUM`` of every group in use, since every
+group quantum is 0 after reset, and send an init rate update for every
+connection before its first doorbell.
 
 Packet engine
 =============
@@ -84,35 +105,108 @@ Packet engine
 The engine takes every grant, because ``grant_valid`` has no ready. It sends
 one head-length update per grant, answers a grant of an empty queue with an
 empty update and a returned credit, keeps at most 65535 credits outstanding per
-port, and returns all of its free credits again after ``credit_init`` falls.
-The interface lists these rules in full, and the block does not check them.
+port, and follows the credit procedure above. The block does not check these
+rules.
+
+The block counts, per connection, whether the doorbell of every packet it
+knows has arrived, so a doorbell that comes after the grant of its own packet
+gives no second grant. This balance has one limit, which the interface states
+(section Doorbells, grants and head-length updates): after a connection's
+doorbells have run ahead of its grants, and until it leaves its list, one
+extra grant of that connection is possible. The engine must answer such a
+grant as a grant of an empty queue. A doorbell that the host never sends
+leaves the connection owing it, and the packet of its next doorbell is lost,
+so the host must send every doorbell exactly once.
+
+Memory BIST
+===========
+
+A BIST session tests all 44 register files in parallel:
+
+1. Hold ``rst_n`` low, set ``bist_mode`` to 1, and release ``rst_n``.
+2. Hold ``bist_start`` low for at least one cycle after the reset ends, then
+   raise it.
+3. Wait for ``bist_done``, about 2,570 ``clk`` cycles later. ``bist_fail`` is
+   valid with it.
+4. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` over the ring for the failing
+   macros, if any.
+5. Assert ``rst_n``, set ``bist_mode`` to 0, and release ``rst_n``. The flag
+   clear after the reset removes the test patterns from the group state, and
+   every connection needs an init rate update again, since the connection
+   words hold test patterns.
+
+No functional port is ready and no grant is issued in BIST mode.
+
+Scan
+====
+
+The block has 24 scan chains of 985 or 986 flops, chain k running from
+``scan_in[k]`` to ``scan_out[k]``. The 225 ``ring_clk`` flops lead chain 21,
+followed by a lockup latch and then ``clk`` flops. In shift mode ``scan_en``
+is 1 and both clocks run at 200 MHz. The kit's scan flop has an inverted
+output, so a chain may return its input inverted. The final layout lists each
+chain with its flops in order and its inversion in ``build/flow/scan_chains.txt``. ``scan_en`` is also the test
+enable of every clock gate, so hold it low in functional and BIST mode.
 
 Power
 =====
 
-The block's grid uses M8 and M9 only, as a mesh, and signals route on M1 to M7.
-Connect the chip grid to the block's M9 straps. The block keeps its own static
-IR drop within 3% per rail at the SS corner, measured from those straps. The
-drop of the chip grid down to the straps adds to it and belongs to the chip's
-budget.
+Connect the chip grid to the block's M9 straps, which run every 7.2 um. The
+block keeps its own static IR drop within 3% per rail at the SS corner,
+measured from those straps, and the drop of the chip grid down to the straps
+belongs to the chip's budget.
+
+==================================== =================== ========================
+figure                               value               run
+==================================== =================== ========================
+power at the sustained workload      455.6 mW            sign-off, layout of dd4a117
+static drop, VDD                     2.10% (of 3%)       sign-off, layout of 3d4c125
+static drop, VSS                     2.24% (of 3%)       sign-off, layout of 3d4c125
+==================================== =================== ========================
 
 Hand-off views
 ==============
 
-The build delivers these views of the signed-off layout, all from one
-sign-off run:
+``make handoff`` writes the views into ``build/handoff`` from the routed
+database, and ``make signoff`` builds them in the same run as the verdict.
 
 ============================= ==================================================
 view                          use
 ============================= ==================================================
 GDS                           chip assembly
 LEF                           placement and routing at the chip level
-Liberty                       chip timing, one per corner
-gate netlist                  chip simulation and equivalence
-SPEF                          parasitics of the block for flat chip timing
-SDC                           the block's constraints by mode
+Liberty, SS and FF            chip timing, setup and hold, functional mode
+gate netlist                  chip simulation and equivalence, no supply pins
+SPEF, one per corner          parasitics of the block for flat chip timing
+SDC, one per mode             the block's clocks and port budgets
 east pin order                packet engine placement
 ============================= ==================================================
 
-Figures that rest on the register-file models are estimates, because the kit
-gives those macros typical timing only. The Liberty views inherit that.
+A check run by ``make handoff`` compares the views: the same ports with the
+same directions and widths in the LEF, Liberty, netlist and SDC, every east
+pin on the east edge, and the Liberty model's grant outputs, credit inputs
+and head-length inputs within their budgets.
+
+The Liberty models carry no timing derates. Apply the block's 0.95 early and
+1.05 late derates in chip timing, or the models read about 5% fast. The
+models give no clock insertion either, so the budgets above hold from the
+mean arrival that ``build/handoff/NOTES.txt`` gives for each corner.
+
+Not analysed
+============
+
+Crosstalk is not analysed. Sign-off times by the Liberty tables on extracted
+wires with coupling capacitance taken to ground. The layout tool's default
+reading adds its own crosstalk and stacked-input factors, and on the routed
+layout it reads a worst setup slack of -429.4 ps at SS and a total of
+-1,816 ns, where the tables alone read +16.6 ps (``make crosstalk-reading``
+on the layout of commit 3d4c125's flow). The worst paths run through hold
+delay cells with slow edges into the group macros. Treat the block's setup
+margin as unproven against crosstalk, and run your own analysis of it in the
+chip.
+
+The register files have a typical timing view only. The block's timing at SS
+and FF therefore rests on that view for every path through a macro, with 10%
+derates in place of 5%, and its slack on those paths is an estimate. No port
+arc of the Liberty models reaches a register file. Their one arc that rests on
+the macros is the minimum period of ``clk``, which is an estimate.
