@@ -260,6 +260,12 @@ reset, because reset does not clear the connection memories. Send it only to a
 connection that is not listed: before its first doorbell, or after a read of
 its ``CONN_WORD`` has shown state IDLE and no doorbell has been sent since.
 
+The first doorbell can follow the init update at once, in the same cycle or
+any cycle after it. The block holds the doorbells of every connection until
+the init update has been written, which takes a few cycles and longer while
+the rate unit is busy, so ``db_ready`` can fall after an init update. While
+init updates arrive back to back, doorbells wait until they stop.
+
 An update without ``init`` first brings the tokens up to date at the old rate
 and burst, then sets the new rate and burst code, and clips the tokens to the
 new burst.

@@ -283,7 +283,8 @@ equal to ``now``, the burst code), the rate, state IDLE and deficit 0. A rate
 update without init reads the connection, refreshes its tokens at the old
 rate, then writes tokens clipped to the new burst, ``last``, the new burst
 code and the new rate. Both run through the bank's side port, described under
-Hazards.
+Hazards. A doorbell that follows an init update waits in the enqueue unit
+until the init is written (Hazards, Init update and doorbell).
 
 Group state
 ===========
@@ -555,6 +556,34 @@ new rate apply from that visit's V2, up to 4 cycles before the side read. In eve
 old rate up to one refresh and at the new rate after it. The tokens of a dirty
 RATE are not clipped to a smaller new burst at once, but every later
 evaluation clips them through ``min(burst, ...)``.
+
+Init update and doorbell
+------------------------
+
+An init update skips the side read, so its write cannot tell that a doorbell
+appended the connection after the update was accepted. Its state IDLE would
+then sit in a listed connection, the next visit would remove it, and the
+packet would never be granted. This happens when the side port is busy (a
+scrub, a ``CONN_WORD`` read, or a bank side write that waits) and the
+doorbell follows the init within a few cycles.
+
+The enqueue unit therefore keeps every doorbell in its intake register while
+``init_hold`` is high, and the doorbell neither moves to the append stage nor
+reaches a bank. The rate unit raises ``init_hold`` from its own registers one
+cycle after an init update is in its pin register, held, in its write step,
+or in a bank's side write register, and lowers it one cycle after that
+bank's ``side_wr_ready`` rises again. It watches each bank separately, so two
+inits in flight in different banks both hold. A doorbell taken in the same
+cycle as the init update reaches the intake in the cycle in which
+``init_hold`` rises. Refused doorbells still leave the intake at once, because
+the refusal count advances in every cycle that one is there.
+
+Doorbells of all connections are held, not only those of the initialized
+one, because init updates are rare and a compare of connection numbers would
+sit on the intake stall path. With a free side port the hold lasts five
+cycles. Init updates can be accepted every third cycle, so a stream of them
+keeps ``init_hold`` high until it ends. Doorbells arriving meanwhile fill the
+skid entries, and ``db_ready`` falls when they are full.
 
 Burst and length
 ----------------
@@ -964,7 +993,7 @@ unit                    cells, 8 banks   cells, 4 banks
 ``txsched_ring``           997              997
 ``txsched_bist``           429              430
 top level                  379              383
-total                  126,790           96,637
+total                   126,790           96,637
 registers               22,034           16,622
 ======================= ================ ================
 
@@ -990,4 +1019,14 @@ from a report or a failing test:
   gave a second grant of one packet (commit 40deb2b, design review row S4).
 
 From this commit on, an RTL change needs a reason from a report, a review
-finding or a failing test, and the outline above stays as it is.
+finding or a failing test, and the outline above stays as it is. Two changes
+followed, each from a failing test, with the outline kept:
+
+* Doorbells wait in the enqueue unit while an init update is on its way to
+  a bank (Hazards, Init update and doorbell). The reset test's doorbells,
+  sent a few cycles after their connections' init updates, were stranded
+  on seven of eight seeds when a scrub delayed the init write.
+* The wait exponent's ceiling of log2 of the rate is taken with a logical
+  not of the power-of-two flag. The bitwise not widened to the cast's five
+  bits first, so the ceiling came out 2 too small, the exponent 2 too large,
+  and the pacing run's timed wakes came up to 134 cycles late.

@@ -107,6 +107,7 @@ module txsched
   logic [GROUP_W-1:0]                 wake_hd_group;
   logic                               wake_cc_valid;
   logic [GROUP_W-1:0]                 wake_cc_group;
+  logic                               init_hold;
 
   // grants and credits
   logic                               pick_valid;
@@ -221,6 +222,7 @@ module txsched
     .rm_conn       (rm_conn),
     .wake_db_valid (wake_db_valid),
     .wake_db_group (wake_db_group),
+    .init_hold     (init_hold),
     .reg_sel       (sel_enq),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
@@ -255,6 +257,7 @@ module txsched
     .side_wr_b     (side_wr_b),
     .wake_cc_valid (wake_cc_valid),
     .wake_cc_group (wake_cc_group),
+    .init_hold     (init_hold),
     .reg_sel       (sel_rate),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),

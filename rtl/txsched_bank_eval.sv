@@ -220,7 +220,8 @@ module txsched_bank_eval
     v4_rows[0] <= level3[3];
     v4_rows[1] <= level3[4];
     v4_length_pair <= length_pair;
-    v4_ceiling <= rate_top + 5'(~rate_power);
+    // A logical not keeps one bit, where a bitwise one would widen to the cast first
+    v4_ceiling <= rate_top + 5'(!rate_power);
     v4_zero <= v3_rate == '0;
   end
 

@@ -34,6 +34,8 @@ module txsched_enq
   output logic                         wake_db_valid,
   output logic [GROUP_W-1:0]           wake_db_group,
 
+  input  logic                         init_hold,
+
   input  logic                         reg_sel,
   input  logic                         reg_valid,
   input  logic                         reg_write,
@@ -240,7 +242,10 @@ module txsched_enq
 
   // Refuse bad doorbells
   assign intake_refused = (intake_group[GROUP_W-1 -: 2] != intake_conn[CONN_W-1 -: 2]) | (intake_length == '0);
-  assign intake_advance = intake_valid & (intake_refused | sorted_load);
+  // Keep a doorbell in the intake while an init update is on its way to the
+  // bank, so that the init cannot overwrite the doorbell's append. Refused
+  // doorbells still leave at once, because the refusal count runs per cycle.
+  assign intake_advance = intake_valid & (intake_refused | (sorted_load & ~init_hold));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -294,7 +299,7 @@ module txsched_enq
     if (!core_rst_n) begin
       sorted_valid <= 1'b0;
     end else if (sorted_load) begin
-      sorted_valid <= intake_valid & ~intake_refused;
+      sorted_valid <= intake_valid & ~intake_refused & ~init_hold;
     end
   end
 

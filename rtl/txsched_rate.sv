@@ -32,6 +32,8 @@ module txsched_rate
   output logic                         wake_cc_valid,
   output logic [GROUP_W-1:0]           wake_cc_group,
 
+  output logic                         init_hold,
+
   input  logic                         reg_sel,
   input  logic                         reg_valid,
   input  logic                         reg_write,
@@ -124,6 +126,8 @@ module txsched_rate
   logic [TOKEN_W-1:0] clipped;
   logic [WORD_W-1:0]  write_a;
   logic [WORD_W-1:0]  write_b;
+  logic [BANKS-1:0]   init_landing;
+  logic               init_busy;
 
   // Open the port one cycle after the flag clear, as the east ports do, so
   // that no ready rises while credit_init is still high
@@ -399,6 +403,32 @@ module txsched_rate
   always_ff @(posedge clk) begin
     if (write_fire) begin
       wake_cc_group <= op_group;
+    end
+  end
+
+  // Hold doorbells from an init update until its side write has landed
+  // An init skips the read, so its write of state IDLE would otherwise
+  // erase the append of a doorbell taken while it waited. The bank holds a
+  // side write until side_wr_ready rises again.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      init_landing <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        init_landing[bank] <= (init_landing[bank] & ~side_wr_ready[bank])
+                            | (write_fire & (op_kind == SIDE_INIT) & (op_bank == BANK_W'(bank)));
+      end
+    end
+  end
+
+  assign init_busy = (pin_valid & pin_data[CC_INIT_BIT]) | (cc_pending & cc_init)
+                   | ((step == WRITE) & (op_kind == SIDE_INIT)) | (|init_landing);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      init_hold <= 1'b0;
+    end else begin
+      init_hold <= init_busy;
     end
   end
 
