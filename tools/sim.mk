@@ -56,7 +56,7 @@ verilator: $(SIM_DIR)/verilator/$(SIM_TOP)
 verilator-run: $(SIM_DIR)/verilator/$(SIM_TOP)
 	$(SIM_DIR)/verilator/$(SIM_TOP) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
 		2>&1 | tee $(SIM_DIR)/verilator-$(TEST)-$(SEED).log
-	@tail -1 $(SIM_DIR)/verilator-$(TEST)-$(SEED).log | grep -qx 'BENCH PASS'
+	@[ "$$(grep -x 'BENCH PASS\|BENCH FAIL' $(SIM_DIR)/verilator-$(TEST)-$(SEED).log | tail -1)" = "BENCH PASS" ]
 
 verilator-all: $(SIM_DIR)/verilator/$(SIM_TOP)
 	@status=0; total=0; for run in $(SIM_RUNS); do \
