@@ -692,7 +692,9 @@ While ``rst_n`` is low, no core port is ready, ``grant_valid`` is low and
 ``credit_init`` is high. The ring node keeps forwarding and answers core
 register accesses with an error. After release, arb writes all 64 words of
 the 12 group macros in parallel, in 64 cycles, which clears the flags,
-pointers, counts, deficits and quanta. Only then do the core ports become ready. Connection macros are not
+pointers, counts, deficits and quanta. Only then do the core ports become ready.
+Every port's current group resets to 63, so the first DRR selection searches
+from group 0. Connection macros are not
 cleared, which is why every connection needs an init update before use.
 
 ``rst_n`` must last at least 48 clk cycles (40 ns). The core alone needs only

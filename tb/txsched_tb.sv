@@ -157,6 +157,19 @@ module txsched_tb;
   int     run_group [PORTS];
   int     run_length [PORTS];
   int     run_longest [PORTS];
+  longint group_runs [GROUPS];
+  int     watch_group;
+  int     watch_runs [$];
+  int     first_group [PORTS];
+
+  // pacing windows
+  bit     pace_armed;
+  bit     pace_tracked [CONNS];
+  longint pace_first [CONNS];
+  longint pace_last [CONNS];
+  longint pace_bytes [CONNS];
+  longint pace_packets [CONNS];
+  longint pace_late [CONNS];
 
   // engine credits
   int     credit_free [PORTS];
@@ -298,6 +311,12 @@ module txsched_tb;
       conn_bytes[c] = 0;
       conn_grants[c] = 0;
       conn_last_grant[c] = -1;
+      pace_tracked[c] = 1'b0;
+      pace_first[c] = -1;
+      pace_last[c] = -1;
+      pace_bytes[c] = 0;
+      pace_packets[c] = 0;
+      pace_late[c] = 0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         packet_length[c][i] = 0;
         packet_doorbell[c][i] = -1;
@@ -311,9 +330,11 @@ module txsched_tb;
       group_bytes[g] = 0;
       group_grants[g] = 0;
       group_run_longest[g] = 0;
+      group_runs[g] = 0;
     end
     for (int p = 0; p < PORTS; p++) begin
       port_grants[p] = 0;
+      first_group[p] = -2;
       run_group[p] = -1;
       run_length[p] = 0;
       run_longest[p] = 0;
@@ -327,6 +348,8 @@ module txsched_tb;
     end
     total_grants = 0;
     phantom_grants = 0;
+    watch_group = -1;
+    pace_armed = 1'b0;
     slot_phase = -1;
     credit_chunk = 4;
     credit_return_delay = 12;
@@ -581,11 +604,28 @@ module txsched_tb;
     if (run_group[port] == group) begin
       run_length[port]++;
     end else begin
+      if (watch_group >= 0 && run_group[port] == watch_group) watch_runs.push_back(run_length[port]);
       run_group[port] = group;
       run_length[port] = 1;
+      group_runs[group]++;
     end
     if (run_length[port] > run_longest[port]) run_longest[port] = run_length[port];
     if (run_length[port] > group_run_longest[group]) group_run_longest[group] = run_length[port];
+    if (first_group[port] == -1) first_group[port] = group;
+    if (pace_armed && pace_tracked[c]) begin
+      if (pace_first[c] < 0) begin
+        pace_first[c] = cycle;
+      end else begin
+        pace_bytes[c] += length;
+        pace_packets[c]++;
+        pace_last[c] = cycle;
+      end
+
+      // The tokens left over after the debit count the cycles since the head had enough.
+      if (rate_low[c] > 0 && longint'(token_low[c] / rate_low[c]) - EVALUATION_LEAD > pace_late[c]) begin
+        pace_late[c] = longint'(token_low[c] / rate_low[c]) - EVALUATION_LEAD;
+      end
+    end
 
     // answer
     outstanding[c] = 1'b1;
@@ -1685,6 +1725,7 @@ module txsched_tb;
     longint bytes;
     longint unsigned low;
     longint restart;
+    int fresh;
     power_up(1'b0);
     rates[0] = 1 << 20;
     rates[1] = 1 << 18;
@@ -1746,6 +1787,17 @@ module txsched_tb;
       if (conn_bytes[conns[p]] + 2 * 256 < low) begin
         fail($sformatf("connection %0d lost tokens across a rate update without credit", conns[p]));
       end
+    end
+
+    // Ring new connections as soon as their init updates are taken, for longer than a scrub
+    // period, so that some inits wait behind a scrub while their doorbells go ahead.
+    $display("doorbells right behind 40 init updates");
+    for (int k = 0; k < 40; k++) begin
+      fresh = conn_number(k % PORTS, k % 8, 40 + k / PORTS);
+      add_conn(fresh, group_number(k % PORTS, 30), 1 << 20, 3, 128, 128);
+      while (rate_fifo.size() > 0 || rate_busy) @(posedge clk);
+      new_packet(fresh, 128, cycle);
+      wait_cycles(7);
     end
     check_refresh_arithmetic();
     drain(20000);
@@ -2507,6 +2559,17 @@ module txsched_tb;
     if (queue_count(spare[0]) == 0 && conn_grants[spare[0]] == 0) fail("doorbell not taken in the first ready cycle");
   endtask
 
+  // After a core reset every port's current group is 63, so DRR searches from group 0. The port
+  // order cannot show it, because the first selection after a reset sees one group, so the
+  // arbiter's registers are read directly.
+  function automatic void check_current_groups(input string when);
+    for (int p = 0; p < PORTS; p++) begin
+      if (dut.u_arb.current[p] != 6'd63) begin
+        fail($sformatf("port %0d current group %0d %s, expected 63", p, dut.u_arb.current[p], when));
+      end
+    end
+  endfunction
+
   task automatic test_reset();
     longint grants [PORTS];
     longint taken [PORTS];
@@ -2515,6 +2578,7 @@ module txsched_tb;
     logic [31:0] data;
     int id;
     power_up(1'b0);
+    check_current_groups("after power-up");
     reset_traffic_setup();
     wait_cycles(1500);
 
@@ -2577,6 +2641,8 @@ module txsched_tb;
     wait_cycles(800);
     drain(20000);
     check_counters();
+    for (int c = 0; c < CONNS; c++) backlogged[c] = 1'b0;
+    check_reset_order();
   endtask
 
   // memory BIST
@@ -2712,6 +2778,493 @@ module txsched_tb;
     check_counters();
   endtask
 
+  // first group served on each port after a core reset
+
+  task automatic reset_order_setup(input int low [PORTS], input int high [PORTS], input int middle [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      add_conn(low[p], group_number(p, 0), RATE_MAX, 15, 64, 64);
+      add_conn(high[p], group_number(p, 63), RATE_MAX, 15, 64, 64);
+      add_conn(middle[p], group_number(p, 32), RATE_MAX, 15, 64, 64);
+    end
+    fork
+      settle_rates();
+      for (int p = 0; p < PORTS; p++) begin
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 0)), 16, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 63)), 16, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 32)), 16, "GROUP_QUANTUM");
+      end
+    join
+  endtask
+
+  // DRR starts every port from group 63 after a reset, so of groups 0 and 63, rung for back to
+  // back, group 0 must be served first, whatever group the port served before the reset. The
+  // append unit activates one group at a time, so the first selection after a reset never sees
+  // both, and a pointer kept across the reset gives the same grants.
+  task automatic check_reset_order();
+    int low [PORTS];
+    int high [PORTS];
+    int middle [PORTS];
+    int first [PORTS];
+    int passed;
+    for (int p = 0; p < PORTS; p++) begin
+      low[p] = conn_number(p, 1, 44);
+      high[p] = conn_number(p, 2, 45);
+      middle[p] = conn_number(p, 3, 46);
+    end
+    reset_order_setup(low, high, middle);
+    passed = 0;
+    for (int round = 0; round < 4; round++) begin
+      // leave every port at group 32
+      for (int p = 0; p < PORTS; p++) new_packet(middle[p], 64, cycle);
+      for (int p = 0; p < PORTS; p++) wait_quiet(middle[p], 600);
+      wait_cycles(40);
+
+      // reset and set the groups up again
+      request_reset(RESET_CYCLES);
+      while (!rst_n) @(posedge clk);
+      wait_clear_end();
+      wait_ring_cycles(4);
+      reset_order_setup(low, high, middle);
+
+      // ring for groups 0 and 63
+      wait_cycles(round);
+      for (int p = 0; p < PORTS; p++) first_group[p] = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        new_packet(low[p], 64, cycle);
+        new_packet(high[p], 64, cycle);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_quiet(low[p], 600);
+        wait_quiet(high[p], 600);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        first[p] = first_group[p];
+        first_group[p] = -2;
+        if (first[p] != group_number(p, 0)) begin
+          fail($sformatf("port %0d served group %0d first after reset %0d, expected group %0d", p, first[p], round,
+                         group_number(p, 0)));
+        end else begin
+          passed++;
+        end
+      end
+      $display("reset order %0d: first groups %0d %0d %0d %0d", round, first[0], first[1], first[2], first[3]);
+    end
+    $display("reset order: %0d of 16 ports served their lowest group first", passed);
+    check_counters();
+  endtask
+
+  task automatic test_reset_order();
+    power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 10;
+    check_reset_order();
+  endtask
+
+  // pacing on the RTL
+
+  // Drop the connections of earlier steps, so that refills and speed-ups leave them alone.
+  function automatic void forget_conns();
+    for (int c = 0; c < CONNS; c++) begin
+      conn_used[c] = 1'b0;
+      backlogged[c] = 1'b0;
+      pace_tracked[c] = 1'b0;
+    end
+  endfunction
+
+  // Seven settings from 10 Mb/s to 200 Gb/s, the fastest in the last group of port 0 behind 63
+  // groups paced at 10 Mb/s. One packet of 16383 bytes empties each bucket of 16384 bytes, so
+  // every later grant waits for tokens, and each rate is taken over the whole packets granted
+  // after the first grant of a common window. The last setting's packets fill its bucket, so a
+  // late wake costs it tokens. Every group alone on its port is also held to a wake bound: a
+  // visit from V2 to V7, the shortest timer and a slot. The 63 groups at 10 Mb/s wake at the same
+  // timer toggle and take port 0 for a round, so the fastest setting waits for them.
+  localparam int PACE_SETTINGS = 7;
+  localparam int PACE_WINDOW = 20000;
+  localparam int WAKE_LATE_MAX = 24;
+
+  task automatic test_pacing();
+    real    settings [PACE_SETTINGS];
+    int     lengths [PACE_SETTINGS];
+    int     conns [PACE_SETTINGS];
+    int     groups [PACE_SETTINGS];
+    int     slow [63];
+    int     c;
+    bit     waiting;
+    longint start;
+    real    measured;
+    real    error;
+    real    worst;
+    power_up(1'b0);
+    forget_conns();
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 8;
+    head_delay_min = 1;
+    head_delay_max = 4;
+
+    // A connection is granted at most about once per 16 cycles, because each grant waits for its
+    // head-length update, so 200 Gb/s takes packets above 333 bytes.
+    settings = '{200.0e9, 100.0e9, 10.0e9, 1.0e9, 100.0e6, 10.0e6, 100.0e9};
+    lengths = '{1500, 256, 64, 64, 8, 1, 16383};
+    conns[0] = conn_number(0, 7, 60);
+    conns[1] = conn_number(1, 2, 31);
+    conns[2] = conn_number(1, 1, 30);
+    conns[3] = conn_number(2, 1, 30);
+    conns[4] = conn_number(2, 2, 31);
+    conns[5] = conn_number(3, 1, 30);
+    conns[6] = conn_number(3, 2, 31);
+    groups[0] = group_number(0, 63);
+    groups[1] = group_number(1, 31);
+    groups[2] = group_number(1, 30);
+    groups[3] = group_number(2, 30);
+    groups[4] = group_number(2, 31);
+    groups[5] = group_number(3, 30);
+    groups[6] = group_number(3, 31);
+    for (int index = 0; index < 63; index++) begin
+      slow[index] = conn_number(0, index % 8, 8 + index / 8);
+      add_conn(slow[index], group_number(0, index), rate_field(10.0e6), 3, 64, 64);
+    end
+    for (int i = 0; i < PACE_SETTINGS; i++) begin
+      add_conn(conns[i], groups[i], rate_field(settings[i]), 3, lengths[i], lengths[i]);
+      pace_tracked[conns[i]] = 1'b1;
+    end
+    fork
+      settle_rates();
+      begin
+        for (int index = 0; index < 63; index++) begin
+          expect_write(REG_GROUP_QUANTUM + 24'(group_number(0, index)), 24, "GROUP_QUANTUM");
+        end
+        for (int i = 0; i < PACE_SETTINGS; i++) begin
+          expect_write(REG_GROUP_QUANTUM + 24'(groups[i]), 255, "GROUP_QUANTUM");
+        end
+      end
+    join
+    $display("pacing: %0d connections set up at cycle %0d", 63 + PACE_SETTINGS, cycle);
+
+    // empty every bucket
+    for (int index = 0; index < 63; index++) begin
+      new_packet(slow[index], 16383, cycle);
+      backlog(slow[index], 2);
+    end
+    for (int i = 0; i < PACE_SETTINGS; i++) begin
+      new_packet(conns[i], 16383, cycle);
+      backlog(conns[i], 4);
+    end
+    start = cycle;
+    waiting = 1'b1;
+    while (waiting && cycle < start + 6000) begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int index = 0; index < 63; index++) waiting |= conn_grants[slow[index]] == 0;
+      for (int i = 0; i < PACE_SETTINGS; i++) waiting |= conn_grants[conns[i]] == 0;
+    end
+    if (waiting) fail("pacing: a bucket was not emptied by its first packet");
+    $display("pacing: buckets emptied by cycle %0d", cycle);
+    wait_cycles(2000);
+
+    // measure over one window
+    for (int i = 0; i < PACE_SETTINGS; i++) begin
+      pace_first[conns[i]] = -1;
+      pace_last[conns[i]] = -1;
+      pace_bytes[conns[i]] = 0;
+      pace_packets[conns[i]] = 0;
+      pace_late[conns[i]] = 0;
+    end
+    pace_armed = 1'b1;
+    wait_cycles(PACE_WINDOW);
+    pace_armed = 1'b0;
+    worst = 0.0;
+    for (int i = 0; i < PACE_SETTINGS; i++) begin
+      c = conns[i];
+      if (pace_packets[c] < 2) begin
+        fail($sformatf("pacing: connection %0d at %s granted %0d packets in the window", c, rate_text(settings[i]),
+                       pace_packets[c] + (pace_first[c] >= 0)));
+        continue;
+      end
+      measured = bits_per_second_of(pace_bytes[c], pace_last[c] - pace_first[c]);
+      error = (measured - settings[i]) / settings[i];
+      if (error > worst) worst = error;
+      if (-error > worst) worst = -error;
+      $display("pacing: %s on connection %0d (rate field %0d), %0d packets of %0d bytes in %0d cycles, %s, error %0.4f%%, latest grant %0d cycles after its tokens",
+               rate_text(settings[i]), c, conn_rate[c], pace_packets[c], lengths[i], pace_last[c] - pace_first[c],
+               rate_text(measured), 100.0 * error, pace_late[c]);
+      if (error > PACING_LIMIT || error < -PACING_LIMIT) begin
+        fail($sformatf("pacing: %s measured as %s, more than 1%% off", rate_text(settings[i]), rate_text(measured)));
+      end
+      if (i > 0 && pace_late[c] > WAKE_LATE_MAX) begin
+        fail($sformatf("pacing: connection %0d at %s granted %0d cycles after its tokens sufficed", c,
+                       rate_text(settings[i]), pace_late[c]));
+      end
+    end
+    $display("FIGURE pacing_worst_error_percent %0.4f", 100.0 * worst);
+
+    // let the slow connections finish
+    speed_up_all();
+    drain(drain_limit(20000));
+    check_counters();
+  endtask
+
+  // a group left at quantum 0
+
+  // Of three backlogged groups on port 1 with quanta 8, 24 and 0, the first two share the bytes
+  // by their quanta, and the third gets a single visit, so a single grant, each time DRR comes
+  // round to it.
+  task automatic check_quantum_zero();
+    int     groups [3];
+    longint bytes_low;
+    longint bytes_high;
+    longint zero_grants;
+    real    share;
+    groups[0] = group_number(1, 20);
+    groups[1] = group_number(1, 21);
+    groups[2] = group_number(1, 22);
+    for (int g = 0; g < 3; g++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        add_conn(conn_number(1, bank, 20 + g), groups[g], RATE_MAX, 15, 64, 64);
+      end
+    end
+    fork
+      settle_rates();
+      begin
+        expect_write(REG_GROUP_QUANTUM + 24'(groups[0]), 8, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(groups[1]), 24, "GROUP_QUANTUM");
+      end
+    join
+    for (int g = 0; g < 3; g++) begin
+      for (int bank = 0; bank < 8; bank++) backlog(conn_number(1, bank, 20 + g), 3);
+    end
+    wait_cycles(1000);
+
+    // measure over a window
+    for (int g = 0; g < 3; g++) begin
+      group_grants[groups[g]] = 0;
+      group_bytes[groups[g]] = 0;
+      group_runs[groups[g]] = 0;
+      group_run_longest[groups[g]] = 0;
+    end
+    wait_cycles(4000);
+    bytes_low = group_bytes[groups[0]];
+    bytes_high = group_bytes[groups[1]];
+    zero_grants = group_grants[groups[2]];
+    share = real'(bytes_low) / real'(bytes_low + bytes_high);
+    $display("quantum 0: quantum 8 group %0d bytes in %0d runs, quantum 24 group %0d bytes in %0d runs, share %0.4f",
+             bytes_low, group_runs[groups[0]], bytes_high, group_runs[groups[1]], share);
+    $display("quantum 0: quantum 0 group %0d grants in %0d runs, longest run %0d", zero_grants,
+             group_runs[groups[2]], group_run_longest[groups[2]]);
+    if (share < 0.235 || share > 0.265) fail("quantum 0: the other groups do not share by their quanta");
+    if (group_run_longest[groups[2]] != 1) begin
+      fail($sformatf("quantum 0: group %0d took %0d grants in one turn", groups[2], group_run_longest[groups[2]]));
+    end
+    for (int g = 0; g < 2; g++) begin
+      if (zero_grants > group_runs[groups[g]] + 2 || zero_grants + 2 < group_runs[groups[g]]) begin
+        fail($sformatf("quantum 0: %0d grants of the quantum 0 group against %0d turns of group %0d", zero_grants,
+                       group_runs[groups[g]], groups[g]));
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      for (int bank = 0; bank < 8; bank++) backlogged[conn_number(1, bank, 20 + g)] = 1'b0;
+    end
+  endtask
+
+  // group deficit at its floor
+
+  int model_floor_runs [$];
+  int model_climb_runs [$];
+
+  function automatic int leading_singles(input int runs [$]);
+    for (int i = 0; i < runs.size(); i++) begin
+      if (runs[i] != 1) return i;
+    end
+    return runs.size();
+  endfunction
+
+  function automatic int first_long_run(input int runs [$]);
+    for (int i = 0; i < runs.size(); i++) begin
+      if (runs[i] != 1) return runs[i];
+    end
+    return 0;
+  endfunction
+
+  // Run the traffic of the floor check through the reference model, which keeps the group deficit
+  // as a plain integer. With floor set, the deficit is held at -32768 after every step, as the
+  // specification's 16-bit field saturates there.
+  function automatic void model_deficit_runs(input bit floor);
+    txsched_model_pkg::txsched_model model;
+    txsched_model_pkg::grant_t grant;
+    int     competitor;
+    int     saturating;
+    int     conns [4];
+    int     phase;
+    int     long_granted;
+    int     run_group;
+    int     run_length;
+    int     c;
+    longint phase_end;
+    longint answer_due [$];
+    int     answer_conn [$];
+    competitor = group_number(3, 20);
+    saturating = group_number(3, 21);
+    model = new(banks);
+    model.write_group_quantum(competitor, 16);
+    model.add_credit(3, 1024);
+    for (int bank = 0; bank < 8; bank++) begin
+      c = conn_number(3, bank, 20);
+      model.rate_update_word(rate_word(c, competitor, RATE_MAX, 15, 1'b1));
+      model.doorbell(doorbell_word(c, competitor, 64));
+    end
+    for (int i = 0; i < 4; i++) begin
+      conns[i] = conn_number(3, i, 21);
+      model.rate_update_word(rate_word(conns[i], saturating, RATE_MAX, 15, 1'b1));
+    end
+    model_floor_runs.delete();
+    model_climb_runs.delete();
+    phase = 0;
+    long_granted = 0;
+    run_group = -1;
+    run_length = 0;
+    phase_end = 500;
+    while (phase < 4 && model.now < 40000) begin
+      // engine answers two cycles after each grant
+      while (answer_due.size() > 0 && answer_due[0] <= model.now) begin
+        void'(answer_due.pop_front());
+        c = answer_conn.pop_front();
+        if (c == conns[0] && phase == 1) begin
+          model.head_update(head_word(c, saturating, 16383, long_granted == 4));
+        end else begin
+          model.head_update(head_word(c, ((c >> 3) & 63) == 20 ? competitor : saturating, 64, 1'b0));
+        end
+        model.add_credit(3, 1);
+      end
+
+      // step through the phases of the check
+      if (phase == 0 && model.now >= phase_end) begin
+        for (int i = 0; i < 4; i++) model.doorbell(doorbell_word(conns[0], saturating, 16383));
+        phase = 1;
+      end else if (phase == 1 && long_granted == 4 && !model.listed[conns[0]]) begin
+        phase_end = model.now + 200;
+        phase = 2;
+      end else if (phase == 2 && model.now >= phase_end) begin
+        model.write_group_quantum(saturating, 64);
+        for (int i = 0; i < 4; i++) model.doorbell(doorbell_word(conns[i], saturating, 64));
+        phase = 3;
+      end
+
+      grant = model.step();
+      if (floor && model.group_deficit[saturating] < DEFICIT_FLOOR) model.group_deficit[saturating] = DEFICIT_FLOOR;
+      if (grant.valid && int'(grant.port) == 3) begin
+        if (int'(grant.group) == run_group) begin
+          run_length++;
+        end else begin
+          if (run_group == saturating) begin
+            if (phase <= 2) model_floor_runs.push_back(run_length);
+            else model_climb_runs.push_back(run_length);
+          end
+          run_group = int'(grant.group);
+          run_length = 1;
+        end
+        if (int'(grant.conn) == conns[0] && phase == 1) long_granted++;
+        answer_due.push_back(model.now + 1);
+        answer_conn.push_back(int'(grant.conn));
+      end
+      if (phase == 3 && first_long_run(model_climb_runs) != 0) phase = 4;
+    end
+  endfunction
+
+  // A group at quantum 0 takes four packets of 16383 bytes, which sink its deficit to the floor of
+  // -32768. It then gets a quantum of 4096 bytes and short packets, and takes one grant a turn
+  // until its deficit after the quantum is positive, then a run of grants. Both counts follow the
+  // deficit it started from, and must equal the model's.
+  task automatic check_deficit_floor();
+    int     competitor;
+    int     saturating;
+    int     conns [4];
+    int     floor_runs [$];
+    int     climb_runs [$];
+    int     singles;
+    int     climb;
+    int     model_singles;
+    int     model_climb;
+    longint start;
+    competitor = group_number(3, 20);
+    saturating = group_number(3, 21);
+    for (int bank = 0; bank < 8; bank++) add_conn(conn_number(3, bank, 20), competitor, RATE_MAX, 15, 64, 64);
+    for (int i = 0; i < 4; i++) begin
+      conns[i] = conn_number(3, i, 21);
+      add_conn(conns[i], saturating, RATE_MAX, 15, 64, 64);
+    end
+    fork
+      settle_rates();
+      expect_write(REG_GROUP_QUANTUM + 24'(competitor), 16, "GROUP_QUANTUM");
+    join
+    for (int bank = 0; bank < 8; bank++) backlog(conn_number(3, bank, 20), 3);
+    wait_cycles(500);
+
+    // sink the deficit at quantum 0
+    watch_group = saturating;
+    watch_runs.delete();
+    for (int i = 0; i < 4; i++) new_packet(conns[0], 16383, cycle);
+    wait_quiet(conns[0], 4000);
+    wait_cycles(200);
+    floor_runs = watch_runs;
+    watch_runs.delete();
+
+    // climb back with a quantum of 4096 bytes
+    expect_write(REG_GROUP_QUANTUM + 24'(saturating), 64, "GROUP_QUANTUM");
+    for (int depth = 0; depth < 4; depth++) begin
+      for (int i = 0; i < 4; i++) new_packet(conns[i], 64, cycle);
+    end
+    for (int i = 0; i < 4; i++) begin
+      backlogged[conns[i]] = 1'b1;
+      backlog_depth[conns[i]] = 4;
+    end
+    start = cycle;
+    while (first_long_run(watch_runs) == 0 && cycle < start + 8000) @(posedge clk);
+    climb_runs = watch_runs;
+    watch_group = -1;
+    for (int i = 0; i < 4; i++) backlogged[conns[i]] = 1'b0;
+    for (int bank = 0; bank < 8; bank++) backlogged[conn_number(3, bank, 20)] = 1'b0;
+    singles = leading_singles(climb_runs);
+    climb = first_long_run(climb_runs);
+
+    // the same traffic through the model
+    model_deficit_runs(1'b0);
+    $display("deficit floor: the model without a floor gives %0d single grants, then a run of %0d",
+             leading_singles(model_climb_runs), first_long_run(model_climb_runs));
+    model_deficit_runs(1'b1);
+    model_singles = leading_singles(model_climb_runs);
+    model_climb = first_long_run(model_climb_runs);
+    $display("deficit floor: %0d turns at quantum 0, %0d of one grant, then %0d single grants and a run of %0d",
+             floor_runs.size(), leading_singles(floor_runs), singles, climb);
+    $display("deficit floor: the model gives %0d turns at quantum 0, then %0d single grants and a run of %0d",
+             model_floor_runs.size(), model_singles, model_climb);
+
+    // The RTL selects the next visit before the last one has debited, so its run can be two grants
+    // longer than the model's.
+    if (floor_runs.size() != 4 || leading_singles(floor_runs) != 4 || model_floor_runs.size() != 4) begin
+      fail($sformatf("deficit floor: %0d turns at quantum 0 (model %0d), each must grant one packet",
+                     floor_runs.size(), model_floor_runs.size()));
+    end
+    if (climb == 0) fail("deficit floor: the group never got a run of grants after its quantum was set");
+    if (singles != model_singles) begin
+      fail($sformatf("deficit floor: %0d single grants before the first run, the model gives %0d", singles,
+                     model_singles));
+    end
+    if (climb < model_climb || climb > model_climb + 2) begin
+      fail($sformatf("deficit floor: first run of %0d grants, the model gives %0d", climb, model_climb));
+    end
+  endtask
+
+  task automatic test_quantum(input bit fresh);
+    if (fresh) begin
+      power_up(1'b0);
+      for (int p = 0; p < PORTS; p++) set_credits(p, 32);
+      credit_return_delay = 8;
+    end
+    check_quantum_zero();
+    check_deficit_floor();
+    drain(drain_limit(4000));
+    check_counters();
+  endtask
+
   initial begin
     seed = 1;
     banks = 4;
@@ -2725,12 +3278,21 @@ module txsched_tb;
       "workload": test_workload();
       "bist": test_bist();
       "reset": test_reset();
+      "reset_order": test_reset_order();
       "random": test_random();
-      "rate": test_rate();
+      "rate": begin
+        test_rate();
+        test_pacing();
+      end
+      "pacing": test_pacing();
       "order": test_order();
       "lists": test_lists();
       "latency": test_latency();
-      "drr": test_drr();
+      "drr": begin
+        test_drr();
+        test_quantum(1'b0);
+      end
+      "quantum": test_quantum(1'b1);
       "skew": test_skew();
       "ring": test_ring();
       "late_doorbell": test_late_doorbell();

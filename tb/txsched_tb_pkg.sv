@@ -1,5 +1,9 @@
 // txsched testbench definitions
 
+// reference model
+`include "model/txsched_token_pkg.sv"
+`include "model/txsched_model_pkg.sv"
+
 package txsched_tb_pkg;
 
   localparam int CONNS = 2048;
@@ -16,6 +20,9 @@ package txsched_tb_pkg;
   localparam int BIST_ACCESS_CYCLES = 2560;
   localparam int EVALUATION_LEAD = 5;
   localparam int CREDIT_LATENCY_MAX = 9;
+  localparam real CLOCK_HZ = 1.2e9;
+  localparam real PACING_LIMIT = 0.01;
+  localparam int DEFICIT_FLOOR = -32768;
   localparam logic [31:0] ID_VALUE = 32'h7C5D_0001;
 
   // register addresses
@@ -124,11 +131,21 @@ package txsched_tb_pkg;
   // convert bit/s at 1.2 GHz into the 6.18 rate field
   function automatic int rate_field(input real bits_per_second);
     real scaled;
-    scaled = bits_per_second / 8.0 / 1.2e9 * 262144.0;
+    scaled = bits_per_second / 8.0 / CLOCK_HZ * 262144.0;
     if (scaled > 16777215.0) begin
       return 24'hFF_FFFF;
     end
-    return int'(scaled + 0.5);
+    return $rtoi(scaled + 0.5);
+  endfunction
+
+  // bit/s of a byte count over a number of cycles
+  function automatic real bits_per_second_of(input longint bytes, input longint cycles);
+    return real'(bytes) * 8.0 * CLOCK_HZ / real'(cycles);
+  endfunction
+
+  function automatic string rate_text(input real bits_per_second);
+    if (bits_per_second >= 1.0e9) return $sformatf("%0.3f Gb/s", bits_per_second / 1.0e9);
+    return $sformatf("%0.3f Mb/s", bits_per_second / 1.0e6);
   endfunction
 
   // print a ratio truncated to three decimals
