@@ -198,9 +198,9 @@ Not analysed
 Crosstalk is not analysed. Sign-off times by the Liberty tables on extracted
 wires with coupling capacitance taken to ground. The layout tool's default
 reading adds its own crosstalk and stacked-input factors, and on the routed
-layout it reads a worst setup slack of -429.4 ps at SS and a total of
--1,816 ns, where the tables alone read +16.6 ps (``make crosstalk-reading``
-on the layout of commit 3d4c125's flow). The worst paths run through hold
+layout it reads a worst setup slack of -408.3 ps at SS and a total of
+-1,553 ns, where the tables alone read +4.5 ps (``make crosstalk-reading``
+on the layout of commit 87e4377). The worst paths run through hold
 delay cells with slow edges into the group macros. Treat the block's setup
 margin as unproven against crosstalk, and run your own analysis of it in the
 chip.

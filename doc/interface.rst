@@ -353,6 +353,13 @@ from the next visit of its group that reaches it.
 Throughput is one grant per cycle while every visit finds an eligible head in
 its group and its port has credit.
 
+One connection cannot be granted again until the engine's head-length update
+for its last grant has come in and a visit has found it. With updates 1 to 4
+cycles after each grant, the bench saw one connection granted once every 16.4
+cycles on average, so a single connection reaches 200 Gb/s only with packets
+of about 340 bytes or more. A port reaches its rate with short packets only
+when several of its connections are backlogged.
+
 Latencies
 ---------
 

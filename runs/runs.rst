@@ -113,3 +113,23 @@ capacity). DRC is the router's violation count.
      - 6,674 edges
      - 0
      - 49,013
+   * - `late RTL fixes <2026-12-24-late-fixes.rst>`_ (before the fixes)
+     - 40deb2b, flow 3d4c125, rebuilt at 4087fed
+     - GDS, full sign-off stopped after 18 checks, all passing
+     - 117,284 synthesized
+     - +15.1 placed, +16.6 routed
+     - 0
+     - +7.3 ps
+     - 6,558 edges
+     - 0
+     - 49,013
+   * - `late RTL fixes <2026-12-24-late-fixes.rst>`_
+     - 87e4377
+     - GDS, sign-off slack and electrical
+     - 117,636 synthesized
+     - +18.5 placed, +4.5 routed
+     - 0
+     - +6.2 ps
+     - 7,281 edges
+     - 0
+     - 49,013
