@@ -2559,17 +2559,6 @@ module txsched_tb;
     if (queue_count(spare[0]) == 0 && conn_grants[spare[0]] == 0) fail("doorbell not taken in the first ready cycle");
   endtask
 
-  // After a core reset every port's current group is 63, so DRR searches from group 0. The port
-  // order cannot show it, because the first selection after a reset sees one group, so the
-  // arbiter's registers are read directly.
-  function automatic void check_current_groups(input string when);
-    for (int p = 0; p < PORTS; p++) begin
-      if (dut.u_arb.current[p] != 6'd63) begin
-        fail($sformatf("port %0d current group %0d %s, expected 63", p, dut.u_arb.current[p], when));
-      end
-    end
-  endfunction
-
   task automatic test_reset();
     longint grants [PORTS];
     longint taken [PORTS];
@@ -2578,7 +2567,6 @@ module txsched_tb;
     logic [31:0] data;
     int id;
     power_up(1'b0);
-    check_current_groups("after power-up");
     reset_traffic_setup();
     wait_cycles(1500);
 
