@@ -163,7 +163,10 @@ verdict "pin sides" [expr {[llength $misplaced] == 0}] \
 set order [lmap pin [lsort -integer -decreasing -index 1 $east_pins] {lindex $pin 0}]
 if {[file exists flow/east_pins.txt]} {
     set view [open flow/east_pins.txt]
-    set committed [lmap line [split [string trim [read $view]] "\n"] {lindex $line 0}]
+    set committed [lmap line [split [string trim [read $view]] "\n"] {
+        if {[string match "#*" $line]} continue
+        lindex $line 0
+    }]
     close $view
     verdict "east pin order" [expr {$order eq $committed}] "[llength $order] pins north to south, view flow/east_pins.txt"
 } else {
