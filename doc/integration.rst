@@ -159,9 +159,9 @@ belongs to the chip's budget.
 ==================================== =================== ========================
 figure                               value               run
 ==================================== =================== ========================
-power at the sustained workload      455.6 mW            sign-off, layout of dd4a117
-static drop, VDD                     2.10% (of 3%)       sign-off, layout of 3d4c125
-static drop, VSS                     2.24% (of 3%)       sign-off, layout of 3d4c125
+power at the sustained workload      455.7 mW            release sign-off run
+static drop, VDD                     2.10% (of 3%)       release sign-off run
+static drop, VSS                     2.24% (of 3%)       release sign-off run
 ==================================== =================== ========================
 
 Hand-off views

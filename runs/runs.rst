@@ -133,3 +133,13 @@ capacity). DRC is the router's violation count.
      - 7,281 edges
      - 0
      - 49,013
+   * - `release sign-off <2026-12-24-release-signoff.rst>`_
+     - 87e4377, checks of b1c3015
+     - GDS, full sign-off: SIGNOFF PASS
+     - 117,636 synthesized
+     - +18.5 placed, +4.5 routed (sign-off +9.3)
+     - 0
+     - +6.2 ps (sign-off +6.1)
+     - 7,281 edges
+     - 0
+     - 49,014
