@@ -1032,3 +1032,10 @@ followed, each from a failing test, with the outline kept:
   not of the power-of-two flag. The bitwise not widened to the cast's five
   bits first, so the ceiling came out 2 too small, the exponent 2 too large,
   and the pacing run's timed wakes came up to 134 cycles late.
+
+Release 1.1 changes the RTL once more, from sign-off's power report of
+release 1.0: of 455.7 mW on the sustained workload, 290 mW lay in the 44
+register files, almost all of it internal power on ``rclk`` and ``wclk``,
+which every macro took on every edge whether its port was enabled or not.
+Each macro clock pin now has a clock gate in its SRAM wrapper (Clocks). The
+outline, pins, macro placement, power grid and scan architecture stay.

@@ -311,6 +311,7 @@ module txsched
   ) u_arb (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .clearing      (clearing),
     .now_next      (now_next),
     .list_quantum  (list_quantum),
@@ -375,6 +376,7 @@ module txsched
     ) u_bank (
       .clk           (clk),
       .core_rst_n    (core_rst_n),
+      .scan_en       (scan_en),
       .now_next      (now_next),
       .list_quantum  (list_quantum),
       .v1_valid      (v1_valid),

@@ -9,6 +9,7 @@ module txsched_arb
 ) (
   input  logic                          clk,
   input  logic                          core_rst_n,
+  input  logic                          scan_en,
   output logic                          clearing,
   input  logic [TIME_W-1:0]             now_next,
   output logic [LEN_W-1:0]              list_quantum,
@@ -139,6 +140,10 @@ module txsched_arb
 
   // group macros
   logic                rd_en [PORTS];
+  logic                rd_clock_en [PORTS];
+  logic                wr_clock_en [PORTS];
+  logic [PORTS-1:0]    app_read_soon;
+  logic [PORTS-1:0]    app_write_soon;
   logic [5:0]          rd_addr [PORTS];
   logic [WORD_W-1:0]   rd_h [PORTS];
   logic [WORD_W-1:0]   rd_t [PORTS];
@@ -337,73 +342,97 @@ module txsched_arb
   // group macros, row = port
 
   txsched_sram_group u_group_h0 (
-    .clk (clk), .rd_en (rd_en[0]), .rd_addr (rd_addr[0]), .rd_data (rd_h[0]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[0]), .wr_clock_en (wr_clock_en[0]),
+    .rd_en (rd_en[0]), .rd_addr (rd_addr[0]), .rd_data (rd_h[0]),
     .wr_en (wr_en_h[0]), .wr_addr (wr_addr[0]), .wr_data (wr_data_h[0]), .wr_mask (wr_mask_h[0]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[0])
   );
 
   txsched_sram_group u_group_t0 (
-    .clk (clk), .rd_en (rd_en[0]), .rd_addr (rd_addr[0]), .rd_data (rd_t[0]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[0]), .wr_clock_en (wr_clock_en[0]),
+    .rd_en (rd_en[0]), .rd_addr (rd_addr[0]), .rd_data (rd_t[0]),
     .wr_en (wr_en_t[0]), .wr_addr (wr_addr[0]), .wr_data (wr_data_t[0]), .wr_mask (wr_mask_t[0]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[1])
   );
 
   txsched_sram_group u_group_q0 (
-    .clk (clk), .rd_en (rd_en[0]), .rd_addr (rd_addr[0]), .rd_data (rd_q[0]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[0]), .wr_clock_en (wr_clock_en[0]),
+    .rd_en (rd_en[0]), .rd_addr (rd_addr[0]), .rd_data (rd_q[0]),
     .wr_en (wr_en_q[0]), .wr_addr (wr_addr[0]), .wr_data (wr_data_q[0]), .wr_mask (wr_mask_q[0]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[2])
   );
 
   txsched_sram_group u_group_h1 (
-    .clk (clk), .rd_en (rd_en[1]), .rd_addr (rd_addr[1]), .rd_data (rd_h[1]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[1]), .wr_clock_en (wr_clock_en[1]),
+    .rd_en (rd_en[1]), .rd_addr (rd_addr[1]), .rd_data (rd_h[1]),
     .wr_en (wr_en_h[1]), .wr_addr (wr_addr[1]), .wr_data (wr_data_h[1]), .wr_mask (wr_mask_h[1]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[3])
   );
 
   txsched_sram_group u_group_t1 (
-    .clk (clk), .rd_en (rd_en[1]), .rd_addr (rd_addr[1]), .rd_data (rd_t[1]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[1]), .wr_clock_en (wr_clock_en[1]),
+    .rd_en (rd_en[1]), .rd_addr (rd_addr[1]), .rd_data (rd_t[1]),
     .wr_en (wr_en_t[1]), .wr_addr (wr_addr[1]), .wr_data (wr_data_t[1]), .wr_mask (wr_mask_t[1]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[4])
   );
 
   txsched_sram_group u_group_q1 (
-    .clk (clk), .rd_en (rd_en[1]), .rd_addr (rd_addr[1]), .rd_data (rd_q[1]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[1]), .wr_clock_en (wr_clock_en[1]),
+    .rd_en (rd_en[1]), .rd_addr (rd_addr[1]), .rd_data (rd_q[1]),
     .wr_en (wr_en_q[1]), .wr_addr (wr_addr[1]), .wr_data (wr_data_q[1]), .wr_mask (wr_mask_q[1]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[5])
   );
 
   txsched_sram_group u_group_h2 (
-    .clk (clk), .rd_en (rd_en[2]), .rd_addr (rd_addr[2]), .rd_data (rd_h[2]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[2]), .wr_clock_en (wr_clock_en[2]),
+    .rd_en (rd_en[2]), .rd_addr (rd_addr[2]), .rd_data (rd_h[2]),
     .wr_en (wr_en_h[2]), .wr_addr (wr_addr[2]), .wr_data (wr_data_h[2]), .wr_mask (wr_mask_h[2]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[6])
   );
 
   txsched_sram_group u_group_t2 (
-    .clk (clk), .rd_en (rd_en[2]), .rd_addr (rd_addr[2]), .rd_data (rd_t[2]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[2]), .wr_clock_en (wr_clock_en[2]),
+    .rd_en (rd_en[2]), .rd_addr (rd_addr[2]), .rd_data (rd_t[2]),
     .wr_en (wr_en_t[2]), .wr_addr (wr_addr[2]), .wr_data (wr_data_t[2]), .wr_mask (wr_mask_t[2]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[7])
   );
 
   txsched_sram_group u_group_q2 (
-    .clk (clk), .rd_en (rd_en[2]), .rd_addr (rd_addr[2]), .rd_data (rd_q[2]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[2]), .wr_clock_en (wr_clock_en[2]),
+    .rd_en (rd_en[2]), .rd_addr (rd_addr[2]), .rd_data (rd_q[2]),
     .wr_en (wr_en_q[2]), .wr_addr (wr_addr[2]), .wr_data (wr_data_q[2]), .wr_mask (wr_mask_q[2]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[8])
   );
 
   txsched_sram_group u_group_h3 (
-    .clk (clk), .rd_en (rd_en[3]), .rd_addr (rd_addr[3]), .rd_data (rd_h[3]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[3]), .wr_clock_en (wr_clock_en[3]),
+    .rd_en (rd_en[3]), .rd_addr (rd_addr[3]), .rd_data (rd_h[3]),
     .wr_en (wr_en_h[3]), .wr_addr (wr_addr[3]), .wr_data (wr_data_h[3]), .wr_mask (wr_mask_h[3]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[9])
   );
 
   txsched_sram_group u_group_t3 (
-    .clk (clk), .rd_en (rd_en[3]), .rd_addr (rd_addr[3]), .rd_data (rd_t[3]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[3]), .wr_clock_en (wr_clock_en[3]),
+    .rd_en (rd_en[3]), .rd_addr (rd_addr[3]), .rd_data (rd_t[3]),
     .wr_en (wr_en_t[3]), .wr_addr (wr_addr[3]), .wr_data (wr_data_t[3]), .wr_mask (wr_mask_t[3]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[10])
   );
 
   txsched_sram_group u_group_q3 (
-    .clk (clk), .rd_en (rd_en[3]), .rd_addr (rd_addr[3]), .rd_data (rd_q[3]),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
+    .rd_clock_en (rd_clock_en[3]), .wr_clock_en (wr_clock_en[3]),
+    .rd_en (rd_en[3]), .rd_addr (rd_addr[3]), .rd_data (rd_q[3]),
     .wr_en (wr_en_q[3]), .wr_addr (wr_addr[3]), .wr_data (wr_data_q[3]), .wr_mask (wr_mask_q[3]),
     .bist_ctl (bist_ctl), .bist_error (bist_error[11])
   );
@@ -1009,6 +1038,8 @@ module txsched_arb
       .read_t        (rd_t[q]),
       .read_q        (rd_q[q]),
       .write_request (app_write_request[q]),
+      .read_soon     (app_read_soon[q]),
+      .write_soon    (app_write_soon[q]),
       .write_grant   (app_write_grant[q]),
       .write_addr    (app_write_addr[q]),
       .write_h       (app_write_h[q]),
@@ -1144,6 +1175,19 @@ module txsched_arb
         rd_en[q] = reg_read_go && reg_group[7:6] == 2'(q);
         rd_addr[q] = reg_group[5:0];
       end
+    end
+  end
+
+  // Clocks of each port's group macros, from registers only: the macro clock gates sample their
+  // enables one gate delay before the macro pins. The read clock runs in the port's V0 slot, for
+  // a startable append and for a ring read; the write clock for the flag clear, a V5 or V7
+  // writeback, a held append write and a ring write.
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      rd_clock_en[q] = (port0 == 2'(q)) || app_read_soon[q]
+                     || (reg_state == R_READ && reg_group[7:6] == 2'(q));
+      wr_clock_en[q] = clearing || (port1_hot[q] && a5_valid) || (port_next_hot[q] && a7_valid)
+                     || app_write_soon[q] || (reg_state == R_WRITE && reg_group[7:6] == 2'(q));
     end
   end
 

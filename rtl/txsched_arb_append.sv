@@ -49,6 +49,8 @@ module txsched_arb_append
   input  logic [WORD_W-1:0]           read_t,
   input  logic [WORD_W-1:0]           read_q,
   output logic                        write_request,
+  output logic                        read_soon,
+  output logic                        write_soon,
   input  logic                        write_grant,
   output logic [5:0]                  write_addr,
   output logic [WORD_W-1:0]           write_h,
@@ -173,6 +175,11 @@ module txsched_arb_append
   assign start_slot = state[0] != S_IDLE;
   assign start = queue_valid[0] & clear_of_visits & clear_of_slots & ((state[0] == S_IDLE) | (state[1] == S_IDLE));
   assign read = start;
+
+  // From registers only, for the group macros' clock gates: a read can start only in phase 1 or 2
+  // with a queued entry, and a write request only while one is held
+  assign read_soon = queue_valid[0] & (phase1 | phase2);
+  assign write_soon = held_request;
   assign read_addr = queue_group[0][5:0];
 
   assign pop = merge ? 4'd1 : (start ? 4'(batch_size) : 4'd0);

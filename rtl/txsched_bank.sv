@@ -11,6 +11,7 @@ module txsched_bank
 ) (
   input  logic                  clk,
   input  logic                  core_rst_n,
+  input  logic                  scan_en,
   input  logic [TIME_W-1:0]     now_next,
   input  logic [LEN_W-1:0]      list_quantum,
 
@@ -272,6 +273,7 @@ module txsched_bank
 
   // macro ports
   logic                  rd_en [ROWS];
+  logic                  rd_clock_en [ROWS];
   logic [ADDR_W-1:0]     rd_addr [ROWS];
   logic [WORD_W-1:0]     rd_a [ROWS];
   logic [WORD_W-1:0]     rd_b [ROWS];
@@ -464,6 +466,10 @@ module txsched_bank
 
   txsched_sram_conn u_conn_a0 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_clock_en (rd_clock_en[0]),
+    .wr_clock_en (wr_en_a[0]),
     .rd_en      (rd_en[0]),
     .rd_addr    (rd_addr[0]),
     .rd_data    (rd_a[0]),
@@ -477,6 +483,10 @@ module txsched_bank
 
   txsched_sram_conn u_conn_b0 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_clock_en (rd_clock_en[0]),
+    .wr_clock_en (wr_en_b[0]),
     .rd_en      (rd_en[0]),
     .rd_addr    (rd_addr[0]),
     .rd_data    (rd_b[0]),
@@ -490,6 +500,10 @@ module txsched_bank
 
   txsched_sram_conn u_conn_a1 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_clock_en (rd_clock_en[1]),
+    .wr_clock_en (wr_en_a[1]),
     .rd_en      (rd_en[1]),
     .rd_addr    (rd_addr[1]),
     .rd_data    (rd_a[1]),
@@ -503,6 +517,10 @@ module txsched_bank
 
   txsched_sram_conn u_conn_b1 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .rd_clock_en (rd_clock_en[1]),
+    .wr_clock_en (wr_en_b[1]),
     .rd_en      (rd_en[1]),
     .rd_addr    (rd_addr[1]),
     .rd_data    (rd_b[1]),
@@ -518,6 +536,10 @@ module txsched_bank
   if (ROWS == 4) begin : g_rows23
     txsched_sram_conn u_conn_a2 (
       .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
+      .rd_clock_en (rd_clock_en[2]),
+      .wr_clock_en (wr_en_a[2]),
       .rd_en      (rd_en[2]),
       .rd_addr    (rd_addr[2]),
       .rd_data    (rd_a[2]),
@@ -531,6 +553,10 @@ module txsched_bank
 
     txsched_sram_conn u_conn_b2 (
       .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
+      .rd_clock_en (rd_clock_en[2]),
+      .wr_clock_en (wr_en_b[2]),
       .rd_en      (rd_en[2]),
       .rd_addr    (rd_addr[2]),
       .rd_data    (rd_b[2]),
@@ -544,6 +570,10 @@ module txsched_bank
 
     txsched_sram_conn u_conn_a3 (
       .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
+      .rd_clock_en (rd_clock_en[3]),
+      .wr_clock_en (wr_en_a[3]),
       .rd_en      (rd_en[3]),
       .rd_addr    (rd_addr[3]),
       .rd_data    (rd_a[3]),
@@ -557,6 +587,10 @@ module txsched_bank
 
     txsched_sram_conn u_conn_b3 (
       .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
+      .rd_clock_en (rd_clock_en[3]),
+      .wr_clock_en (wr_en_b[3]),
       .rd_en      (rd_en[3]),
       .rd_addr    (rd_addr[3]),
       .rd_data    (rd_b[3]),
@@ -594,6 +628,18 @@ module txsched_bank
         other_addr = (op_issue && op_read_loc.row == ROW_W'(r)) ? op_read_loc.word : side_loc.word;
       end
       rd_addr[r] = (pick_redirect && ROW_W'(r) == visit_row) ? next_word5 : other_addr;
+    end
+  end
+
+  // Read clock of each row, from registers only: the visit row every cycle, and a row that holds
+  // the next queued update or a pending side read. The macro clock gate samples its enable one
+  // gate delay before the macro pin, which the late side-read enable above would miss.
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      rd_clock_en[r] = (ROW_W'(r) == visit_row)
+                     || (queue_count != '0 && queue[0].loc.row == ROW_W'(r))
+                     || (queue_count >= 4'd2 && queue[1].loc.row == ROW_W'(r))
+                     || (side_pending && side_loc.row == ROW_W'(r));
     end
   end
 
