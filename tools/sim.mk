@@ -21,7 +21,7 @@ SIM_TOP := txsched_tb
 SIM_RUNS := test=workload test=bist test=reset test=random,seed=1 test=random,seed=2 test=rate \
 	test=order test=lists test=latency test=drr test=skew test=ring
 
-.PHONY: sim sim-all verilator verilator-run verilator-all late-doorbell sim-clean
+.PHONY: sim sim-all verilator verilator-run verilator-all late-doorbell gate-assertion-negative sim-clean
 
 $(SIM_DIR)/files.f: $(SIM_DESIGN) $(SIM_BENCH)
 	mkdir -p $(SIM_DIR)
@@ -78,6 +78,28 @@ late-doorbell: $(SIM_DIR)/verilator/$(SIM_TOP)
 		> $(SIM_DIR)/verilator-late_doorbell.log 2>&1; \
 		cat $(SIM_DIR)/verilator-late_doorbell.log; \
 		[ "$$(grep -x 'BENCH PASS\|BENCH FAIL' $(SIM_DIR)/verilator-late_doorbell.log | tail -1)" = "BENCH PASS" ]
+
+# The register-file gate assertion must fire on a design whose side-read gate misses pending side
+# reads: the bench is built on a copy of the bank with that term taken out of the read-clock
+# superset, and a workload run must stop on the assertion.
+GATE_NEGATIVE_DIR := $(SIM_DIR)/gate-negative
+gate-assertion-negative: $(SIM_DESIGN) $(SIM_BENCH)
+	@mkdir -p $(GATE_NEGATIVE_DIR)/rtl
+	@sed -e "s/|| (side_pending \&\& side_loc.row == ROW_W'(r));/;/" rtl/txsched_bank.sv \
+		> $(GATE_NEGATIVE_DIR)/rtl/txsched_bank.sv
+	@if cmp -s rtl/txsched_bank.sv $(GATE_NEGATIVE_DIR)/rtl/txsched_bank.sv; then \
+		echo "gate-assertion-negative: the side-read term was not found in the bank"; exit 1; fi
+	@verilator --binary --timing -j $(SIM_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module $(SIM_TOP) --Mdir $(GATE_NEGATIVE_DIR)/verilator -o $(SIM_TOP) \
+		$(patsubst rtl/txsched_bank.sv,$(GATE_NEGATIVE_DIR)/rtl/txsched_bank.sv,$(SIM_DESIGN)) $(SIM_BENCH) \
+		-v $(SIM_CELLS) > $(GATE_NEGATIVE_DIR)/build.log 2>&1 \
+		|| { tail -20 $(GATE_NEGATIVE_DIR)/build.log; exit 1; }
+	@if $(GATE_NEGATIVE_DIR)/verilator/$(SIM_TOP) +test=workload +period_ns=$(PERIOD_NS) \
+		> $(GATE_NEGATIVE_DIR)/workload.log 2>&1; then \
+		echo "gate-assertion-negative: the run passed with a side-read gate that misses reads"; exit 1; fi
+	@grep -m1 'read clock gate closed under a read' $(GATE_NEGATIVE_DIR)/workload.log \
+		|| { echo "gate-assertion-negative: the run failed, but not on the gate assertion"; exit 1; }
+	@echo "gate-assertion-negative: rejected as expected"
 
 sim-clean:
 	rm -rf $(SIM_DIR)
