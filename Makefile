@@ -40,7 +40,7 @@ export FLOW_DIR := $(BUILD)
 SIGNOFF_CONFIG ?= signoff/txsched.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all synth floorplan place cts global-route route eco final gds signoff early equivalence equivalence-final \
+.PHONY: all synth floorplan place cts global-route route eco final gds signoff early equivalence equivalence-final macro-clocks macro-clocks-tt layout-script \
 	check-floorplan check-layout scan-chains timing crosstalk-reading picture east-pins clean FORCE
 all: place
 
@@ -60,10 +60,12 @@ hooks = $(wildcard tools/hooks/constraints.tcl tools/hooks/$(1).tcl)
 # Each stage depends on a digest of its inputs, which is rewritten only when their content
 # changes, so a stage reruns only if the one before it gave a different result.
 synth_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-floorplan_INPUTS = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(call hooks,floorplan)
+floorplan_INPUTS = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/macro_gates.tcl \
+	$(call hooks,floorplan)
 place_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl scripts/scan_chains.tcl \
 	$(call hooks,global_placement)
-cts_INPUTS = $(BUILD)/3_place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl $(call hooks,cts)
+cts_INPUTS = $(BUILD)/3_place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/macro_gates.tcl flow/macro_clocks.tcl flow/macro_clocks_1v0.txt \
+	$(call hooks,cts)
 global_route_INPUTS = $(BUILD)/4_cts.odb $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(call hooks,global_route)
 route_INPUTS = $(BUILD)/5_1_global_route.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl $(call hooks,route)
 eco_INPUTS = $(BUILD)/5_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl $(call hooks,eco)
@@ -100,7 +102,7 @@ $(BUILD)/3_place.odb: $(BUILD)/place.digest
 # clock trees, then setup and hold repair at both corners
 $(BUILD)/4_cts.odb: $(BUILD)/cts.digest
 	@echo "cts: from $(BUILD)/3_place.odb"
-	$(call run_layout,flow/cts.tcl,$(BUILD)/4_cts.log,^cts:|Design area|worst slack|tns max|skew)
+	$(call run_layout,flow/cts.tcl,$(BUILD)/4_cts.log,^cts:|^macro clocks:|Design area|worst slack|tns max|skew)
 
 # global route, with repair on its wires; it stops on overflow
 $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.digest
@@ -133,6 +135,29 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
 		> $(BUILD)/gds.log 2>&1 || { rm -f $@; tail -5 $(BUILD)/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/gds.log
 
+# Clock arrival and slew at the register-file clock pins of a layout, at SS and FF, against a
+# reference table: make macro-clocks MACRO_DB=... MACRO_OUT=... [MACRO_PARASITICS=extracted]
+MACRO_DB ?= $(BUILD)/4_cts.odb
+MACRO_OUT ?= $(BUILD)/macro_clocks_cts.txt
+MACRO_PARASITICS ?= placement
+MACRO_REFERENCE ?= flow/macro_clocks_1v0.txt
+macro-clocks: export MACRO_CLOCKS_DB = $(MACRO_DB)
+macro-clocks: export MACRO_CLOCKS_OUT = $(MACRO_OUT)
+macro-clocks: export MACRO_CLOCKS_PARASITICS = $(MACRO_PARASITICS)
+macro-clocks: export MACRO_CLOCKS_REFERENCE = $(MACRO_REFERENCE)
+macro-clocks:
+	$(call run_layout,scripts/macro_clocks.tcl,$(MACRO_OUT:.txt=.log),^macro clocks:|worst slack)
+
+# the same at TT alone: make macro-clocks-tt MACRO_DB=... MACRO_OUT=...
+macro-clocks-tt: export MACRO_CLOCKS_DB = $(MACRO_DB)
+macro-clocks-tt: export MACRO_CLOCKS_OUT = $(MACRO_OUT)
+macro-clocks-tt: export MACRO_CLOCKS_PARASITICS = $(MACRO_PARASITICS)
+macro-clocks-tt: export MACRO_CLOCKS_REFERENCE =
+macro-clocks-tt: export MACRO_CLOCKS_TYPICAL = 1
+macro-clocks-tt: export SLOW_LIBS = $(call corner_libs,TT)
+macro-clocks-tt:
+	$(call run_layout,scripts/macro_clocks.tcl,$(MACRO_OUT:.txt=.log),^macro clocks:|worst slack)
+
 # worst placed paths by pipeline stage and interface
 timing: $(BUILD)/3_place.odb
 	$(call run_layout,scripts/timing_by_stage.tcl,$(BUILD)/timing_by_stage.log,^timing:)
@@ -145,6 +170,18 @@ check-floorplan: export CHECK_DB = $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	@echo "check-floorplan: $(CHECK_DB)"
 	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log,^(pass|FAIL|note|check))
+
+# The floorplan check fails on a layout with one register-file clock gate moved off its pin side.
+gates-negative: export CHECK_DB = $(BUILD)/3_place.odb
+gates-negative: export BAD_DB = $(BUILD)/misplaced_gate.odb
+gates-negative: $(BUILD)/3_place.odb
+	$(call run_layout,scripts/misplace_gate.tcl,$(BUILD)/misplace_gate.log,^misplace:)
+	@if CHECK_DB=$(BUILD)/misplaced_gate.odb $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+		-log $(BUILD)/gates_negative.log scripts/check_floorplan.tcl > /dev/null; then \
+		echo "gates-negative: the check passed a misplaced gate"; exit 1; fi
+	@grep '^FAIL  register-file clock gates' $(BUILD)/gates_negative.log \
+		|| { echo "gates-negative: the check failed, but not on the gate"; exit 1; }
+	@echo "gates-negative: rejected as expected"
 
 # floorplan and scan chain checks on the final layout
 check-layout: export CHECK_DB = $(BUILD)/final.odb
@@ -226,7 +263,7 @@ $(PACING_DIR)/verilator/pacing_accuracy: $(PACING_FILES)
 	verilator --binary --timing -j 2 --top-module pacing_accuracy --Mdir $(PACING_DIR)/verilator \
 		-o pacing_accuracy $(PACING_FILES) > $(PACING_DIR)/build.log 2>&1 || { tail -20 $(PACING_DIR)/build.log; exit 1; }
 
-.PHONY: pacing pacing-negative bench mutants ci
+.PHONY: pacing pacing-negative bench mutants ci gates-negative
 pacing: $(PACING_DIR)/verilator/pacing_accuracy
 	$< | tee $(PACING_DIR)/pacing.log
 	@grep -qx 'PACING PASS' $(PACING_DIR)/pacing.log
@@ -252,6 +289,7 @@ ci:
 	$(MAKE) mutants
 	sh scripts/open_item.sh pacing $(MAKE) pacing
 	sh scripts/open_item.sh late_doorbell $(MAKE) -f tools/sim.mk late-doorbell SIM_DIR=build/tb
+	$(MAKE) -f tools/sim.mk gate-assertion-negative SIM_DIR=build/tb
 	$(MAKE) pacing-negative
 	$(MAKE) place
 	sh scripts/open_item.sh utilization $(MAKE) check-utilization
@@ -267,6 +305,7 @@ ci:
 	sh scripts/open_item.sh credit_latency $(MAKE) check-latency
 	$(MAKE) latency-negative
 	sh scripts/open_item.sh floorplan $(MAKE) check-floorplan
+	$(MAKE) gates-negative
 	sh scripts/open_item.sh placed_slack $(MAKE) timing
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early -j $(THREADS)
 	sh scripts/open_item.sh equivalence $(MAKE) equivalence EQUIV_WALL=900
@@ -282,3 +321,7 @@ include scripts/checks.mk
 
 # hand-off views for chip integration
 include scripts/handoff.mk
+
+# run one layout script with the flow's settings, for analysis: make layout-script SCRIPT=... LOG=...
+layout-script:
+	$(call run_layout,$(SCRIPT),$(LOG),^(worst|tns|Startpoint|Endpoint|macro))

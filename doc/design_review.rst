@@ -4,8 +4,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Rows R1 to R11 come from that review and
-rows S1 to S6 from a second reading of the corrected plan. Every row is fixed
-in the specification, S4 in part. Bench runs are named by their ``+test`` argument. A
+rows S1 to S6 from a second reading of the corrected plan. Rows R12 to R15
+come from the review of the release 1.1 plan for register-file clock gates
+(Clocks in the specification). Every row is fixed in the specification, S4 in
+part. Bench runs are named by their ``+test`` argument. A
 run marked "not run yet" waits for the flow.
 
 .. list-table::
@@ -115,6 +117,65 @@ run marked "not run yet" waits for the flow.
        stacks to the macros' M4 rails.
      - Floorplan check in CI (layers), IR drop in the sign-off run (not run
        yet)
+   * - R12
+     - high
+     - The x1 clock gate into one 25 fF register-file clock pin gives about
+       190 ps of delay and 385 ps of slew at SS, past the macro's slew table
+       and sign-off's slew limits, on all 88 pins; the flow's dont-use list
+       keeps it from being resized.
+     - The SRAM wrappers take the gate cell as a parameter
+       (``txsched_clock_gate``); the macro gates are ICGx4, and the
+       clock-tree stage picks each one's threshold flavour.
+     - Slews of the 88 pins at TT, SS and FF after the clock tree
+       (``make macro-clocks``, ``make macro-clocks-tt``); sign-off's
+       electrical and clocks checks on the routed layout (runs record
+       "register-file clock gates")
+   * - R13
+     - high
+     - Left to the tree builder, each gated macro pin lands a gate delay
+       after its registers: macro-launched setup goes from +27 to about
+       -32 ps at SS and macro-input hold from +12 to about -17 ps at FF, and
+       the 1.0 clock-tree script stops, as the macro pin's net no longer
+       holds a register.
+     - The 1.0 construction stays: the gates' clock pins are held off the
+       tree builder, and each gate hangs on the input net of the leaf buffer
+       of its nearest register, in the place of the 1.0 macro buffer, with
+       the threshold flavour that keeps its pin's clock against that
+       register nearest its 1.0 offset at SS and FF.
+     - The clock-tree stage writes each pin's arrival, its register's and
+       the change against release 1.0 (``build/flow/macro_clocks_cts.txt``);
+       sign-off's slack in all modes at both corners
+   * - R14
+     - medium
+     - The late macro enable of 1.0 is the bank's side read (+37 ps at SS
+       to ``ren_in``, through the update queue's issue logic). A gate samples
+       its enable a gate delay earlier, so an exact side-read enable misses
+       setup.
+     - Read gates open from registered state: the visit row in every cycle,
+       and a row that holds the next queued update or a pending side read.
+       The group macros' read gates open in the port's V0 slot, for a
+       startable append and for a ring read; their write gates, whose write
+       enables are not registers in the arbiter, open for the flag clear, a
+       V5 or V7 writeback, a held append write and a ring write.
+     - SS setup at the 88 gate enables in func and bist (sign-off's slack);
+       the wrapper's assertion (gate open whenever its port is enabled) on
+       every bench run, seen failing on a design whose side-read gate misses
+       pending reads (``make -f tools/sim.mk gate-assertion-negative``); the
+       power run shows what the supersets cost
+   * - R15
+     - medium
+     - Half the macros are mirrored, so their left edge is the back, next to
+       the partner macro inside the halo; a gate placed on the left edge is
+       illegal and legalizes far away.
+     - Each gate is placed by query beside its own macro's clock pins on the
+       pin side, outside the halo: in the pin's row beside the halo where a
+       row reaches it, and otherwise (in the 8 um channels between group
+       macro pairs, whose rows are cut) in the first rows above the halo,
+       just past the pin-side edge. Gates are fixed from the floorplan on.
+     - The floorplan check (``make check-floorplan`` in CI, ``make
+       check-layout`` in ``make signoff``) asserts each gate's side and its
+       distance to its pin (at most 5 um), and fails on a layout with one
+       gate moved to the back of its macro (``make gates-negative``)
    * - S1
      - high
      - One port has 63 groups paced at 10 Mb/s and one 200 Gb/s connection

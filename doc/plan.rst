@@ -666,12 +666,39 @@ The core clock has one tree. Clock gates (``txsched_clock_gate``) switch off
 the 32 slices of listed bits while none of their bits changes. The setup uncertainty
 is 25 ps and the hold uncertainty 8 ps.
 
+Each register-file clock pin, ``rclk`` and ``wclk`` of all 44 macros, has a
+clock gate of its own in its SRAM wrapper, 88 in all, with ``scan_en`` on the
+test enable, so that shift mode clocks every macro. The wrapper takes the
+gate cell as a parameter: the macro gates are ICGx4, since the x1 gate that
+the listed bits use gives about 385 ps of slew into one 25 fF pin at SS. A
+gate samples its enable one gate delay before the macro pin, so every gate
+enable comes from registers:
+
+* A write gate takes the write enable as the macro samples it, after the BIST
+  collar's select. In the banks that is a register. The arbiter's group write
+  enables are not registers, so those gates take a registered superset: the
+  flag clear, the port's V5 or V7 writeback, a held append write and a ring
+  write.
+* A bank's read gates open for the visit row in every cycle and for a row
+  that holds the next queued update or a pending side read. The exact side
+  read enable passes through the update queue's issue logic and comes too
+  late. A group macro's read gate opens in its port's V0 slot, for an append
+  that may start, and for a ring read.
+* In BIST mode the gates take the collar's registered BIST enables.
+
+An assertion in each wrapper checks, in every simulation from the first
+reset on, that no gate is closed in a cycle in which its port is enabled.
+
 The layout builds one tree for each clock from LVT buffers under a BUFx24
 root. Clock wires are estimated on M5, and the tree builder bounds skew to
-30 ps. The register files' clock pins are kept off the tree builder. Each
-macro then gets a buffer of its own beside its pins, driven from the same net
-as the leaf buffer of its nearest register, so the macros are clocked with
-their registers. Setup and hold are repaired at the SS and FF corners. Hold
+30 ps. The register-file clock gates are kept off the tree builder: each
+stands beside its macro's clock pin from the floorplan on (Floorplan), and
+after the tree is built it hangs on the input net of the leaf buffer of the
+register nearest the pin, where release 1.0 put a copy of that leaf buffer.
+The clock-tree stage then gives each gate the threshold flavour (SLVT, LVT or
+RVT) that keeps its pin's arrival, less its register's, nearest the 1.0
+figure at SS and FF, and writes each pin's arrival against its register and
+against release 1.0. Setup and hold are repaired at the SS and FF corners. Hold
 repair may use the HB delay cells, because every register-file input needs
 about 50 ps of hold. The layout constraints leave ``scan_en`` free, so that it
 gets a buffer tree and the shift paths get hold repair. Sign-off's modes hold
@@ -809,6 +836,11 @@ the floorplan.
 * East pins stand in a fixed order, north to south: credits, credit ready and
   init, grant, head-length update. The floorplan stage writes that order with
   each pin's position, for the packet engine's team.
+* Each register-file clock gate stands beside its own macro's clock pins, on
+  the pin side and outside the halo, within 5 um of the pin: in the pin's
+  row beside the halo where a row reaches it, and otherwise (in the channels
+  between the group macro pairs, whose rows are cut) in the first rows above
+  the halo, just past the pin-side edge.
 * Signals route on M2 to M7, with the cells' pins on M1, and the rows are
   filled with decap and filler cells before detailed routing. Power straps lie on M8 and M9 only, as a mesh,
   with at least two M9 straps over each macro and via stacks down to the

@@ -181,6 +181,11 @@ tapcell -distance 25 \
     -halo_width_y $macro_halo_y \
     -row_min_width $row_min_width
 
+# Each register-file clock gate stands beside its own macro's clock pin, on the pin side and
+# outside the halo, where the clock tree stage hangs it on its register's branch.
+source [file join [file dirname [info script]] macro_gates.tcl]
+place_macro_gates $macro_halo_x $macro_halo_y
+
 # list port names by pattern, in bus order
 proc ports_matching {patterns} {
     set names [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]]

@@ -120,6 +120,27 @@ foreach inst [$block getInsts] {
 }
 verdict keep-outs [expr {$intrusions == 0}] "$intrusions rows inside a macro halo of $halo_x x $halo_y um"
 
+# register-file clock gates: one on each macro clock pin, beside the pin on the macro's pin side
+# (wholly past the pin-side edge), outside the halo and within 5 um of the pin (centre to centre,
+# along x and y)
+source [file join [file dirname [info script]] .. flow macro_gates.tcl]
+set gate_limit 5.0
+set positions [macro_gate_positions $halo_x $halo_y]
+set misplaced {}
+set farthest 0.0
+foreach position $positions {
+    lassign $position gate macro pin side distance on_side
+    set farthest [expr {max($farthest, $distance)}]
+    if {$gate eq "NONE" || !$on_side || $distance > $gate_limit} {
+        lappend misplaced [format "%s/%s: %s, %s side, %.2f um" [string map {\\ {}} $macro] $pin \
+            [string map {\\ {}} $gate] $side $distance]
+    }
+}
+verdict "register-file clock gates" [expr {[llength $positions] == 88 && [llength $misplaced] == 0}] \
+    [format "%d gated pins, %d misplaced, farthest %.2f um from its pin (limit %.1f)%s" [llength $positions] \
+        [llength $misplaced] $farthest $gate_limit \
+        [expr {[llength $misplaced] ? "; [join [lrange $misplaced 0 3] {; }]" : ""}]]
+
 # pin sides by prefix
 set die [$block getDieArea]
 set sides {db_* west cc_* west credit_* east grant_* east head_* east ring_* south scan_* south bist_* south clk south rst_n south}
