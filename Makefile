@@ -68,7 +68,8 @@ cts_INPUTS = $(BUILD)/3_place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl flow/
 	$(call hooks,cts)
 global_route_INPUTS = $(BUILD)/4_cts.odb $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(call hooks,global_route)
 route_INPUTS = $(BUILD)/5_1_global_route.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl $(call hooks,route)
-eco_INPUTS = $(BUILD)/5_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl $(call hooks,eco)
+eco_INPUTS = $(BUILD)/5_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl flow/macro_gates.tcl \
+	flow/macro_clocks_1v0_final.txt $(call hooks,eco)
 final_INPUTS = $(BUILD)/6_eco.odb flow/setup.tcl flow/final.tcl scripts/scan_chains.tcl $(call hooks,final)
 
 $(BUILD)/floorplan.digest: $(NETLIST)

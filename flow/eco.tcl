@@ -15,6 +15,67 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# Each register-file clock gate takes again the threshold flavour whose pin arrival on the routed
+# wires comes nearest that of release 1.0's final layout at SS and FF. The flavours share one
+# footprint and pin shapes, so no wire moves; the clock-tree stage chose on estimated wires.
+source [file join [file dirname [info script]] macro_gates.tcl]
+set reference [file join [file dirname [info script]] macro_clocks_1v0_final.txt]
+set arrivals [dict create]
+set stream [open $reference]
+foreach line [split [read $stream] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {![string match #* $line] && [llength $fields] >= 6} {
+        dict set arrivals "[lindex $fields 0]/[lindex $fields 1]" [list [lindex $fields 2] [lindex $fields 4]]
+    }
+}
+close $stream
+set gate_pins {}
+foreach entry [macro_clock_gates] {
+    lassign $entry gate macro pin
+    if {$gate eq "NONE"} {
+        error "eco: [$macro getName]/$pin has no clock gate"
+    }
+    set name "[$macro getName]/$pin"
+    if {![dict exists $arrivals $name]} {
+        error "eco: $name has no 1.0 arrival in $reference"
+    }
+    lappend gate_pins $gate $name [[$gate getMaster] getName]
+}
+set measured [dict create]
+foreach flavour {SL L R} {
+    foreach {gate name master} $gate_pins {
+        $gate swapMaster [[ord::get_db] findMaster [regsub {_(SL|L|R)$} $master "_$flavour"]]
+    }
+    foreach {gate name master} $gate_pins {
+        set sta_pin [get_pins $name]
+        dict set measured $name $flavour [list [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
+    }
+}
+set swapped 0
+set worst 0.0
+foreach {gate name master} $gate_pins {
+    lassign [dict get $arrivals $name] ss0 ff0
+    set best ""
+    foreach flavour {SL L R} {
+        lassign [dict get $measured $name $flavour] ss ff
+        set change [expr {max(abs($ss - $ss0), abs($ff - $ff0))}]
+        if {$best eq "" || $change < $best_change} {
+            set best $flavour
+            set best_change $change
+        }
+    }
+    set chosen [regsub {_(SL|L|R)$} $master "_$best"]
+    $gate swapMaster [[ord::get_db] findMaster $chosen]
+    if {$chosen ne $master} {
+        incr swapped
+    }
+    set worst [expr {max($worst, $best_change)}]
+}
+puts [format "eco: %d of %d register-file clock gates change flavour; pins within %.1f ps of their 1.0 final arrivals" \
+    $swapped [expr {[llength $gate_pins] / 3}] $worst]
+report_worst_slack -max
+report_worst_slack -min
+
 # note each cell's master and place, and each net's pins
 proc cell_states {block} {
     set states {}
