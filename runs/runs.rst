@@ -143,3 +143,23 @@ capacity). DRC is the router's violation count.
      - 7,281 edges
      - 0
      - 49,014
+   * - `register-file clock gates <2026-12-24-clock-gates.rst>`_ (tree builder's own spacing)
+     - c170cf5, flow of the work tree before ac37199
+     - GDS, sign-off power
+     - 117,722 synthesized
+     - +16.3 placed, +3.0 final
+     - 0
+     - +6.2 ps
+     - 4,376 edges
+     - 0
+     - 49,014
+   * - `register-file clock gates <2026-12-24-clock-gates.rst>`_ (tree cells 120 um apart)
+     - c170cf5, flow c03e1ae
+     - GDS, sign-off power, slack, clocks, electrical
+     - 117,722 synthesized
+     - +16.3 placed, +1.1 final (sign-off +15.0)
+     - 0
+     - +4.7 ps (sign-off +4.3)
+     - 4,376 edges
+     - 0
+     - 49,014
