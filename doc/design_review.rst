@@ -144,7 +144,10 @@ run marked "not run yet" waits for the flow.
        register nearest its 1.0 offset at SS and FF.
      - The clock-tree stage writes each pin's arrival, its register's and
        the change against release 1.0 (``build/flow/macro_clocks_cts.txt``);
-       sign-off's slack in all modes at both corners
+       sign-off's slack in all modes at both corners. Runs record
+       "register-file clock gates": slack positive, but 19 of 88 pins stay
+       more than 10 ps from their 1.0 arrival on the final layout (up to
+       +19.7 ps at SS), so the 10 ps aim is not met
    * - R14
      - medium
      - The late macro enable of 1.0 is the bank's side read (+37 ps at SS

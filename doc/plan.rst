@@ -1009,6 +1009,23 @@ macros draw an estimated 98 mW (32 x 2.5 mW and 12 x 1.5 mW), and the cells'
 share comes from the workload's activity. Two M9 straps over each macro drop
 about 2 mV of the allowance.
 
+Power
+-----
+
+Sign-off's power check runs the sustained workload on the final netlist and
+adds the locked estimate of 98 mW for the macros (2.5 mW each connection
+macro, 1.5 mW each group macro) to each instance's Liberty power. In release
+1.0 the register files' Liberty power was 290 mW, almost all internal power
+on ``rclk`` and ``wclk``, which the kit's model charges on every edge whatever
+the enables; a cycle reads one row of each bank (two of its eight macros) and
+one port's three group macros, and writes about as few. With a gate on each
+clock pin (Clocks) the register files draw what their enabled cycles and the
+gates' supersets cost: sign-off reads 255.5 mW in all against 455.7 mW, and
+91.1 mW of Liberty power in the register files against 290.5 mW (runs record
+"register-file clock gates"). Register clock gating was measured there and
+not taken up: the BIST collars, the BIST controller and the banks' update
+queues together draw under 2.6 mW.
+
 Size
 ====
 
