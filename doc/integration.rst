@@ -46,7 +46,11 @@ clock, and every crossing between the two clocks is inside the ring unit.
 The setup uncertainty is 25 ps and the hold uncertainty 8 ps. The port budgets
 count from the mean arrival of each clock at the block's port registers, so
 you must balance the chip's clock to that mean arrival, on both sides of each
-interface.
+interface. The mean arrivals that ``build/handoff/NOTES.txt`` gives are those
+of the delivered layout; release 1.1 moved them by about 3 ps against 1.0 at
+SS on the same reading (runs record "register-file clock gates"). The
+register-file clock pins are inside the block and appear in none of the
+hand-off Liberty models, so those models keep their pins and arcs.
 
 Port budgets
 ============
@@ -159,10 +163,17 @@ belongs to the chip's budget.
 ==================================== =================== ========================
 figure                               value               run
 ==================================== =================== ========================
-power at the sustained workload      455.7 mW            release sign-off run
-static drop, VDD                     2.10% (of 3%)       release sign-off run
-static drop, VSS                     2.24% (of 3%)       release sign-off run
+power at the sustained workload      255.5 mW            release 1.1 sign-off run
+static drop, VDD                     1.11% (of 3%)       release 1.1 sign-off run
+static drop, VSS                     1.05% (of 3%)       release 1.1 sign-off run
 ==================================== =================== ========================
+
+Release 1.0 drew 455.7 mW at the same workload. Each register file's read and
+write clocks now pass through a clock gate of its own, so the register files'
+power follows their enabled cycles, and a macro clock pin runs only in a
+cycle in which its port may be used (every cycle in shift mode, where
+``scan_en`` opens every gate). The figure holds the locked estimate of 98 mW
+for the macros, as in release 1.0.
 
 Hand-off views
 ==============
@@ -198,9 +209,9 @@ Not analysed
 Crosstalk is not analysed. Sign-off times by the Liberty tables on extracted
 wires with coupling capacitance taken to ground. The layout tool's default
 reading adds its own crosstalk and stacked-input factors, and on the routed
-layout it reads a worst setup slack of -408.3 ps at SS and a total of
--1,553 ns, where the tables alone read +4.5 ps (``make crosstalk-reading``
-on the layout of commit 87e4377). The worst paths run through hold
+layout of release 1.1 it reads a worst setup slack of -367.3 ps at SS and a
+total of -1,923 ns, where the tables alone read +1.1 ps in the flow (``make
+crosstalk-reading``; release 1.0 read -408.3 ps and -1,553 ns). The worst paths run through hold
 delay cells with slow edges into the group macros. Treat the block's setup
 margin as unproven against crosstalk, and run your own analysis of it in the
 chip.

@@ -4,10 +4,12 @@ Register-file clock gates
 Release 1.1 puts a clock gate on each of the 88 register-file clock pins
 (RTL commit c170cf5, from sign-off's power report of release 1.0). This
 record covers the flow runs that built and closed the gated layout, on the
-full-size design at 8 threads, and sign-off's power, slack, clocks and
-electrical checks on the layout of commit c03e1ae (``signoff run ...
---only power`` and ``--only slack,clocks,electrical``, each with its own
-``--out``). The release run of the same commits is in its own record.
+full-size design at 8 threads, and sign-off's power, slack and electrical
+checks on the layout of commit c03e1ae (``signoff run ... --only power`` and
+``--only slack,clocks,electrical``, each with its own ``--out``; the clocks
+check of that run was stopped unfinished when the release run started). The
+release run rebuilt the same layout, DEF for DEF, and its record has every
+check.
 
 Bench
 -----
