@@ -47,8 +47,9 @@ The setup uncertainty is 25 ps and the hold uncertainty 8 ps. The port budgets
 count from the mean arrival of each clock at the block's port registers, so
 you must balance the chip's clock to that mean arrival, on both sides of each
 interface. The mean arrivals that ``build/handoff/NOTES.txt`` gives are those
-of the delivered layout; release 1.1 moved them by about 3 ps against 1.0 at
-SS on the same reading (runs record "register-file clock gates"). The
+of the delivered layout: in release 1.1, 222.4 ps at SS and 141.8 ps at FF for
+``clk`` (241.4 and 152.4 ps in release 1.0), and 65.5 and 43.9 ps for
+``ring_clk``. Rebalance the chip's clock to the 1.1 figures. The
 register-file clock pins are inside the block and appear in none of the
 hand-off Liberty models, so those models keep their pins and arcs.
 

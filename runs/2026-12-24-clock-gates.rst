@@ -106,8 +106,8 @@ slew at the pins (1.0)         40.6 to 72.4     24.3 to 40.6
 
 The mean arrival of ``clk`` at the registers on the final layouts, SS,
 extracted, read by one script for both: 251.9 ps in 1.0 and 254.8 ps in 1.1;
-``ring_clk`` 93.1 and 92.8 ps. So the hand-off's mean arrival moves by about
-3 ps, but 19 of the 88 pins stay more than 10 ps from their 1.0 arrival at SS
+``ring_clk`` 93.1 and 92.8 ps. The hand-off's own notes read otherwise: 222.4
+ps against 241.4 ps at SS (release record). 19 of the 88 pins stay more than 10 ps from their 1.0 arrival at SS
 or FF on the final layout, up to +19.7 ps at SS; the 16 late ones already
 have the fastest flavour of the gate's footprint. That part of the plan's
 target is not met.

@@ -163,3 +163,13 @@ capacity). DRC is the router's violation count.
      - 4,376 edges
      - 0
      - 49,014
+   * - `release 1.1 sign-off <2026-12-24-release-1v1-signoff.rst>`_
+     - c170cf5, flow and checks of 7e3f691
+     - GDS, full sign-off: SIGNOFF PASS
+     - 117,722 synthesized
+     - +16.3 placed, +1.1 final (sign-off +15.0)
+     - 0
+     - +4.7 ps (sign-off +4.3)
+     - 4,376 edges
+     - 0
+     - 49,014
