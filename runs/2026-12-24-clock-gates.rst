@@ -88,7 +88,7 @@ arrival, change against 1.0    -5.8 to +29.9    -7.2 to +13.3
 pins beyond 10 ps              38 of 88         6 of 88
 pin less its register, change  -22.7 to +3.1    -10.5 to +3.8
 slew at the pins               54.6 to 64.5     28.2 to 31.5
-mean arrival at the registers  269.5 (1.0: 257.0)  161.7
+mean arrival at registers      269.5 (1.0 257)  161.7
 ============================== ================ ================
 
 TT slews after the clock tree are 37.4 to 43.1 ps (``make macro-clocks-tt``).
