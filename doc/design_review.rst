@@ -140,14 +140,18 @@ run marked "not run yet" waits for the flow.
      - The 1.0 construction stays: the gates' clock pins are held off the
        tree builder, and each gate hangs on the input net of the leaf buffer
        of its nearest register, in the place of the 1.0 macro buffer, with
-       the threshold flavour that keeps its pin's clock against that
-       register nearest its 1.0 offset at SS and FF.
+       the threshold flavour that brings its pin nearest its 1.0 arrival at
+       SS and FF. A buffer at the ``clk`` port in front of the builder's
+       root keeps the 1.0 insertion, so the hand-off's mean arrival stays.
      - The clock-tree stage writes each pin's arrival, its register's and
        the change against release 1.0 (``build/flow/macro_clocks_cts.txt``);
-       sign-off's slack in all modes at both corners. Runs record
-       "register-file clock gates": slack positive, but 19 of 88 pins stay
-       more than 10 ps from their 1.0 arrival on the final layout (up to
-       +19.7 ps at SS), so the 10 ps aim is not met
+       sign-off's slack in all modes at both corners. Runs records "clock
+       port stage" and "release 1.1 sign-off with the port stage": slack
+       positive and the hand-off's mean arrival within 2.1 ps of 1.0, but 23
+       of 88 pins stay more than 10 ps from their 1.0 arrival on the final
+       layout (up to +20.4 ps at SS), because their registers moved with the
+       1.1 tree (the pins keep their registers' offset within about 2 ps on
+       average); the 10 ps aim is not met
    * - R14
      - medium
      - The late macro enable of 1.0 is the bank's side read (+37 ps at SS

@@ -690,19 +690,23 @@ An assertion in each wrapper checks, in every simulation from the first
 reset on, that no gate is closed in a cycle in which its port is enabled.
 
 The layout builds one tree for each clock from LVT buffers under a BUFx24
-root. Clock wires are estimated on M5, and the tree builder bounds skew to
-30 ps. The register-file clock gates are kept off the tree builder: each
+root, with tree cells up to 120 um apart. Clock wires are estimated on M5, and
+the tree builder bounds skew to 30 ps. The builder puts the ``clk`` root 83 um
+from the port, so a BUFx12f (SLVT) stands at the port in front of it, as the
+1.0 tree had a root cell beside the port; it keeps the hand-off's mean arrival
+at the registers near release 1.0's, from which the port budgets count (East
+edge). The register-file clock gates are kept off the tree builder: each
 stands beside its macro's clock pin from the floorplan on (Floorplan), and
 after the tree is built it hangs on the input net of the leaf buffer of the
 register nearest the pin, where release 1.0 put a copy of that leaf buffer.
 The clock-tree stage then gives each gate the threshold flavour (SLVT, LVT or
-RVT) that keeps its pin's arrival, less its register's, nearest the 1.0
-figure at SS and FF, and writes each pin's arrival against its register and
-against release 1.0. Setup and hold are repaired at the SS and FF corners. Hold
-repair may use the HB delay cells, because every register-file input needs
-about 50 ps of hold. The layout constraints leave ``scan_en`` free, so that it
-gets a buffer tree and the shift paths get hold repair. Sign-off's modes hold
-it by case analysis.
+RVT) that brings its pin's arrival nearest the pin's 1.0 arrival at SS and FF,
+and writes each pin's arrival against its register and against release 1.0;
+the ECO stage chooses the flavour again on the routed wires. Setup and hold
+are repaired at the SS and FF corners. Hold repair may use the HB delay cells,
+because every register-file input needs about 50 ps of hold. The layout
+constraints leave ``scan_en`` free, so that it gets a buffer tree and the
+shift paths get hold repair. Sign-off's modes hold it by case analysis.
 
 Resets
 ======

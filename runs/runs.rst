@@ -173,3 +173,23 @@ capacity). DRC is the router's violation count.
      - 4,376 edges
      - 0
      - 49,014
+   * - `clock port stage <2026-12-24-clock-port-stage.rst>`_ (BUFx12f in LVT at the port)
+     - c170cf5, flow of 41012d8 with the LVT port cell
+     - GDS, hand-off views
+     - 117,722 synthesized
+     - +16.3 placed, +2.9 final
+     - 0
+     - +4.6 ps
+     - 4,376 edges
+     - 0
+     - 49,014
+   * - `release 1.1 sign-off with the port stage <2026-12-24-release-1v1-port-stage-signoff.rst>`_
+     - c170cf5, flow and checks of 3649d4c
+     - GDS, full sign-off: SIGNOFF PASS
+     - 117,722 synthesized
+     - +16.3 placed, +1.5 final (sign-off +7.6)
+     - 0
+     - +3.5 ps (sign-off +2.0)
+     - 4,376 edges
+     - 0
+     - 49,014
