@@ -8,7 +8,8 @@ synthesis, the layout flow to GDS, the whole sign-off run with ``--record``
 (``runs/2026-12-24-release-1v1-signoff.rst``, commit 7e3f691) by the buffer
 at the ``clk`` port (commit 41012d8, record "clock port stage") and by the
 project's own rows in ``signoff/pending`` for mutants 8 and 96. Commits after
-3649d4c hold documents, run records and ``runs/signoff.csv`` only.
+3649d4c hold documents, run records, a picture and ``runs/signoff.csv``
+only.
 
 A first start of this run was stopped after its layout flow, because a
 hand-off command run from another checkout rewrote the run's floorplan and
