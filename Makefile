@@ -311,8 +311,11 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early -j $(THREADS)
 	sh scripts/open_item.sh equivalence $(MAKE) equivalence EQUIV_WALL=900
 	$(MAKE) route
-	sh scripts/open_item.sh route_drc sh scripts/check_route.sh drc $(BUILD)
-	sh scripts/open_item.sh routed_slack sh scripts/check_route.sh slack $(BUILD)
+	sh scripts/open_item.sh route_drc sh scripts/check_route.sh drc $(BUILD) 5_route
+	$(MAKE) eco
+	sh scripts/open_item.sh eco_drc sh scripts/check_route.sh drc $(BUILD) 6_eco
+	sh scripts/open_item.sh routed_slack sh scripts/check_route.sh slack $(BUILD) 6_eco
+	$(MAKE) route-check-negative
 	$(MAKE) gds
 	sh scripts/open_item.sh views $(MAKE) handoff
 	$(MAKE) views-negative

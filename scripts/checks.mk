@@ -144,3 +144,23 @@ latency-negative:
 	@if sh scripts/check_latency.sh $(LATENCY_DIR)/slow.log; then echo "latency-negative: 10 cycles passed"; exit 1; fi
 	@if sh scripts/check_latency.sh $(LATENCY_DIR)/empty.log; then echo "latency-negative: a missing figure passed"; exit 1; fi
 	@echo "latency-negative: rejected as expected"
+
+# The routed-layout checks must fail on a stage log whose last setup slack is negative and on a
+# marker report with one violation. Both inputs are copies of the ECO stage's with one line added.
+ROUTE_NEGATIVE_DIR := $(CHECKS_DIR)/route_negative
+.PHONY: route-check-negative
+route-check-negative:
+	@mkdir -p $(ROUTE_NEGATIVE_DIR)
+	@cp $(BUILD)/6_eco.log $(ROUTE_NEGATIVE_DIR)/6_eco.log
+	@printf '%s\n' 'worst slack max -1.00' 'worst slack min 1.00' >> $(ROUTE_NEGATIVE_DIR)/6_eco.log
+	@cp $(BUILD)/6_eco_markers.rpt $(ROUTE_NEGATIVE_DIR)/6_eco_markers.rpt
+	@printf '%s\n' 'violation type: Short' '    srcs: net1 net2' >> $(ROUTE_NEGATIVE_DIR)/6_eco_markers.rpt
+	@if sh scripts/check_route.sh slack $(ROUTE_NEGATIVE_DIR) 6_eco > $(ROUTE_NEGATIVE_DIR)/slack.log; then \
+		echo "route-check-negative: a negative setup slack passed"; exit 1; fi
+	@grep -q '^FAIL  6_eco slack: setup -1.00 ps' $(ROUTE_NEGATIVE_DIR)/slack.log \
+		|| { echo "route-check-negative: the slack check failed for another reason"; exit 1; }
+	@if sh scripts/check_route.sh drc $(ROUTE_NEGATIVE_DIR) 6_eco > $(ROUTE_NEGATIVE_DIR)/drc.log; then \
+		echo "route-check-negative: a router violation passed"; exit 1; fi
+	@grep -q '^FAIL  6_eco drc: 1 router violations' $(ROUTE_NEGATIVE_DIR)/drc.log \
+		|| { echo "route-check-negative: the violation check failed for another reason"; exit 1; }
+	@echo "route-check-negative: rejected as expected"
