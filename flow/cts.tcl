@@ -196,7 +196,7 @@ puts "cts: gate flavours [join [lmap flavour $flavours {expr {[dict exists $chos
 # since a gate's wire slows the net it joins (by about 5 ps at SS on a trial): a macro moves to the
 # net, and then to the flavour, that lowers the sum over all pins of the squared excess over
 # $branch_aim ps. A second pass, with 5 nets within 80 um, left as many pins beyond 10 ps after
-# the stage's repairs (6) and took 8 minutes against 3.5.
+# the stage's repairs (6) in 293 trials against 126.
 set branch_aim 5.0
 set branch_reach 60.0
 set branch_candidates 3
