@@ -41,13 +41,6 @@ set markers [regexp -all {violation type:} [read $report]]
 close $report
 puts "route: $markers router violations"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks
-# from the arrivals it sees: read the constraints again on the extracted wires. Picked before
-# extraction on one layout, the reference moved the port budgets by 11 ps: the final stage read
-# -8.2 ps of setup at a credit input where the constraints read on extracted wires gave +2.7 ps.
-read_sdc $::env(SDC_FILE)
-run_hook constraints
-set_propagated_clock [all_clocks]
 report_design_area
 report_wire_length -summary
 report_clock_skew

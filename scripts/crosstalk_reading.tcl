@@ -15,10 +15,6 @@ run_hook crosstalk_reading
 
 # extract the routed wires and time the slow corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks
-# from the arrivals it sees: read the constraints again on these wires (as the routed stages do).
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 puts "crosstalk_reading: slow corner, default reading"
 report_worst_slack -max
 report_tns

@@ -12,11 +12,6 @@ read_sdc $::env(SDC_FILE)
 run_hook constraints
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks
-# from the arrivals it sees: read the constraints again on these wires (as the routed stages do).
-read_sdc $::env(SDC_FILE)
-run_hook constraints
-set_propagated_clock [all_clocks]
 report_worst_slack -max
 set worst_setup ""
 set worst_hold ""

@@ -25,11 +25,6 @@ if {$::env(MACRO_CLOCKS_PARASITICS) eq "extracted"} {
 } else {
     estimate_parasitics -placement
 }
-# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks
-# from the arrivals it sees: read the constraints again on these wires (as the routed stages do).
-read_sdc $::env(SDC_FILE)
-run_hook constraints
-set_propagated_clock [all_clocks]
 report_worst_slack -max
 set reference [expr {[info exists ::env(MACRO_CLOCKS_REFERENCE)] ? $::env(MACRO_CLOCKS_REFERENCE) : ""}]
 report_macro_clocks $::env(MACRO_CLOCKS_OUT) $reference
