@@ -151,7 +151,11 @@ run marked "not run yet" waits for the flow.
        of 88 pins stay more than 10 ps from their 1.0 arrival on the final
        layout (up to +20.4 ps at SS), because their registers moved with the
        1.1 tree (the pins keep their registers' offset within about 2 ps on
-       average); the 10 ps aim is not met
+       average); the 10 ps aim is not met. Moving gates to nearby tree nets
+       chosen by arrival brought the final layout to 79 of 88 within 10 ps
+       (worst 11.7 ps) but failed sign-off's equivalence and gate-level
+       bench, as two gates took a gated clock net and two a net of another
+       tree depth; it was taken back (runs record "gate branches")
    * - R14
      - medium
      - The late macro enable of 1.0 is the bank's side read (+37 ps at SS

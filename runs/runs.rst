@@ -193,3 +193,23 @@ capacity). DRC is the router's violation count.
      - 4,376 edges
      - 0
      - 49,014
+   * - `gate branches <2026-12-25-gate-branches.rst>`_ (scratch run from the placement of the 3649d4c release run; taken back)
+     - c170cf5, flow of 11e27b1
+     - GDS
+     - 117,722 synthesized
+     - +16.3 placed, -8.2 final as read then (+2.7 with the constraints read on extracted wires)
+     - 0
+     - +5.9 ps
+     - 4,376 edges
+     - 0
+     - 49,014
+   * - `gate branches <2026-12-25-gate-branches.rst>`_ (release run of 53cf16a, stopped; change taken back in f1816bb)
+     - c170cf5, flow and checks of 53cf16a
+     - GDS, sign-off: equiv, rtl and gatesim FAIL (22 checks passed before the stop)
+     - 117,722 synthesized
+     - +16.3 placed, +2.7 final
+     - 0
+     - +5.7 ps
+     - 4,376 edges
+     - 0
+     - 49,014
