@@ -17,7 +17,8 @@ proc pin_centre {iterm} {
 # registers, and would balance the gated branches coarsely. Each register-file clock pin has a
 # clock gate of its own, which stands beside the pin; the gates' clock pins are taken off before
 # the tree is built, and each gate then hangs on the input net of the leaf buffer of the register
-# nearest its macro's clock pin, in the place of that leaf buffer's copy.
+# nearest its macro's clock pin, in the place of that leaf buffer's copy. Where that net misses the
+# pin's 1.0 arrival, the macro's two gates move to a nearby tree net that meets it better (below).
 source [file join [file dirname [info script]] macro_gates.tcl]
 source [file join [file dirname [info script]] macro_clocks.tcl]
 set macro_gates {}
@@ -183,6 +184,216 @@ foreach {gate name register} $gate_pins {
     dict incr chosen $best
 }
 puts "cts: gate flavours [join [lmap flavour $flavours {expr {[dict exists $chosen $flavour] ? "$flavour [dict get $chosen $flavour]" : "$flavour 0"}}] {, }]"
+
+# A pin on its register's branch keeps that register's arrival, and the builder balanced this
+# placement differently from release 1.0: on the release run of the port stage, 22 pins ended this
+# stage more than 10 ps from their 1.0 arrival, 20 of them late, their registers 10 to 20 ps later
+# than in 1.0 while their offsets against the registers held. So the two gates of a macro whose
+# pins stay more than $branch_aim ps from their 1.0 arrivals at SS or FF are tried together on the
+# input nets of other clock buffers within $branch_reach um, the $branch_candidates nets first whose
+# arrival at that buffer, less the gates' present input arrival, brings the pins nearest their 1.0
+# arrivals. Macros are taken in turn, worst first, and every trial is measured on all 88 pins,
+# since a gate's wire slows the net it joins (by about 5 ps at SS on a trial): a macro moves to the
+# net, and then to the flavour, that lowers the sum over all pins of the squared excess over
+# $branch_aim ps. A second pass, with 5 nets within 80 um, left as many pins beyond 10 ps after
+# the stage's repairs (6) in 293 trials against 126, in a run without the depth rule below.
+# Only nets that the clk port reaches through buffers alone, as many buffer stages deep as the
+# gate's own net, are candidates: a gate then stays on an ungated branch, one stage above its
+# register's clock pin as on its own net, and zero-delay simulation of the netlist sees its macro
+# take the same edge as the register. Candidates from every clock buffer once put a macro's gates
+# behind an enqueue clock gate and another's one stage deeper, and the netlist then failed
+# sign-off's equivalence and gate-level simulation.
+set branch_aim 5.0
+set branch_reach 60.0
+set branch_candidates 3
+set branch_passes 1
+proc gate_pin_errors {gate_pins arrivals} {
+    estimate_parasitics -placement
+    set errors [dict create]
+    foreach {gate name register} $gate_pins {
+        set pin [get_pins $name]
+        lassign [dict get $arrivals $name] ss0 ff0
+        set ss [get_property $pin arrival_max_rise]
+        set ff [get_property $pin arrival_min_rise]
+        dict set errors $gate [list [expr {max(abs($ss - $ss0), abs($ff - $ff0))}] $ss $ff]
+    }
+    return $errors
+}
+proc branch_excess {errors aim} {
+    set sum 0.0
+    dict for {gate entry} $errors {
+        set sum [expr {$sum + max(0.0, [lindex $entry 0] - $aim) ** 2}]
+    }
+    return $sum
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc hang_gates {gates net} {
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        if {[$clock_pin getNet] ne $net} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+    }
+}
+proc gates_flavour {gates master} {
+    foreach gate $gates {
+        $gate swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+set errors [gate_pin_errors $gate_pins $arrivals]
+set first_errors $errors
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# depth of a net from the clk port through buffers alone; -1 where a non-buffer drives on the way
+proc tree_depth {net} {
+    set depth 0
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set bterm [[ord::get_db_block] findBTerm clk]
+            return [expr {[$bterm getNet] eq $net ? $depth : -1}]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return -1
+        }
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK" || [[$inst findITerm A] getNet] eq "NULL"} {
+        continue
+    }
+    set input [get_pins [$inst getName]/A]
+    set depth [tree_depth [[$inst findITerm A] getNet]]
+    if {$depth < 0} {
+        continue
+    }
+    lappend tree_buffers [list [inst_centre $inst] [[$inst findITerm A] getNet] $depth \
+        [get_property $input arrival_max_rise] [get_property $input arrival_min_rise]]
+}
+# the macros' gate pairs, worst pin first
+set pairs [dict create]
+foreach {gate name register} $gate_pins {
+    dict lappend pairs [lindex [split $name /] 0] $gate $name
+}
+set tried 0
+set moved_pairs 0
+for {set pass 0} {$pass < $branch_passes} {incr pass} {
+    set order {}
+    dict for {macro list} $pairs {
+        set worst 0.0
+        foreach {gate name} $list {
+            set worst [expr {max($worst, [lindex [dict get $errors $gate] 0])}]
+        }
+        if {$worst > $branch_aim} {
+            lappend order [list $worst $macro]
+        }
+    }
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        set macro [lindex $entry 1]
+        set gates {}
+        set names {}
+        foreach {gate name} [dict get $pairs $macro] {
+            lappend gates $gate
+            lappend names $name
+        }
+        set gate [lindex $gates 0]
+        set net [[$gate findITerm CLK] getNet]
+        set master [[$gate getMaster] getName]
+        # rank the nets in reach by the arrival they predict for the pair's worse pin
+        lassign [inst_centre $gate] gate_x gate_y
+        set clock_input [get_pins [$gate getName]/CLK]
+        set gate_ss [get_property $clock_input arrival_max_rise]
+        set gate_ff [get_property $clock_input arrival_min_rise]
+        set own_depth [tree_depth $net]
+        set nearest [dict create]
+        foreach buffer $tree_buffers {
+            lassign $buffer centre other other_depth buffer_ss buffer_ff
+            if {$other_depth != $own_depth} {
+                continue
+            }
+            set distance [expr {(abs([lindex $centre 0] - $gate_x) + abs([lindex $centre 1] - $gate_y)) / double($dbu)}]
+            if {$other eq $net || $distance > $branch_reach} {
+                continue
+            }
+            set predicted 0.0
+            foreach pair_gate $gates name $names {
+                lassign [dict get $errors $pair_gate] error ss ff
+                lassign [dict get $arrivals $name] ss0 ff0
+                set predicted [expr {max($predicted, abs($ss + $buffer_ss - $gate_ss - $ss0), abs($ff + $buffer_ff - $gate_ff - $ff0))}]
+            }
+            set key [$other getName]
+            if {![dict exists $nearest $key] || $distance < [lindex [dict get $nearest $key] 2]} {
+                dict set nearest $key [list $predicted $other $distance]
+            }
+        }
+        set best_excess [branch_excess $errors $branch_aim]
+        set best_net $net
+        set best_errors $errors
+        foreach candidate [lrange [lsort -real -index 0 [dict values $nearest]] 0 [expr {$branch_candidates - 1}]] {
+            hang_gates $gates [lindex $candidate 1]
+            set trial [gate_pin_errors $gate_pins $arrivals]
+            incr tried
+            if {[branch_excess $trial $branch_aim] < $best_excess - 0.5} {
+                set best_excess [branch_excess $trial $branch_aim]
+                set best_net [lindex $candidate 1]
+                set best_errors $trial
+            }
+        }
+        hang_gates $gates $best_net
+        set best_master $master
+        foreach flavour $flavours {
+            set other [regsub {_(SL|L|R)$} $master "_$flavour"]
+            if {$other eq $master} {
+                continue
+            }
+            gates_flavour $gates $other
+            set trial [gate_pin_errors $gate_pins $arrivals]
+            incr tried
+            if {[branch_excess $trial $branch_aim] < $best_excess - 0.5} {
+                set best_excess [branch_excess $trial $branch_aim]
+                set best_master $other
+                set best_errors $trial
+            }
+        }
+        gates_flavour $gates $best_master
+        set errors $best_errors
+        if {$best_net ne $net} {
+            incr moved_pairs
+        }
+    }
+}
+set errors [gate_pin_errors $gate_pins $arrivals]
+set beyond 0
+set worst 0.0
+set first_beyond 0
+foreach {gate name register} $gate_pins {
+    set error [lindex [dict get $errors $gate] 0]
+    set worst [expr {max($worst, $error)}]
+    if {$error > 10.0} {
+        incr beyond
+    }
+    if {[lindex [dict get $first_errors $gate] 0] > 10.0} {
+        incr first_beyond
+    }
+    if {abs($error - [lindex [dict get $first_errors $gate] 0]) > 0.05} {
+        puts [format "branch: %s %.1f -> %.1f ps" $name [lindex [dict get $first_errors $gate] 0] $error]
+    }
+}
+puts [format "cts: %d moves of a macro's gate pair to another branch in %d trials; pins beyond 10 ps of their 1.0 arrival %d, before %d; the worst %.1f ps" \
+    $moved_pairs $tried $beyond $first_beyond $worst]
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are
