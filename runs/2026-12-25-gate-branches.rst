@@ -177,3 +177,8 @@ constraints again after extraction.
   configuration that names its files: equiv 6 of 6 and gatesim 24 of 24
   passed. The other checks were not run on it.
 
+
+Commit 9178983 takes this variant into the flow at 8 threads. Its release
+run (record "release 1.1 sign-off with gates on nearby branches at their own
+depth") built a final layout equal to this scratch run's byte for byte and
+ended SIGNOFF PASS.

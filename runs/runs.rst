@@ -213,3 +213,13 @@ capacity). DRC is the router's violation count.
      - 4,376 edges
      - 0
      - 49,014
+   * - `release 1.1 sign-off with gates on nearby branches at their own depth <2026-12-25-release-1v1-gate-depth-signoff.rst>`_
+     - c170cf5, flow and checks of 9178983
+     - GDS, full sign-off: SIGNOFF PASS
+     - 117,722 synthesized
+     - +16.3 placed, +5.9 final (sign-off +10.3)
+     - 0
+     - +5.7 ps (sign-off +4.4)
+     - 4,376 edges
+     - 0
+     - 49,014
