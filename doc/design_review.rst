@@ -141,21 +141,29 @@ run marked "not run yet" waits for the flow.
        tree builder, and each gate hangs on the input net of the leaf buffer
        of its nearest register, in the place of the 1.0 macro buffer, with
        the threshold flavour that brings its pin nearest its 1.0 arrival at
-       SS and FF. A buffer at the ``clk`` port in front of the builder's
-       root keeps the 1.0 insertion, so the hand-off's mean arrival stays.
+       SS and FF. Where a macro's pins stay more than 5 ps off, its two
+       gates are tried together on nearby tree nets that the ``clk`` port
+       drives through buffers alone, at the gate's own depth, and keep the
+       net and flavour that bring all 88 pins nearest their 1.0 arrivals.
+       A buffer at the ``clk`` port in front of the builder's root keeps the
+       1.0 insertion, so the hand-off's mean arrival stays.
      - The clock-tree stage writes each pin's arrival, its register's and
        the change against release 1.0 (``build/flow/macro_clocks_cts.txt``);
-       sign-off's slack in all modes at both corners. Runs records "clock
-       port stage" and "release 1.1 sign-off with the port stage": slack
-       positive and the hand-off's mean arrival within 2.1 ps of 1.0, but 23
-       of 88 pins stay more than 10 ps from their 1.0 arrival on the final
-       layout (up to +20.4 ps at SS), because their registers moved with the
-       1.1 tree (the pins keep their registers' offset within about 2 ps on
-       average); the 10 ps aim is not met. Moving gates to nearby tree nets
-       chosen by arrival brought the final layout to 79 of 88 within 10 ps
-       (worst 11.7 ps) but failed sign-off's equivalence and gate-level
-       bench, as two gates took a gated clock net and two a net of another
-       tree depth; it was taken back (runs record "gate branches")
+       sign-off's slack in all modes at both corners; sign-off's equivalence
+       and gate-level bench, which fail a gate hung behind a clock gate or
+       at another depth. Runs records "clock port stage" and "release 1.1
+       sign-off with the port stage" (commit 3649d4c, gates on their
+       registers' branches): 23 of 88 pins stayed more than 10 ps from their
+       1.0 arrival on the final layout (up to +20.4 ps at SS), because their
+       registers moved with the 1.1 tree. Runs record "gate branches": nets
+       chosen by arrival alone brought 79 of 88 within 10 ps but failed
+       sign-off's equivalence and gate-level bench (two gates behind an
+       enqueue clock gate, two a stage deeper), and were taken back. Runs
+       record "release 1.1 sign-off with gates on nearby branches at their
+       own depth" (commit 9178983): 87 of 88 pins within 10 ps on the final
+       layout, the 88th 10.1 ps late at FF; the 10 ps aim is missed by
+       0.1 ps at one pin. Sign-off passes there, equivalence and the
+       gate-level bench included, with +10.3 ps of setup and +4.4 ps of hold
    * - R14
      - medium
      - The late macro enable of 1.0 is the bank's side read (+37 ps at SS

@@ -47,9 +47,9 @@ setup uncertainty is 25 ps and the hold uncertainty 8 ps. The port budgets
 count from the mean arrival of each clock at the block's port registers, so
 you must balance the chip's clock to that mean arrival, on both sides of each
 interface. The mean arrivals that ``build/handoff/NOTES.txt`` gives are those
-of the delivered layout: in release 1.1, 242.9 ps at SS and 154.5 ps at FF for
-``clk`` (241.4 and 152.4 ps in release 1.0), and 65.9 and 44.2 ps for
-``ring_clk`` (67.1 and 43.4 ps): 1.5 ps (SS) and 2.1 ps (FF) later than
+of the delivered layout: in release 1.1, 240.7 ps at SS and 152.2 ps at FF for
+``clk`` (241.4 and 152.4 ps in release 1.0), and 65.8 and 44.0 ps for
+``ring_clk`` (67.1 and 43.4 ps): 0.7 ps (SS) and 0.2 ps (FF) earlier than
 release 1.0 for ``clk``. As in release 1.0, the ``clk`` port drives one buffer
 beside the port, a BUFx12f in 1.1 in front of the tree's root: its pin
 capacitance in the SS model is 2.49 fF (2.70 fF in release 1.0). The
@@ -167,8 +167,8 @@ belongs to the chip's budget.
 ==================================== =================== ========================
 figure                               value               run
 ==================================== =================== ========================
-power at the sustained workload      255.5 mW            release 1.1 sign-off run
-static drop, VDD                     0.99% (of 3%)       release 1.1 sign-off run
+power at the sustained workload      255.4 mW            release 1.1 sign-off run
+static drop, VDD                     1.11% (of 3%)       release 1.1 sign-off run
 static drop, VSS                     1.05% (of 3%)       release 1.1 sign-off run
 ==================================== =================== ========================
 
@@ -213,10 +213,10 @@ Not analysed
 Crosstalk is not analysed. Sign-off times by the Liberty tables on extracted
 wires with coupling capacitance taken to ground. The layout tool's default
 reading adds its own crosstalk and stacked-input factors, and on the routed
-layout of release 1.1 it reads a worst setup slack of -417.0 ps at SS and a
-total of -1,952 ns, where the tables alone read +1.5 ps in the flow (``make
+layout of release 1.1 it reads a worst setup slack of -393.9 ps at SS and a
+total of -1,706 ns, where the tables alone read +5.9 ps in the flow (``make
 crosstalk-reading``; release 1.0 read -408.3 ps and -1,553 ns). The worst
-paths run through hold delay cells with slow edges into the group macros.
+paths run through hold delay cells with slow edges into the register files.
 Treat the block's setup margin as unproven against crosstalk, and run your own
 analysis of it in the chip.
 

@@ -700,9 +700,19 @@ stands beside its macro's clock pin from the floorplan on (Floorplan), and
 after the tree is built it hangs on the input net of the leaf buffer of the
 register nearest the pin, where release 1.0 put a copy of that leaf buffer.
 The clock-tree stage then gives each gate the threshold flavour (SLVT, LVT or
-RVT) that brings its pin's arrival nearest the pin's 1.0 arrival at SS and FF,
-and writes each pin's arrival against its register and against release 1.0;
-the ECO stage chooses the flavour again on the routed wires. Setup and hold
+RVT) that brings its pin's arrival nearest the pin's 1.0 arrival at SS and FF.
+The 1.1 tree is balanced differently from 1.0's, so some registers, and the
+pins on their branches, arrive over 10 ps from their 1.0 arrival. Where a
+macro's pins stay more than 5 ps off, worst macro first, the stage hangs the
+macro's two gates together on each of the three nearby tree nets (within
+60 um) that predict the 1.0 arrivals best, and then tries each flavour; a
+trial is measured on all 88 pins, and the macro keeps the net and flavour
+that bring the pins nearest their 1.0 arrivals. A candidate net must be
+driven from the ``clk`` port through buffers alone, as many stages deep as
+the gate's own net, so that every gate stays off the enqueue unit's clock
+gates and one stage above its registers' clock pins. The stage writes each
+pin's arrival against its register and against release 1.0; the ECO stage
+chooses the flavour again on the routed wires. Setup and hold
 are repaired at the SS and FF corners. Hold repair may use the HB delay cells,
 because every register-file input needs about 50 ps of hold. The layout
 constraints leave ``scan_en`` free, so that it gets a buffer tree and the
