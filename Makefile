@@ -41,7 +41,7 @@ SIGNOFF_CONFIG ?= signoff/txsched.toml
 SIGNOFF_JOBS ?= 4
 
 .PHONY: all synth floorplan place cts global-route route eco final gds signoff early equivalence equivalence-final macro-clocks macro-clocks-tt layout-script \
-	check-floorplan check-layout scan-chains timing crosstalk-reading picture east-pins clean FORCE
+	check-floorplan check-layout check-gate-depth gate-depth-negative scan-chains timing crosstalk-reading picture east-pins clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -190,6 +190,23 @@ check-layout: $(BUILD)/final.def
 	@echo "check-layout: $(CHECK_DB)"
 	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_layout.log,^(pass|FAIL|note|check))
 
+# register-file clock gates on the tree of the final layout, and the check's failing case on a
+# gate hung behind a clock gate of the logic
+check-gate-depth: export CHECK_DB = $(BUILD)/final.odb
+check-gate-depth: $(BUILD)/final.def
+	@echo "check-gate-depth: $(CHECK_DB)"
+	$(call run_layout,scripts/check_gate_depth.tcl,$(BUILD)/check_gate_depth.log,^(pass|FAIL))
+gate-depth-negative: export CHECK_DB = $(BUILD)/final.odb
+gate-depth-negative: export BAD_DB = $(BUILD)/ungated_gate.odb
+gate-depth-negative: $(BUILD)/final.def
+	$(call run_layout,scripts/ungate_gate.tcl,$(BUILD)/ungate_gate.log,^ungate:)
+	@if CHECK_DB=$(BUILD)/ungated_gate.odb $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+		-log $(BUILD)/gate_depth_negative.log scripts/check_gate_depth.tcl > /dev/null; then \
+		echo "gate-depth-negative: the check passed a gate behind a clock gate"; exit 1; fi
+	@grep '^FAIL  gate: .*which another cell than a buffer drives' $(BUILD)/gate_depth_negative.log \
+		|| { echo "gate-depth-negative: the check failed, but not on the gate"; exit 1; }
+	@echo "gate-depth-negative: rejected as expected"
+
 # committed copy of the scan chain list, which the shift bench reads
 scan-chains: $(BUILD)/final.def
 	@cp $(BUILD)/scan_chains.txt flow/scan_chains.txt
@@ -217,7 +234,7 @@ $(BUILD)/signoff.toml: $(SIGNOFF_CONFIG)
 	@sed 's|"build/flow/|"$(BUILD)/|' $< > $@
 # A whole run is recorded into runs/signoff.csv. Each own check runs even when an earlier step
 # failed, and the target fails at the end if any of them did.
-SIGNOFF_STEPS := check-layout check-utilization check-slvt check-scan scan-shift xcheck reset-check \
+SIGNOFF_STEPS := check-layout check-gate-depth check-utilization check-slvt check-scan scan-shift xcheck reset-check \
 	check-latency equivalence-final handoff
 signoff: $(BUILD)/final.gds $(signoff_config)
 	@status=0; signoff run $(signoff_config) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
@@ -317,6 +334,8 @@ ci:
 	sh scripts/open_item.sh routed_slack sh scripts/check_route.sh slack $(BUILD) 6_eco
 	$(MAKE) route-check-negative
 	$(MAKE) gds
+	sh scripts/open_item.sh gate_depth $(MAKE) check-gate-depth
+	$(MAKE) gate-depth-negative
 	sh scripts/open_item.sh views $(MAKE) handoff
 	$(MAKE) views-negative
 
