@@ -151,7 +151,9 @@ run marked "not run yet" waits for the flow.
        the change against release 1.0 (``build/flow/macro_clocks_cts.txt``);
        sign-off's slack in all modes at both corners; sign-off's equivalence
        and gate-level bench, which fail a gate hung behind a clock gate or
-       at another depth. Runs records "clock port stage" and "release 1.1
+       at another depth, and the project's check of that on the final
+       layout (``make check-gate-depth``, seen failing on a gate hung on an
+       enqueue clock gate's output by ``make gate-depth-negative``). Runs records "clock port stage" and "release 1.1
        sign-off with the port stage" (commit 3649d4c, gates on their
        registers' branches): 23 of 88 pins stayed more than 10 ps from their
        1.0 arrival on the final layout (up to +20.4 ps at SS), because their

@@ -11,7 +11,9 @@ pins stay more than 5 ps from their 1.0 arrival are tried on nearby tree
 nets that the ``clk`` port drives through buffers alone, as many stages deep
 as the gate's own net (record "gate branches", last section, where the same
 stage ran as a scratch run). Commits after 9178983 hold documents, run
-records, a picture and ``runs/signoff.csv`` only.
+records, a picture and ``runs/signoff.csv``, and one (9677682) adds a check
+of the gates' places on the tree to CI and to the own steps (below); the
+flow is unchanged.
 
 Flow
 ----
@@ -41,10 +43,13 @@ with free tracks. Synthesis to GDS took 13 minutes (08:57 to 09:10 on
 
 The final DEF and netlist of this run equal, byte for byte, those of the
 development checkout's flow run of the same commit and those of the scratch
-run in the record "gate branches" (4 threads), so the figures read there on
-that layout hold here: every gate's input net one buffer stage above its
-register's clock pin (76 at five stages, 12 at six), none behind a clock
-gate.
+run in the record "gate branches" (4 threads). The check that commit
+9677682 adds after this run (``scripts/check_gate_depth.tcl``, run by
+``make layout-script`` on this run's final database) passed on it: each of
+the 88 gates takes its clock from a net that the ``clk`` port drives through
+buffers alone, one buffer stage above its register's clock pin (76 at five
+stages, 12 at six), none behind a clock gate; the scratch run's count had
+read the same.
 
 Verdicts
 --------
