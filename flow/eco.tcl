@@ -18,6 +18,14 @@ report_worst_slack -min
 # Each register-file clock gate takes again the threshold flavour whose pin arrival on the routed
 # wires comes nearest that of release 1.0's final layout at SS and FF. The flavours share one
 # footprint and pin shapes, so no wire moves; the clock-tree stage chose on estimated wires.
+# A gate whose pin stays more than $size_aim ps from its 1.0 arrival in every flavour of its
+# ICGx4 cell takes the next drive, ICGx5, one site wider, where that brings the pin nearer: on the
+# release run of 9178983, u_arb.u_group_q1's rclk gate read +7.1 ps at SS and +10.1 ps at FF as an
+# SLVT ICGx4 and +4.3 and +9.4 ps as an SLVT ICGx5 on the same wires, since its register's branch
+# arrives 10 ps later at FF than in 1.0. Such a gate keeps the edge that faces its macro and grows
+# away from it; the cells that it then overlaps are legalized again, and the nets of both are
+# routed again, below.
+set size_aim 9.0
 source [file join [file dirname [info script]] macro_gates.tcl]
 set reference [file join [file dirname [info script]] macro_clocks_1v0_final.txt]
 set arrivals [dict create]
@@ -39,40 +47,81 @@ foreach entry [macro_clock_gates] {
     if {![dict exists $arrivals $name]} {
         error "eco: $name has no 1.0 arrival in $reference"
     }
+    if {![regexp {^ICGx4_ASAP7_75t_(SL|L|R)$} [[$gate getMaster] getName]]} {
+        error "eco: $name has the gate cell [[$gate getMaster] getName], not an ICGx4"
+    }
     lappend gate_pins $gate $name [[$gate getMaster] getName]
 }
+set placed [dict create]
+foreach {gate name master} $gate_pins {
+    set box [$gate getBBox]
+    dict set placed $gate [list [$box xMin] [$box xMax] [$box yMin]]
+}
 set measured [dict create]
-foreach flavour {SL L R} {
-    foreach {gate name master} $gate_pins {
-        $gate swapMaster [[ord::get_db] findMaster [regsub {_(SL|L|R)$} $master "_$flavour"]]
-    }
-    foreach {gate name master} $gate_pins {
-        set sta_pin [get_pins $name]
-        dict set measured $name $flavour [list [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
+foreach size {ICGx4 ICGx5} {
+    foreach flavour {SL L R} {
+        foreach {gate name master} $gate_pins {
+            $gate swapMaster [[ord::get_db] findMaster "${size}_ASAP7_75t_$flavour"]
+        }
+        foreach {gate name master} $gate_pins {
+            set sta_pin [get_pins $name]
+            dict set measured $name "${size}_ASAP7_75t_$flavour" \
+                [list [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
+        }
     }
 }
+proc nearest_master {measured name size ss0 ff0} {
+    set best ""
+    foreach flavour {SL L R} {
+        set master "${size}_ASAP7_75t_$flavour"
+        lassign [dict get $measured $name $master] ss ff
+        set change [expr {max(abs($ss - $ss0), abs($ff - $ff0))}]
+        if {$best eq "" || $change < [lindex $best 1]} {
+            set best [list $master $change]
+        }
+    }
+    return $best
+}
 set swapped 0
+set resized {}
 set worst 0.0
 foreach {gate name master} $gate_pins {
     lassign [dict get $arrivals $name] ss0 ff0
-    set best ""
-    foreach flavour {SL L R} {
-        lassign [dict get $measured $name $flavour] ss ff
-        set change [expr {max(abs($ss - $ss0), abs($ff - $ff0))}]
-        if {$best eq "" || $change < $best_change} {
-            set best $flavour
-            set best_change $change
+    lassign [nearest_master $measured $name ICGx4 $ss0 $ff0] chosen change
+    if {$change > $size_aim} {
+        lassign [nearest_master $measured $name ICGx5 $ss0 $ff0] stronger stronger_change
+        if {$stronger_change < $change} {
+            puts [format "eco: %s takes %s, %.1f ps from its 1.0 arrival against %.1f ps as %s" \
+                $name $stronger $stronger_change $change $chosen]
+            set chosen $stronger
+            set change $stronger_change
+            lappend resized $gate
         }
     }
-    set chosen [regsub {_(SL|L|R)$} $master "_$best"]
     $gate swapMaster [[ord::get_db] findMaster $chosen]
+    lassign [dict get $placed $gate] x0 x1 y0
+    set width [expr {[[$gate getBBox] xMax] - [[$gate getBBox] xMin]}]
+    set macro_box [[$block findInst [lindex [split $name /] 0]] getBBox]
+    # grow away from the macro, so that the gate stays wholly on the macro's pin side
+    if {$x1 <= [$macro_box xMin]} {
+        set x0 [expr {$x1 - $width}]
+    } elseif {$x0 < [$macro_box xMax]} {
+        error "eco: $name's gate [$gate getName] is not beside its macro"
+    }
+    set status [$gate getPlacementStatus]
+    $gate setPlacementStatus PLACED
+    $gate setLocation $x0 $y0
+    $gate setPlacementStatus $status
+    if {[[$gate getBBox] xMin] != $x0 || [[$gate getBBox] yMin] != $y0} {
+        error "eco: [$gate getName] did not take its place"
+    }
     if {$chosen ne $master} {
         incr swapped
     }
-    set worst [expr {max($worst, $best_change)}]
+    set worst [expr {max($worst, $change)}]
 }
-puts [format "eco: %d of %d register-file clock gates change flavour; pins within %.1f ps of their 1.0 final arrivals" \
-    $swapped [expr {[llength $gate_pins] / 3}] $worst]
+puts [format "eco: %d of %d register-file clock gates change cell, %d of them to ICGx5; pins within %.1f ps of their 1.0 final arrivals" \
+    $swapped [expr {[llength $gate_pins] / 3}] [llength $resized] $worst]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -108,11 +157,28 @@ repair_hold
 # A 10% margin covers the wires that routing adds: one such cell read 326 ps against 320.
 repair_design -slew_margin 10
 
-# Only new and resized cells move in legalization: the rest are locked for it.
+# Only new and resized cells move in legalization, and the cells that a clock gate overlaps once
+# it took ICGx5: the rest are locked for it. The gates themselves stay locked where the
+# floorplan's query put them.
+set widened {}
+foreach gate $resized {
+    set box [$gate getBBox]
+    lappend widened [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc overlaps_widened {inst widened} {
+    set box [$inst getBBox]
+    foreach area $widened {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
 set locked {}
 foreach inst [$block getInsts] {
     set id [$inst getId]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $id]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $id] && ![overlaps_widened $inst $widened]
         && [lindex [dict get $cells_before $id] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -128,7 +194,8 @@ set cells_after [cell_states $block]
 set touched {}
 foreach inst [$block getInsts] {
     set id [$inst getId]
-    if {![dict exists $cells_before $id] || [dict get $cells_before $id] ne [dict get $cells_after $id]} {
+    if {![dict exists $cells_before $id] || [dict get $cells_before $id] ne [dict get $cells_after $id]
+        || $inst in $resized} {
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
