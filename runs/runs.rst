@@ -223,3 +223,13 @@ capacity). DRC is the router's violation count.
      - 4,376 edges
      - 0
      - 49,014
+   * - `release 1.1 sign-off with a stronger gate where a pin stays late <2026-12-25-release-1v1-gate-drive-signoff.rst>`_
+     - c170cf5, flow and checks of e6a8d3e
+     - GDS, full sign-off: SIGNOFF PASS
+     - 117,722 synthesized
+     - +16.3 placed, +5.6 final (sign-off +10.0)
+     - 0
+     - +5.7 ps (sign-off +4.4)
+     - 4,376 edges
+     - 0
+     - 49,014
