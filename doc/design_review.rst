@@ -125,7 +125,9 @@ run marked "not run yet" waits for the flow.
        keeps it from being resized.
      - The SRAM wrappers take the gate cell as a parameter
        (``txsched_clock_gate``); the macro gates are ICGx4, and the
-       clock-tree stage picks each one's threshold flavour.
+       clock-tree stage picks each one's threshold flavour. The ECO stage
+       may give a gate whose pin stays more than 9 ps from its 1.0 arrival
+       the next drive, ICGx5 (5 of 88 in the e6a8d3e release run).
      - Slews of the 88 pins at TT, SS and FF after the clock tree
        (``make macro-clocks``, ``make macro-clocks-tt``); sign-off's
        electrical and clocks checks on the routed layout (runs record
@@ -145,6 +147,8 @@ run marked "not run yet" waits for the flow.
        gates are tried together on nearby tree nets that the ``clk`` port
        drives through buffers alone, at the gate's own depth, and keep the
        net and flavour that bring all 88 pins nearest their 1.0 arrivals.
+       On the routed wires, a gate whose pin stays more than 9 ps off in
+       every flavour of its ICGx4 takes an ICGx5 where that is nearer.
        A buffer at the ``clk`` port in front of the builder's root keeps the
        1.0 insertion, so the hand-off's mean arrival stays.
      - The clock-tree stage writes each pin's arrival, its register's and
@@ -163,9 +167,15 @@ run marked "not run yet" waits for the flow.
        enqueue clock gate, two a stage deeper), and were taken back. Runs
        record "release 1.1 sign-off with gates on nearby branches at their
        own depth" (commit 9178983): 87 of 88 pins within 10 ps on the final
-       layout, the 88th 10.1 ps late at FF; the 10 ps aim is missed by
-       0.1 ps at one pin. Sign-off passes there, equivalence and the
-       gate-level bench included, with +10.3 ps of setup and +4.4 ps of hold
+       layout, the 88th 10.1 ps late at FF. Runs record "release 1.1
+       sign-off with a stronger gate where a pin stays late" (commit
+       e6a8d3e): all 88 pins within 10 ps on the final layout's extracted
+       wires, from -8.3 to +8.3 ps at SS and -8.4 to +9.9 ps at FF, the
+       latest ``u_group_q1``'s ``rclk`` with 0.1 ps to spare; the
+       clock-tree stage's own report, on placement estimates, still reads
+       6 pins beyond 10 ps (up to 12.3 ps). Sign-off passes there,
+       equivalence and the gate-level bench included, with +10.0 ps of
+       setup and +4.4 ps of hold
    * - R14
      - medium
      - The late macro enable of 1.0 is the bank's side read (+37 ps at SS

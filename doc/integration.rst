@@ -213,8 +213,8 @@ Not analysed
 Crosstalk is not analysed. Sign-off times by the Liberty tables on extracted
 wires with coupling capacitance taken to ground. The layout tool's default
 reading adds its own crosstalk and stacked-input factors, and on the routed
-layout of release 1.1 it reads a worst setup slack of -393.9 ps at SS and a
-total of -1,706 ns, where the tables alone read +5.9 ps in the flow (``make
+layout of release 1.1 it reads a worst setup slack of -394.3 ps at SS and a
+total of -1,706 ns, where the tables alone read +5.6 ps in the flow (``make
 crosstalk-reading``; release 1.0 read -408.3 ps and -1,553 ns). The worst
 paths run through hold delay cells with slow edges into the register files.
 Treat the block's setup margin as unproven against crosstalk, and run your own

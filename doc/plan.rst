@@ -712,7 +712,11 @@ driven from the ``clk`` port through buffers alone, as many stages deep as
 the gate's own net, so that every gate stays off the enqueue unit's clock
 gates and one stage above its registers' clock pins. The stage writes each
 pin's arrival against its register and against release 1.0; the ECO stage
-chooses the flavour again on the routed wires. Setup and hold
+chooses the flavour again on the routed wires, and where a pin stays more
+than 9 ps from its 1.0 arrival in every flavour of the ICGx4, it gives the
+gate the next drive, an ICGx5 one site wider, if that brings the pin nearer.
+A widened gate keeps the edge that faces its macro, so it stays on the pin
+side; the cells it overlaps are placed again. Setup and hold
 are repaired at the SS and FF corners. Hold repair may use the HB delay cells,
 because every register-file input needs about 50 ps of hold. The layout
 constraints leave ``scan_en`` free, so that it gets a buffer tree and the
