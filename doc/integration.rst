@@ -34,12 +34,12 @@ differ.
 Clocks
 ======
 
-=============== ================ ================ ===================================
+=============== ================ ================ =================================================================
 clock           func and bist    shift            relation
-=============== ================ ================ ===================================
+=============== ================ ================ =================================================================
 ``clk``         1.2 GHz          200 MHz          core clock of the transmit pipe
-``ring_clk``    250 MHz          200 MHz          asynchronous to ``clk``
-=============== ================ ================ ===================================
+``ring_clk``    250 MHz          200 MHz          asynchronous to ``clk``, except in shift (one source, in phase)
+=============== ================ ================ =================================================================
 
 Both clocks enter on the south edge. The block has no generated or divided
 clock, and every crossing between the two clocks is inside the ring unit. The
@@ -151,7 +151,8 @@ Scan
 The block has 24 scan chains of 985 or 986 flops, chain k running from
 ``scan_in[k]`` to ``scan_out[k]``. The 225 ``ring_clk`` flops lead chain 21,
 followed by a lockup latch and then ``clk`` flops. In shift mode ``scan_en``
-is 1 and both clocks run at 200 MHz. The kit's scan flop has an inverted
+is 1 and both clocks run at 200 MHz. Drive ``clk`` and ``ring_clk`` from one
+source, in phase, while shifting. The kit's scan flop has an inverted
 output, so a chain may return its input inverted. The final layout lists each
 chain with its flops in order and its inversion in ``build/flow/scan_chains.txt``. ``scan_en`` is also the test
 enable of every clock gate, so hold it low in functional and BIST mode.

@@ -16,7 +16,8 @@ Clocks and handshakes
 =====================
 
 Every port except the ring and the test ports belongs to ``clk``. The ring
-ports belong to ``ring_clk``, which is asynchronous to ``clk``.
+ports belong to ``ring_clk``, which is asynchronous to ``clk`` outside scan
+shift.
 
 A valid/ready port transfers a word on a rising edge of its clock at which
 both valid and ready are high. ``credit_valid`` has one bit per port and a
@@ -354,11 +355,11 @@ Throughput is one grant per cycle while every visit finds an eligible head in
 its group and its port has credit.
 
 One connection cannot be granted again until the engine's head-length update
-for its last grant has come in and a visit has found it. With updates 1 to 4
-cycles after each grant, the bench saw one connection granted once every 16.4
-cycles on average, so a single connection reaches 200 Gb/s only with packets
-of about 340 bytes or more. A port reaches its rate with short packets only
-when several of its connections are backlogged.
+for its last grant has come in and a visit has found it. With its update 1 to 3
+cycles after each grant, one connection is granted once every 16 cycles, and
+with 4 or 5 cycles once every 20, so a single connection reaches 200 Gb/s only
+with packets of about 335 bytes or more. A port reaches its rate with short
+packets only when several of its connections are backlogged.
 
 Latencies
 ---------
@@ -470,8 +471,10 @@ Register access and traffic
 
 Register accesses never stop traffic. A read of ``CONN_WORD`` returns the
 connection's word as of one cycle between the access's arrival in the core
-and its answer, including writes still queued. A write of ``GROUP_QUANTUM``
-takes effect at the group's next quantum addition, and a write of
+and its answer, including writes still queued. A read made while a connection
+is being appended can show the length of its next doorbell in place of its
+head's. A write of ``GROUP_QUANTUM`` takes effect at the group's next quantum
+addition, and a write of
 ``LIST_QUANTUM`` at the next deficit-short head. ``GROUP_QUANTUM`` accesses
 wait for a cycle in which the port's group macro row is free of visits and
 appends, and ``CONN_WORD`` reads wait for the rate unit and a free read slot
@@ -505,7 +508,7 @@ Resets
 ======================== ========================================= ===========================
 reset                    minimum length                            while asserted
 ======================== ========================================= ===========================
-``rst_n``                48 clk cycles (40 ns)                     core ports not ready, no grant, ``credit_init`` high, ring answers core registers with error
+``rst_n``                48 clk cycles (40 ns)                     core ports not ready, no grant, ``credit_init`` high, ring answers every register access with an error
 ``ring_rst_n``           4 ring_clk cycles (16 ns)                 ring node idle, ``ring_out_valid`` low, core keeps running
 both                     both lengths, in any overlap              as above
 ======================== ========================================= ===========================
@@ -518,9 +521,10 @@ The core ports become ready in the cycle after the clear, about 66 cycles
 after the release. During the clear, ring accesses to core registers are
 answered with an error.
 
-After ``ring_rst_n`` is released, the ring node takes words again from the
-third rising edge of ``ring_clk``. Words on ``ring_in`` in the two cycles
-before are dropped. A register request that the core had already taken when
+A ring reset cuts a packet that the node is sending, a response included,
+after any word. After ``ring_rst_n`` is released, the ring node takes words
+again from the third rising edge of ``ring_clk``. Words on ``ring_in`` in the
+two cycles before are dropped. A register request that the core had already taken when
 the ring was reset completes in the core, and its answer is dropped. A
 request that had not yet crossed is lost. A request in between may or may not
 take effect, and gets no answer in either case.
@@ -575,13 +579,15 @@ waits.
 These requests are answered with an error:
 
 * an access that the register map does not allow, see below;
-* any core register access while the core is in reset or clearing its flags,
-  and for up to 4 ``ring_clk`` cycles after the flag clear ends, because the
-  node learns that the core is ready through a two-stage synchronizer;
+* any register access, ``ID`` and ``STATUS`` included, while the core is in
+  reset or clearing its flags, and for up to 4 ``ring_clk`` cycles after the
+  flag clear ends, because the node learns that the core is ready through a two-stage synchronizer;
 * a write request whose data word does not follow its header at once;
 * a request that reaches the node while its previous request is not answered
-  yet. The node holds one such error at a time, and a request that arrives
-  while it is still waiting to be sent gets no response.
+  yet. The node holds one such error at a time. A request that arrives while
+  it waits gets no response, unless it is a one-word request arriving in the
+  cycle in which the held error is sent. The request's error then takes its
+  place.
 
 The ring master must therefore have at most one request outstanding per node.
 A register access runs in the core clock domain. Its round trip takes a few
@@ -634,7 +640,7 @@ results answer, and every other access is answered with an error.
      - ``LIST_QUANTUM``
      - RW
      - 16383
-     - [13:0] connection quantum in bytes, added to a deficit-short head
+     - [13:0] connection quantum in bytes, 1 or more, added to a deficit-short head
    * - 0x000010
      - ``BIST_FAIL_LO``
      - RO
@@ -694,7 +700,7 @@ cycles, and ``bist_done`` rises about 2,570 cycles after ``bist_start``. The
 64-word group macros skip the upper half of the addresses.
 
 ``bist_done`` rises at the end of the session and stays high, and ``bist_fail``
-rises with it if any macro failed. A new rise of ``bist_start`` clears both
-and starts another session. The per-macro results stay readable over the ring
-in every mode until the next core reset, which clears them and ends a running
-session.
+rises with it if any macro failed. A rise of ``bist_start`` after the session
+has ended clears both and starts another. A rise while a session runs is
+ignored. The per-macro results stay readable over the ring in every mode until
+the next core reset, which clears them and ends a running session.

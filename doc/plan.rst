@@ -7,9 +7,9 @@ Every core cycle it can grant one packet of one of 2,048 TCP connections to
 the transmit packet engine. The choice is made on three levels: four 200 Gb/s
 ports share the cycles by fixed slots, 256 queue groups (64 per port) share
 their port by deficit round robin (DRR), and the connections of a group are
-shaped by their own token buckets and share the group by a connection
-deficit. The block is built flat in ASAP7 at 1.2 GHz, with 44 two-port
-register-file macros and memory BIST. The chip carries two instances, one per
+shaped by their own token buckets and take turns in the group by packets.
+The block is built flat in ASAP7 at 1.2 GHz, with 44 two-port register-file
+macros and memory BIST. The chip carries two instances, one per
 transmit pipe.
 
 The ports, data words and registers are given in the *txsched interface*.
@@ -102,7 +102,8 @@ rate of 0 gives no exponent. The group keeps the smallest exponent of its
 fruitless visits. k is the largest of 2, 5, 8, 11, 14, 17 and 20 that does not
 exceed e, and 2 for e below 2. The wake therefore comes no later than about
 the time the head becomes eligible, and the timer costs a slow group about one
-visit per ``2^k`` cycles.
+visit per ``2^k`` cycles. A connection that is not the head of its bank list
+is evaluated only when the list rotates to it.
 
 Connections
 -----------
@@ -124,9 +125,9 @@ with tokens in unsigned 16.18 bytes, rate in 6.18 bytes per cycle, and
 2^24. The product is exact, and so is the refresh: refreshing at two times in
 a row gives the same tokens as refreshing once at the later time.
 
-The connection deficit gives byte fairness within one bank list. A head whose
-deficit is below its length gets ``LIST_QUANTUM`` added (saturating at 16383)
-and rotates. With the reset value of 16383 every head is served at least once
+Every grant rotates the bank list, so backlogged connections of one list
+share it by packets. A head whose deficit is below its length gets
+``LIST_QUANTUM`` added (saturating at 16383) and rotates. With the reset value of 16383 every head is served at least once
 per round, whatever its length.
 
 Head handling at V5
@@ -236,16 +237,17 @@ Doorbell and head-length rules
 A doorbell of length L for connection c is handled by c's listed bit and
 state.
 
-==================== ====================================================
-state of c           doorbell
-==================== ====================================================
-not listed           append c to its group's list in its bank, VALID, length L, deficit 0, set listed bit
-OWED balance         discard, the doorbell belongs to a packet already named, balance EVEN
-VALID                discard, the update after the head's grant covers the new packet, balance EVEN becomes UNKNOWN
-PENDING              HELD, length L
-HELD                 discard, the held packet is the next head, balance EVEN becomes UNKNOWN
-EMPTY                VALID, length L, balance EVEN, c stays listed
-==================== ====================================================
+==================================== ====================================================
+state of c                           doorbell
+==================================== ====================================================
+not listed                           append c to its group's list in its bank, VALID, length L, deficit 0, set listed bit
+IDLE, appended word not yet written  VALID, length L, balance UNKNOWN
+OWED balance                         discard, the doorbell belongs to a packet already named, balance EVEN
+VALID                                discard, the update after the head's grant covers the new packet, balance EVEN becomes UNKNOWN
+PENDING                              HELD, length L
+HELD                                 discard, the held packet is the next head, balance EVEN becomes UNKNOWN
+EMPTY                                VALID, length L, balance EVEN, c stays listed
+==================================== ====================================================
 
 The OWED row comes first. It applies in states VALID, PENDING and EMPTY.
 
@@ -603,7 +605,10 @@ packet per 64 visits, that is 256 cycles: about 56 Gb/s with 1500-byte
 packets. With the sleep rule each slow group sleeps after one fruitless visit
 and wakes about every 2^17 cycles (e = 19 for a 1500-byte packet at 10 Mb/s).
 The fast group sleeps while its head is PENDING and wakes with the
-head-length update, so it is visited as soon as it has a VALID head.
+head-length update. It then waits its turn among the ready groups. When a
+timer bit wakes many slow groups at once, the wait is about 8 cycles for each
+of them (about 500 cycles with 63), which a 16384-byte bucket covers at
+200 Gb/s.
 
 Deficit of an idle group
 ------------------------
@@ -657,9 +662,10 @@ ring          ``ring_clk`` 4 ns (func, bist)          ring node
                            5 ns (shift)
 ============= ============ ========================== ===============================
 
-The two clocks are asynchronous. Register accesses cross between them by a
-request and acknowledge handshake, with the data held stable while the
-synchronized request or acknowledge travels. Only ``txsched_sync`` instances
+The two clocks are asynchronous, except in scan shift, where they come from
+one source in phase. Register accesses cross between them by a request and
+acknowledge handshake, with the data held stable while the synchronized
+request or acknowledge travels. Only ``txsched_sync`` instances
 receive a signal from the other domain.
 
 The core clock has one tree. Clock gates (``txsched_clock_gate``) switch off
@@ -801,7 +807,7 @@ Every flip-flop except the four reset synchronizer stages is a scan
 flip-flop. After a first global placement, the layout stitches them into 24
 chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. The chains
 are cut from one Hilbert curve over the die, so each covers a compact region,
-and their lengths differ by one flop at most (983 or 984 at 4 banks). The
+and their lengths differ by one flop at most (985 or 986 at 4 banks). The
 225 ``ring_clk`` flops are too few for a chain of their own. They lead one
 chain and are followed by a lockup latch (DLLx1, transparent while
 ``ring_clk`` is low) and then ``clk`` flops. No chain ends on the first stage
@@ -850,7 +856,7 @@ the floorplan.
   grant and head-length registers lie in a thin strip on the east edge, each
   beside its pin.
 * The ring node, the BIST controller, the scan ports, clocks and resets sit at
-  the middle of the south edge, between banks 5 and 6.
+  the middle of the south edge, between banks 2 and 3.
 * East pins stand in a fixed order, north to south: credits, credit ready and
   init, grant, head-length update. The floorplan stage writes that order with
   each pin's position, for the packet engine's team.
