@@ -101,6 +101,8 @@ module txsched
   logic [LEN_W-1:0]                   hdu_length;
   logic                               hdu_empty;
   logic [BANKS-1:0]                   hdu_stale;
+  logic [CONN_W-1:0]                  head_conn;
+  logic                               head_listed;
   logic                               wake_db_valid;
   logic [GROUP_W-1:0]                 wake_db_group;
   logic                               wake_hd_valid;
@@ -223,6 +225,8 @@ module txsched
     .wake_db_valid (wake_db_valid),
     .wake_db_group (wake_db_group),
     .init_hold     (init_hold),
+    .head_conn     (head_conn),
+    .head_listed   (head_listed),
     .reg_sel       (sel_enq),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
@@ -295,6 +299,8 @@ module txsched
     .hdu_length    (hdu_length),
     .hdu_empty     (hdu_empty),
     .hdu_stale     (hdu_stale),
+    .head_conn     (head_conn),
+    .head_listed   (head_listed),
     .wake_hd_valid (wake_hd_valid),
     .wake_hd_group (wake_hd_group),
     .reg_sel       (sel_grant),
@@ -434,10 +440,12 @@ module txsched
   // number the macros for the BIST results
   assign bist_error = {group_bist_error, bank_bist_error};
 
-  // register the BIST start pin
+  // Register the BIST start pin
+  // The register resets high, so a level held through a core reset reads as
+  // no rise when the reset ends.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      bist_start_pin <= 1'b0;
+      bist_start_pin <= 1'b1;
     end else begin
       bist_start_pin <= bist_start;
     end

@@ -86,17 +86,17 @@ module txsched_bank
   localparam int QUEUE_DEPTH = 14;
   localparam int B_SPARE_LO = B_NEXT_LO + PTR_W;
   localparam int B_BALANCE_LO = WORD_W - 2;
+  localparam int A_BALANCE_LO = A_BURST_LO + BURST_W;
 
-  // doorbell balance of a listed connection
-  localparam logic [1:0] BALANCE_UNKNOWN = 2'd0;
-  localparam logic [1:0] BALANCE_EVEN = 2'd1;
-  localparam logic [1:0] BALANCE_OWED = 2'd2;
+  // doorbell balance of a listed connection, OWED n coded as n + 1
+  localparam logic [3:0] BALANCE_UNKNOWN = 4'd0;
+  localparam logic [3:0] BALANCE_EVEN = 4'd1;
+  localparam logic [3:0] BALANCE_OWED_MAX = 4'd15;
 
   // fields of the {B, A} word pair
   localparam int F_TOKENS = 0;
   localparam int F_LAST = 1;
   localparam int F_BURST = 2;
-  localparam int F_SPARE_A = 3;
   localparam int F_RATE = 4;
   localparam int F_LENGTH = 5;
   localparam int F_STATE = 6;
@@ -109,8 +109,8 @@ module txsched_bank
   localparam logic [FIELDS-1:0] WORD_FIELDS = FIELDS'((1 << F_LENGTH) | (1 << F_STATE) | (1 << F_DEFICIT)
                                                       | (1 << F_NEXT) | (1 << F_SPARE_B));
   localparam logic [FIELDS-1:0] INIT_FIELDS = FIELDS'((1 << F_TOKENS) | (1 << F_LAST) | (1 << F_BURST)
-                                                      | (1 << F_SPARE_A) | (1 << F_RATE) | (1 << F_STATE)
-                                                      | (1 << F_DEFICIT) | (1 << F_BALANCE));
+                                                      | (1 << F_RATE) | (1 << F_STATE) | (1 << F_DEFICIT)
+                                                      | (1 << F_SPARE_B) | (1 << F_BALANCE));
 
   typedef struct packed {
     logic [ROW_W-1:0]  row;
@@ -136,7 +136,7 @@ module txsched_bank
     logic                 deficit_ok;
     logic [STATE_W-1:0]   live_state;
     logic [LEN_W-1:0]     live_length;
-    logic [1:0]           live_balance;
+    logic [3:0]           live_balance;
     logic                 state_set;
     logic                 length_set;
     logic                 balance_set;
@@ -152,7 +152,7 @@ module txsched_bank
   typedef struct packed {
     logic [STATE_W-1:0] state;
     logic [LEN_W-1:0]   length;
-    logic [1:0]         balance;
+    logic [3:0]         balance;
     logic               state_set;
     logic               length_set;
     logic               balance_set;
@@ -166,7 +166,6 @@ module txsched_bank
     if (fields[F_TOKENS]) mask[A_TOKENS_LO +: TOKEN_W] = '1;
     if (fields[F_LAST]) mask[A_LAST_LO +: TIME_W] = '1;
     if (fields[F_BURST]) mask[A_BURST_LO +: BURST_W] = '1;
-    if (fields[F_SPARE_A]) mask[WORD_W-1:A_BURST_LO+BURST_W] = '1;
     if (fields[F_RATE]) mask[WORD_W + B_RATE_LO +: RATE_W] = '1;
     if (fields[F_LENGTH]) mask[WORD_W + B_LENGTH_LO +: LEN_W] = '1;
     if (fields[F_STATE]) mask[WORD_W + B_STATE_LO +: STATE_W] = '1;
@@ -175,8 +174,24 @@ module txsched_bank
     for (int i = B_SPARE_LO; i < B_BALANCE_LO; i++) begin
       mask[WORD_W + i] = fields[F_SPARE_B];
     end
-    if (fields[F_BALANCE]) mask[WORD_W + B_BALANCE_LO +: 2] = '1;
+    if (fields[F_BALANCE]) begin
+      mask[A_BALANCE_LO +: 2] = '1;
+      mask[WORD_W + B_BALANCE_LO +: 2] = '1;
+    end
     return mask;
+  endfunction
+
+  // Read and place the balance, low half in column B and high half in column A
+  function automatic logic [3:0] balance_of(input logic [AB_W-1:0] data);
+    return {data[A_BALANCE_LO +: 2], data[WORD_W + B_BALANCE_LO +: 2]};
+  endfunction
+
+  function automatic logic [AB_W-1:0] with_balance(input logic [AB_W-1:0] data, input logic [3:0] balance);
+    logic [AB_W-1:0] placed;
+    placed = data;
+    placed[A_BALANCE_LO +: 2] = balance[3:2];
+    placed[WORD_W + B_BALANCE_LO +: 2] = balance[1:0];
+    return placed;
   endfunction
 
   // Lay a write over older data when it names the same word
@@ -188,12 +203,12 @@ module txsched_bank
   endfunction
 
   // Apply a doorbell or head-length update to a state, length and balance
-  // The balance tells whether the doorbell of the newest packet known is in. A
-  // doorbell that a connection owes belongs to a packet that an update has
-  // already named, so it is taken as that doorbell and changes nothing else.
+  // The balance counts the doorbells of packets that updates have already
+  // named. A doorbell that a connection owes is taken as the oldest of them
+  // and changes nothing else.
   function automatic rule_t apply_update(input logic hdu, input logic empty, input logic [LEN_W-1:0] update_length,
                                          input logic [STATE_W-1:0] state, input logic [LEN_W-1:0] length,
-                                         input logic [1:0] balance);
+                                         input logic [3:0] balance);
     rule_t result;
     result.state = state;
     result.length = length;
@@ -203,8 +218,8 @@ module txsched_bank
     result.balance_set = 1'b0;
     result.stale = 1'b0;
     if (!hdu) begin
-      if (balance == BALANCE_OWED && (state == ST_VALID || state == ST_PENDING || state == ST_EMPTY)) begin
-        result.balance = BALANCE_EVEN;
+      if (balance > BALANCE_EVEN && (state == ST_VALID || state == ST_PENDING || state == ST_EMPTY)) begin
+        result.balance = balance - 4'd1;
         result.balance_set = 1'b1;
       end else if (state == ST_PENDING) begin
         result.state = ST_HELD;
@@ -238,8 +253,8 @@ module txsched_bank
       result.length = update_length;
       result.state_set = 1'b1;
       result.length_set = 1'b1;
-      if (state == ST_PENDING && balance == BALANCE_EVEN) begin
-        result.balance = BALANCE_OWED;
+      if (state == ST_PENDING && balance != BALANCE_UNKNOWN) begin
+        result.balance = (balance == BALANCE_OWED_MAX) ? BALANCE_UNKNOWN : balance + 4'd1;
         result.balance_set = 1'b1;
       end
     end else if (state == ST_HELD) begin
@@ -367,10 +382,10 @@ module txsched_bank
   logic                  op_valid;
   logic [STATE_W-1:0]    op_state;
   logic [LEN_W-1:0]      op_length;
-  logic [1:0]            op_balance;
+  logic [3:0]            op_balance;
   logic [STATE_W-1:0]    held_state;
   logic [LEN_W-1:0]      held_length;
-  logic [1:0]            held_balance;
+  logic [3:0]            held_balance;
   logic                  op_hit2;
   logic                  op_hit3;
   logic                  op_hit4;
@@ -383,7 +398,7 @@ module txsched_bank
   logic                  op_done;
   logic [STATE_W-1:0]    capture_state;
   logic [LEN_W-1:0]      capture_length;
-  logic [1:0]            capture_balance;
+  logic [3:0]            capture_balance;
 
   // side port
   logic                  side_pending;
@@ -697,7 +712,7 @@ module txsched_bank
     v2_head.deficit_ok = v2_head.deficit >= v2_head.length;
     v2_head.live_state = v2_head.state;
     v2_head.live_length = v2_head.length;
-    v2_head.live_balance = v2_data[WORD_W + B_BALANCE_LO +: 2];
+    v2_head.live_balance = balance_of(v2_data);
     v2_head.state_set = 1'b0;
     v2_head.length_set = 1'b0;
     v2_head.balance_set = 1'b0;
@@ -761,7 +776,7 @@ module txsched_bank
   assign token_short5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & margin[SUM_W-1];
   // Keep an EMPTY head listed while it owes a doorbell, so that the doorbell cannot append it again
   assign gone5 = (s5.live_state != ST_VALID) && (s5.live_state != ST_PENDING) && (s5.live_state != ST_HELD)
-               && !(s5.live_state == ST_EMPTY && s5.live_balance == BALANCE_OWED);
+               && !(s5.live_state == ST_EMPTY && s5.live_balance > BALANCE_EVEN);
   assign single5 = s5.next == s5.loc.word[PTR_W-1:0];
 
   // Tell the arbiter from a register that a removal link may follow at V7
@@ -827,7 +842,7 @@ module txsched_bank
     writeback.fields[F_STATE] = v5_pick | removing | s5.state_set;
     writeback.fields[F_LENGTH] = s5.length_set;
     writeback.fields[F_BALANCE] = removing | s5.balance_set;
-    writeback.data[WORD_W + B_BALANCE_LO +: 2] = removing ? BALANCE_EVEN : s5.live_balance;
+    writeback.data = with_balance(writeback.data, removing ? BALANCE_EVEN : s5.live_balance);
     writeback.data[WORD_W + B_LENGTH_LO +: LEN_W] = s5.live_length;
     if (v5_pick) begin
       writeback.data[WORD_W + B_STATE_LO +: STATE_W] = ST_PENDING;
@@ -864,7 +879,10 @@ module txsched_bank
       writeback.data[WORD_W + B_RATE_LO +: RATE_W] = sw_data[WORD_W + B_RATE_LO +: RATE_W];
       writeback.data[WORD_W + B_STATE_LO +: STATE_W] = ST_IDLE;
       writeback.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '0;
-      writeback.data[WORD_W + B_BALANCE_LO +: 2] = BALANCE_EVEN;
+      for (int i = B_SPARE_LO; i < B_BALANCE_LO; i++) begin
+        writeback.data[WORD_W + i] = 1'b0;
+      end
+      writeback.data = with_balance(writeback.data, BALANCE_EVEN);
     end
   end
 
@@ -980,7 +998,7 @@ module txsched_bank
     data = overlay(data, wr_reg[row], queue[0].loc.word);
     capture_state = STATE_W'(data >> (WORD_W + B_STATE_LO));
     capture_length = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
-    capture_balance = 2'(data >> (WORD_W + B_BALANCE_LO));
+    capture_balance = balance_of(data);
   end
 
   always_ff @(posedge clk) begin
@@ -1012,12 +1030,12 @@ module txsched_bank
     base = '0;
     base[WORD_W + B_STATE_LO +: STATE_W] = op_state;
     base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length;
-    base[WORD_W + B_BALANCE_LO +: 2] = op_balance;
+    base = with_balance(base, op_balance);
     base = overlay(base, last_write[op.loc.row], op.loc.word);
     base = overlay(base, wr_reg[op.loc.row], op.loc.word);
     held_state = base[WORD_W + B_STATE_LO +: STATE_W];
     held_length = base[WORD_W + B_LENGTH_LO +: LEN_W];
-    held_balance = base[WORD_W + B_BALANCE_LO +: 2];
+    held_balance = balance_of(base);
   end
 
   // A held connection takes the update into its visit instead of a write
@@ -1054,7 +1072,7 @@ module txsched_bank
     op_write_word.fields[F_STATE] = op_own.state_set;
     op_write_word.fields[F_LENGTH] = op_own.length_set;
     op_write_word.fields[F_BALANCE] = op_own.balance_set;
-    op_write_word.data[WORD_W + B_BALANCE_LO +: 2] = op_own.balance;
+    op_write_word.data = with_balance(op_write_word.data, op_own.balance);
     op_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = op_own.state;
     op_write_word.data[WORD_W + B_LENGTH_LO +: LEN_W] = op_own.length;
   end
@@ -1062,7 +1080,8 @@ module txsched_bank
   // ------------------------------------------------------------------
   // side reads
 
-  assign side_rd_ready = ~side_pending & ~side_reading;
+  // Take no side read while a side write waits, so that the last side read names its connection
+  assign side_rd_ready = ~side_pending & ~side_reading & ~sw_valid;
   assign side_issue = side_pending & (side_loc.row != visit_row)
                     & ~(op_issue & (op_read_loc.row == side_loc.row));
 
@@ -1187,7 +1206,10 @@ module txsched_bank
     side_write_word.data = sw_data;
     side_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = ST_IDLE;
     side_write_word.data[WORD_W + B_DEFICIT_LO +: DEFICIT_W] = '0;
-    side_write_word.data[WORD_W + B_BALANCE_LO +: 2] = BALANCE_EVEN;
+    for (int i = B_SPARE_LO; i < B_BALANCE_LO; i++) begin
+      side_write_word.data[WORD_W + i] = 1'b0;
+    end
+    side_write_word.data = with_balance(side_write_word.data, BALANCE_EVEN);
   end
 
   assign sw_done = sw_valid & (sw_hit5 | (~sw_held & (sw_drop | sw_slot)));

@@ -63,8 +63,6 @@ module txsched_bist
   logic access;
 
   // Start on a rising bist_start in BIST mode
-  // start_seen resets high, so a bist_start held through a core reset does
-  // not start a new session when the reset ends.
   assign start = bist_mode & bist_start & ~start_seen;
 
   // Decode the March C- step

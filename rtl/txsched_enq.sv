@@ -36,6 +36,9 @@ module txsched_enq
 
   input  logic                         init_hold,
 
+  input  logic [CONN_W-1:0]            head_conn,
+  output logic                         head_listed,
+
   input  logic                         reg_sel,
   input  logic                         reg_valid,
   input  logic                         reg_write,
@@ -407,6 +410,9 @@ module txsched_enq
 
     assign listed[slice * SLICE_BITS +: SLICE_BITS] = bits;
   end
+
+  // Look up the listed bit of an arriving head-length update
+  assign head_listed = listed[head_conn];
 
   // Answer register reads
   assign reg_request = reg_valid & reg_sel & ~reg_done;

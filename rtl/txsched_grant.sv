@@ -37,6 +37,8 @@ module txsched_grant
   output logic [LEN_W-1:0]        hdu_length,
   output logic                    hdu_empty,
   input  logic [BANKS-1:0]        hdu_stale,
+  output logic [CONN_W-1:0]       head_conn,
+  input  logic                    head_listed,
 
   output logic                    wake_hd_valid,
   output logic [GROUP_W-1:0]      wake_hd_group,
@@ -71,6 +73,8 @@ module txsched_grant
   logic [COUNT_W-1:0]         count;
   logic [COUNT_W-1:0]         count_next;
   logic [DEPTH-1:0][HEAD_W-1:0] entries;
+  logic [DEPTH-1:0]             entry_unlisted;
+  logic                         dropped;
   logic [BANK_W-1:0]          head_bank;
 
   logic [BANKS-1:0]           stale;
@@ -153,7 +157,7 @@ module txsched_grant
   // still take the word now on the pins and the one after it.
   assign push = head_in_valid & head_in_taken;
   assign head_bank = entries[0][HD_CONN_LO +: BANK_W];
-  assign pop = (count != '0) & hdu_ready[head_bank];
+  assign pop = (count != '0) & (entry_unlisted[0] | hdu_ready[head_bank]);
   assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
@@ -170,16 +174,21 @@ module txsched_grant
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (push && COUNT_W'(slot) == count - COUNT_W'(pop)) begin
         entries[slot] <= head_in_data;
+        entry_unlisted[slot] <= ~head_listed;
       end else if (pop && slot < DEPTH - 1) begin
         entries[slot] <= entries[slot + 1];
+        entry_unlisted[slot] <= entry_unlisted[slot + 1];
       end
     end
   end
 
-  // Send the oldest update to its bank
+  // Judge an update by the listed bit of its connection as it enters the queue
+  assign head_conn = head_in_data[HD_CONN_LO +: CONN_W];
+
+  // Send the oldest update to its bank, or drop it when its connection is not listed
   always_comb begin
     hdu_valid = '0;
-    hdu_valid[head_bank] = count != '0;
+    hdu_valid[head_bank] = (count != '0) & ~entry_unlisted[0];
   end
 
   assign hdu_conn = entries[0][HD_CONN_LO +: CONN_W];
@@ -202,7 +211,7 @@ module txsched_grant
 
   // Count stale updates
   always_comb begin
-    stale_sum = '0;
+    stale_sum = (BANK_W + 1)'(dropped);
     for (int bank = 0; bank < BANKS; bank++) begin
       stale_sum = stale_sum + (BANK_W + 1)'(stale[bank]);
     end
@@ -211,9 +220,11 @@ module txsched_grant
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stale <= '0;
+      dropped <= 1'b0;
       stale_count <= '0;
     end else begin
       stale <= hdu_stale;
+      dropped <= pop & entry_unlisted[0];
       stale_count <= stale_count + 32'(stale_sum);
     end
   end
