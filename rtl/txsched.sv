@@ -100,7 +100,7 @@ module txsched
   logic [CONN_W-1:0]                  hdu_conn;
   logic [LEN_W-1:0]                   hdu_length;
   logic                               hdu_empty;
-  logic [BANKS-1:0]                   hdu_stale;
+  logic [BANKS-1:0][ROWS-1:0]         hdu_stale;
   logic [CONN_W-1:0]                  head_conn;
   logic                               head_listed;
   logic                               wake_db_valid;

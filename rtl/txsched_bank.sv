@@ -58,7 +58,7 @@ module txsched_bank
   input  logic [CONN_W-1:0]     hdu_conn,
   input  logic [LEN_W-1:0]      hdu_length,
   input  logic                  hdu_empty,
-  output logic                  hdu_stale,
+  output logic [ROWS-1:0]       hdu_stale,
 
   // side port of the rate unit
   input  logic                  side_rd_valid,
@@ -83,7 +83,8 @@ module txsched_bank
   localparam int ROW_W = LOC_W - ADDR_W;
   localparam int AB_W = 2 * WORD_W;
   localparam int SUM_W = 50;
-  localparam int QUEUE_DEPTH = 14;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int COUNT_W = 3;
   localparam int B_SPARE_LO = B_NEXT_LO + PTR_W;
   localparam int B_BALANCE_LO = WORD_W - 2;
   localparam int A_BALANCE_LO = A_BURST_LO + BURST_W;
@@ -366,39 +367,45 @@ module txsched_bank
   logic                  wr_reg_en_b [ROWS];
   write_t                last_write [ROWS];
 
-  // update queue and update stage
-  update_t               queue [QUEUE_DEPTH];
-  logic [3:0]            queue_count;
+  // update queues, one of each kind in every row, and one update stage per row
+  update_t               hdu_queue [ROWS][QUEUE_DEPTH];
+  update_t               dbu_queue [ROWS][QUEUE_DEPTH];
+  logic [COUNT_W-1:0]    hdu_count [ROWS];
+  logic [COUNT_W-1:0]    dbu_count [ROWS];
   logic                  hdu_push;
+  logic                  dbu_push;
   update_t               incoming_hdu;
   update_t               incoming_dbu;
-  logic [3:0]            queue_base;
-  logic                  dbu_push;
-  logic                  op_issue;
-  loc_t                  op_read_loc;
-  logic                  op_reading;
-  logic                  op_capture;
-  update_t               op;
-  logic                  op_valid;
-  logic [STATE_W-1:0]    op_state;
-  logic [LEN_W-1:0]      op_length;
-  logic [3:0]            op_balance;
-  logic [STATE_W-1:0]    held_state;
-  logic [LEN_W-1:0]      held_length;
-  logic [3:0]            held_balance;
-  logic                  op_hit2;
-  logic                  op_hit3;
-  logic                  op_hit4;
-  logic                  op_hit5;
-  rule_t                 op_own;
-  rule_t                 op_result;
-  logic                  op_merge;
-  logic                  op_write;
-  logic                  op_slot;
-  logic                  op_done;
-  logic [STATE_W-1:0]    capture_state;
-  logic [LEN_W-1:0]      capture_length;
-  logic [3:0]            capture_balance;
+  logic                  hdu_room;
+  logic                  dbu_room;
+  logic                  op_issue [ROWS];
+  logic                  op_issue_hdu [ROWS];
+  logic [ADDR_W-1:0]     op_read_word [ROWS];
+  logic                  op_reading [ROWS];
+  logic                  op_reading_hdu [ROWS];
+  logic                  op_capture [ROWS];
+  update_t               op_entry [ROWS];
+  update_t               op [ROWS];
+  logic                  op_valid [ROWS];
+  logic [STATE_W-1:0]    op_state [ROWS];
+  logic [LEN_W-1:0]      op_length [ROWS];
+  logic [3:0]            op_balance [ROWS];
+  logic [STATE_W-1:0]    held_state [ROWS];
+  logic [LEN_W-1:0]      held_length [ROWS];
+  logic [3:0]            held_balance [ROWS];
+  logic                  op_hit2 [ROWS];
+  logic                  op_hit3 [ROWS];
+  logic                  op_hit4 [ROWS];
+  logic                  op_hit5 [ROWS];
+  rule_t                 op_own [ROWS];
+  rule_t                 op_result [ROWS];
+  logic                  op_merge [ROWS];
+  logic                  op_write [ROWS];
+  logic                  op_slot [ROWS];
+  logic                  op_done [ROWS];
+  logic [STATE_W-1:0]    capture_state [ROWS];
+  logic [LEN_W-1:0]      capture_length [ROWS];
+  logic [3:0]            capture_balance [ROWS];
 
   // side port
   logic                  side_pending;
@@ -437,7 +444,7 @@ module txsched_bank
   logic [PTR_W-1:0]      aw_q_next;
   logic [LEN_W-1:0]      aw_q_length;
   logic [ROWS-1:0]       s2_row_hot [8];
-  write_t                op_write_word;
+  write_t                op_write_word [ROWS];
   write_t                side_write_word;
 
   // Keep copies of the slot count and the cycle count beside the macros
@@ -639,8 +646,8 @@ module txsched_bank
         rd_en[r] = visit_read;
         other_addr = visit_word_early;
       end else begin
-        rd_en[r] = (op_issue && op_read_loc.row == ROW_W'(r)) || (side_issue && side_loc.row == ROW_W'(r));
-        other_addr = (op_issue && op_read_loc.row == ROW_W'(r)) ? op_read_loc.word : side_loc.word;
+        rd_en[r] = op_issue[r] || (side_issue && side_loc.row == ROW_W'(r));
+        other_addr = op_issue[r] ? op_read_word[r] : side_loc.word;
       end
       rd_addr[r] = (pick_redirect && ROW_W'(r) == visit_row) ? next_word5 : other_addr;
     end
@@ -652,8 +659,8 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       rd_clock_en[r] = (ROW_W'(r) == visit_row)
-                     || (queue_count != '0 && queue[0].loc.row == ROW_W'(r))
-                     || (queue_count >= 4'd2 && queue[1].loc.row == ROW_W'(r))
+                     || (hdu_count[r] != '0)
+                     || (dbu_count[r] != '0)
                      || (side_pending && side_loc.row == ROW_W'(r));
     end
   end
@@ -738,15 +745,17 @@ module txsched_bank
   always_comb begin
     v3_head = v2_head;
     v4_head = s3;
-    if (op_hit2 && op_done) begin
-      v3_head = merge_head(v2_head, op_result);
-    end
-    if (op_hit3 && op_done) begin
-      v4_head = merge_head(s3, op_result);
-    end
     v5_head = s4;
-    if (op_hit4 && op_done) begin
-      v5_head = merge_head(s4, op_result);
+    for (int r = 0; r < ROWS; r++) begin
+      if (op_hit2[r] && op_done[r]) begin
+        v3_head = merge_head(v2_head, op_result[r]);
+      end
+      if (op_hit3[r] && op_done[r]) begin
+        v4_head = merge_head(s3, op_result[r]);
+      end
+      if (op_hit4[r] && op_done[r]) begin
+        v5_head = merge_head(s4, op_result[r]);
+      end
     end
   end
 
@@ -794,10 +803,15 @@ module txsched_bank
 
   // Find doorbells for the head that are queued or arrive now
   always_comb begin
-    cancel_queued = op_valid & ~op.hdu & (op.loc == s5.loc);
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (4'(i) < queue_count && !queue[i].hdu && queue[i].loc == s5.loc) begin
+    cancel_queued = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (op_valid[r] && !op[r].hdu && op[r].loc == s5.loc) begin
         cancel_queued = 1'b1;
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (COUNT_W'(i) < dbu_count[r] && dbu_queue[r][i].loc == s5.loc) begin
+          cancel_queued = 1'b1;
+        end
       end
     end
   end
@@ -806,10 +820,15 @@ module txsched_bank
 
   // Find any update of the head, merged, queued or arriving now
   always_comb begin
-    touched5 = s5.state_set | s5.length_set | (op_valid & (op.loc == s5.loc));
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (4'(i) < queue_count && queue[i].loc == s5.loc) begin
+    touched5 = s5.state_set | s5.length_set | cancel_queued;
+    for (int r = 0; r < ROWS; r++) begin
+      if (op_valid[r] && op[r].loc == s5.loc) begin
         touched5 = 1'b1;
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (COUNT_W'(i) < hdu_count[r] && hdu_queue[r][i].loc == s5.loc) begin
+          touched5 = 1'b1;
+        end
       end
     end
     if (cancel_now || (hdu_push && hdu_conn[CONN_W-1:BANK_W] == s5.loc)) begin
@@ -945,136 +964,194 @@ module txsched_bank
   end
 
   // ------------------------------------------------------------------
-  // update queue
+  // update queues
 
   assign hdu_push = hdu_valid & hdu_ready;
   assign dbu_push = dbu_valid & dbu_ready;
-  assign hdu_ready = queue_count <= 4'(QUEUE_DEPTH - 2);
-  assign dbu_ready = hdu_ready;
 
-  // Take head-length updates before doorbells of the same cycle
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count - 4'(op_capture) + 4'(hdu_push) + 4'(dbu_push);
+  // Take an update only while every row's queue of its kind has room
+  always_comb begin
+    hdu_room = 1'b1;
+    dbu_room = 1'b1;
+    for (int r = 0; r < ROWS; r++) begin
+      hdu_room = hdu_room & (hdu_count[r] != COUNT_W'(QUEUE_DEPTH));
+      dbu_room = dbu_room & (dbu_count[r] != COUNT_W'(QUEUE_DEPTH));
     end
   end
 
+  assign hdu_ready = hdu_room;
+  assign dbu_ready = dbu_room;
+
   assign incoming_hdu = '{hdu: 1'b1, loc: hdu_conn[CONN_W-1:BANK_W], length: hdu_length, empty: hdu_empty};
   assign incoming_dbu = '{hdu: 1'b0, loc: dbu_conn[CONN_W-1:BANK_W], length: dbu_length, empty: 1'b0};
-  assign queue_base = queue_count - 4'(op_capture);
 
+  // Queue each update in the row of its connection
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (op_capture && i < QUEUE_DEPTH - 1) begin
-        queue[i] <= queue[i+1];
+    for (int r = 0; r < ROWS; r++) begin
+      logic hdu_pop;
+      logic dbu_pop;
+      logic hdu_here;
+      logic dbu_here;
+      hdu_pop = op_capture[r] & op_reading_hdu[r];
+      dbu_pop = op_capture[r] & ~op_reading_hdu[r];
+      hdu_here = hdu_push & (incoming_hdu.loc.row == ROW_W'(r));
+      dbu_here = dbu_push & (incoming_dbu.loc.row == ROW_W'(r));
+      if (!core_rst_n) begin
+        hdu_count[r] <= '0;
+        dbu_count[r] <= '0;
+      end else begin
+        hdu_count[r] <= hdu_count[r] - COUNT_W'(hdu_pop) + COUNT_W'(hdu_here);
+        dbu_count[r] <= dbu_count[r] - COUNT_W'(dbu_pop) + COUNT_W'(dbu_here);
       end
-      if ((hdu_push || dbu_push) && 4'(i) == queue_base) begin
-        queue[i] <= hdu_push ? incoming_hdu : incoming_dbu;
-      end
-      if (hdu_push && dbu_push && 4'(i) == queue_base + 4'd1) begin
-        queue[i] <= incoming_dbu;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (hdu_pop && i < QUEUE_DEPTH - 1) begin
+          hdu_queue[r][i] <= hdu_queue[r][i+1];
+        end
+        if (hdu_here && COUNT_W'(i) == hdu_count[r] - COUNT_W'(hdu_pop)) begin
+          hdu_queue[r][i] <= incoming_hdu;
+        end
+        if (dbu_pop && i < QUEUE_DEPTH - 1) begin
+          dbu_queue[r][i] <= dbu_queue[r][i+1];
+        end
+        if (dbu_here && COUNT_W'(i) == dbu_count[r] - COUNT_W'(dbu_pop)) begin
+          dbu_queue[r][i] <= incoming_dbu;
+        end
       end
     end
   end
 
   // ------------------------------------------------------------------
-  // update stage
+  // update stages
 
-  // Take the data of the update read last cycle when the stage is free
-  assign op_capture = op_reading & (~op_valid | op_done);
-
-  // Read the next update behind one whose data is taken now, for one update per cycle
-  assign op_read_loc = op_reading ? queue[1].loc : queue[0].loc;
-  assign op_issue = (op_reading ? (op_capture & (queue_count >= 4'd2)) : (queue_count != '0))
-                  & (op_read_loc.row != visit_row);
-
+  // Read the next update of each row, head-length updates before doorbells
+  // A doorbell that waits behind a head-length update of its connection acts
+  // as a doorbell that came later, which the rules allow in every order.
   always_comb begin
-    logic [ROW_W-1:0] row;
-    logic [AB_W-1:0] data;
-    row = queue[0].loc.row;
-    data = overlay({rd_b[row], rd_a[row]}, last_write[row], queue[0].loc.word);
-    data = overlay(data, wr_reg[row], queue[0].loc.word);
-    capture_state = STATE_W'(data >> (WORD_W + B_STATE_LO));
-    capture_length = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
-    capture_balance = balance_of(data);
+    for (int r = 0; r < ROWS; r++) begin
+      logic hdu_next;
+      logic dbu_next;
+      loc_t hdu_loc;
+      loc_t dbu_loc;
+      op_capture[r] = op_reading[r] & (~op_valid[r] | op_done[r]);
+      if (op_reading[r] && op_reading_hdu[r]) begin
+        hdu_next = hdu_count[r] >= COUNT_W'(2);
+        hdu_loc = hdu_queue[r][1].loc;
+      end else begin
+        hdu_next = hdu_count[r] != '0;
+        hdu_loc = hdu_queue[r][0].loc;
+      end
+      if (op_reading[r] && !op_reading_hdu[r]) begin
+        dbu_next = dbu_count[r] >= COUNT_W'(2);
+        dbu_loc = dbu_queue[r][1].loc;
+      end else begin
+        dbu_next = dbu_count[r] != '0;
+        dbu_loc = dbu_queue[r][0].loc;
+      end
+      op_issue_hdu[r] = hdu_next;
+      op_read_word[r] = hdu_next ? hdu_loc.word : dbu_loc.word;
+      op_issue[r] = (~op_reading[r] | op_capture[r]) & (hdu_next | dbu_next) & (ROW_W'(r) != visit_row);
+      op_entry[r] = op_reading_hdu[r] ? hdu_queue[r][0] : dbu_queue[r][0];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      op_reading <= 1'b0;
-      op_valid <= 1'b0;
-    end else begin
-      op_reading <= op_issue;
-      op_valid <= op_capture | (op_valid & ~op_done);
+  // Take the word of the update read last cycle with the writes it missed
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      logic [AB_W-1:0] data;
+      data = overlay({rd_b[r], rd_a[r]}, last_write[r], op_entry[r].loc.word);
+      data = overlay(data, wr_reg[r], op_entry[r].loc.word);
+      capture_state[r] = STATE_W'(data >> (WORD_W + B_STATE_LO));
+      capture_length[r] = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
+      capture_balance[r] = balance_of(data);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_capture) begin
-      op <= queue[0];
-      op_state <= capture_state;
-      op_length <= capture_length;
-      op_balance <= capture_balance;
-    end else begin
-      op_state <= held_state;
-      op_length <= held_length;
-      op_balance <= held_balance;
+    for (int r = 0; r < ROWS; r++) begin
+      if (!core_rst_n) begin
+        op_reading[r] <= 1'b0;
+        op_valid[r] <= 1'b0;
+      end else begin
+        op_reading[r] <= op_issue[r];
+        op_valid[r] <= op_capture[r] | (op_valid[r] & ~op_done[r]);
+      end
+      op_reading_hdu[r] <= op_issue_hdu[r];
+      if (op_capture[r]) begin
+        op[r] <= op_entry[r];
+        op_state[r] <= capture_state[r];
+        op_length[r] <= capture_length[r];
+        op_balance[r] <= capture_balance[r];
+      end else begin
+        op_state[r] <= held_state[r];
+        op_length[r] <= held_length[r];
+        op_balance[r] <= held_balance[r];
+      end
     end
   end
 
   // Keep the held data current with every write to its word
   always_comb begin
-    logic [AB_W-1:0] base;
-    base = '0;
-    base[WORD_W + B_STATE_LO +: STATE_W] = op_state;
-    base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length;
-    base = with_balance(base, op_balance);
-    base = overlay(base, last_write[op.loc.row], op.loc.word);
-    base = overlay(base, wr_reg[op.loc.row], op.loc.word);
-    held_state = base[WORD_W + B_STATE_LO +: STATE_W];
-    held_length = base[WORD_W + B_LENGTH_LO +: LEN_W];
-    held_balance = balance_of(base);
-  end
-
-  // A held connection takes the update into its visit instead of a write
-  assign op_hit2 = op_valid & s2_valid & (s2_loc == op.loc);
-  assign op_hit3 = op_valid & s3.valid & (s3.loc == op.loc);
-  assign op_hit4 = op_valid & s4.valid & (s4.loc == op.loc);
-  assign op_hit5 = op_valid & s5.valid & (s5.loc == op.loc);
-
-  // The update's own write depends on the held data only, never on a visit's
-  assign op_own = apply_update(op.hdu, op.empty, op.length, held_state, held_length, held_balance);
-
-  always_comb begin
-    if (op_hit2) begin
-      op_result = apply_update(op.hdu, op.empty, op.length, v2_head.live_state, v2_head.live_length,
-                               v2_head.live_balance);
-    end else if (op_hit3) begin
-      op_result = apply_update(op.hdu, op.empty, op.length, s3.live_state, s3.live_length, s3.live_balance);
-    end else if (op_hit4) begin
-      op_result = apply_update(op.hdu, op.empty, op.length, s4.live_state, s4.live_length, s4.live_balance);
-    end else begin
-      op_result = op_own;
+    for (int r = 0; r < ROWS; r++) begin
+      logic [AB_W-1:0] base;
+      base = '0;
+      base[WORD_W + B_STATE_LO +: STATE_W] = op_state[r];
+      base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length[r];
+      base = with_balance(base, op_balance[r]);
+      base = overlay(base, last_write[r], op[r].loc.word);
+      base = overlay(base, wr_reg[r], op[r].loc.word);
+      held_state[r] = base[WORD_W + B_STATE_LO +: STATE_W];
+      held_length[r] = base[WORD_W + B_LENGTH_LO +: LEN_W];
+      held_balance[r] = balance_of(base);
     end
   end
 
-  assign op_merge = op_hit2 | op_hit3 | op_hit4;
-  assign op_write = op_valid & ~op_merge & ~op_hit5 & (op_own.state_set | op_own.length_set | op_own.balance_set);
-  assign op_done = op_valid & ~op_hit5 & (op_merge | ~op_write | op_slot);
-  assign hdu_stale = op_done & op_result.stale;
+  // A held connection takes the update into its visit instead of a write
+  // The update's own write depends on the held data only, never on a visit's.
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      op_hit2[r] = op_valid[r] & s2_valid & (s2_loc == op[r].loc);
+      op_hit3[r] = op_valid[r] & s3.valid & (s3.loc == op[r].loc);
+      op_hit4[r] = op_valid[r] & s4.valid & (s4.loc == op[r].loc);
+      op_hit5[r] = op_valid[r] & s5.valid & (s5.loc == op[r].loc);
+      op_own[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, held_state[r], held_length[r],
+                               held_balance[r]);
+      if (op_hit2[r]) begin
+        op_result[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, v2_head.live_state,
+                                    v2_head.live_length, v2_head.live_balance);
+      end else if (op_hit3[r]) begin
+        op_result[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, s3.live_state, s3.live_length,
+                                    s3.live_balance);
+      end else if (op_hit4[r]) begin
+        op_result[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, s4.live_state, s4.live_length,
+                                    s4.live_balance);
+      end else begin
+        op_result[r] = op_own[r];
+      end
+      op_merge[r] = op_hit2[r] | op_hit3[r] | op_hit4[r];
+      op_write[r] = op_valid[r] & ~op_merge[r] & ~op_hit5[r]
+                  & (op_own[r].state_set | op_own[r].length_set | op_own[r].balance_set);
+    end
+  end
 
   always_comb begin
-    op_write_word = '0;
-    op_write_word.valid = op_write;
-    op_write_word.word = op.loc.word;
-    op_write_word.fields[F_STATE] = op_own.state_set;
-    op_write_word.fields[F_LENGTH] = op_own.length_set;
-    op_write_word.fields[F_BALANCE] = op_own.balance_set;
-    op_write_word.data = with_balance(op_write_word.data, op_own.balance);
-    op_write_word.data[WORD_W + B_STATE_LO +: STATE_W] = op_own.state;
-    op_write_word.data[WORD_W + B_LENGTH_LO +: LEN_W] = op_own.length;
+    for (int r = 0; r < ROWS; r++) begin
+      op_done[r] = op_valid[r] & ~op_hit5[r] & (op_merge[r] | ~op_write[r] | op_slot[r]);
+      hdu_stale[r] = op_done[r] & op_result[r].stale;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      op_write_word[r] = '0;
+      op_write_word[r].valid = op_write[r];
+      op_write_word[r].word = op[r].loc.word;
+      op_write_word[r].fields[F_STATE] = op_own[r].state_set;
+      op_write_word[r].fields[F_LENGTH] = op_own[r].length_set;
+      op_write_word[r].fields[F_BALANCE] = op_own[r].balance_set;
+      op_write_word[r].data[WORD_W + B_STATE_LO +: STATE_W] = op_own[r].state;
+      op_write_word[r].data[WORD_W + B_LENGTH_LO +: LEN_W] = op_own[r].length;
+      op_write_word[r].data = with_balance(op_write_word[r].data, op_own[r].balance);
+    end
   end
 
   // ------------------------------------------------------------------
@@ -1082,8 +1159,7 @@ module txsched_bank
 
   // Take no side read while a side write waits, so that the last side read names its connection
   assign side_rd_ready = ~side_pending & ~side_reading & ~sw_valid;
-  assign side_issue = side_pending & (side_loc.row != visit_row)
-                    & ~(op_issue & (op_read_loc.row == side_loc.row));
+  assign side_issue = side_pending & (side_loc.row != visit_row) & ~op_issue[side_loc.row];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -1247,12 +1323,12 @@ module txsched_bank
 
   // Grant each row in order: visit writeback, V6 write, append, update, side write
   always_comb begin
-    op_slot = 1'b0;
     sw_slot = 1'b0;
     for (int r = 0; r < ROWS; r++) begin
       claim_v6[r] = s6.valid & (s6_row == ROW_W'(r));
       claim_append[r] = aw_q_valid & (append_loc.row == ROW_W'(r));
-      claim_op[r] = op_write & (op.loc.row == ROW_W'(r));
+      claim_op[r] = op_write[r];
+      op_slot[r] = 1'b0;
       claim_side[r] = side_write_word.valid & (sw_loc.row == ROW_W'(r));
       row_write[r] = '0;
       if (ROW_W'(r) == visit_row) begin
@@ -1262,8 +1338,8 @@ module txsched_bank
       end else if (claim_append[r]) begin
         row_write[r] = append_write;
       end else if (claim_op[r]) begin
-        row_write[r] = op_write_word;
-        op_slot = 1'b1;
+        row_write[r] = op_write_word[r];
+        op_slot[r] = 1'b1;
       end else if (claim_side[r]) begin
         row_write[r] = side_write_word;
         sw_slot = 1'b1;

@@ -3,7 +3,8 @@
 module txsched_grant
   import txsched_pkg::*;
 #(
-  parameter int BANKS = 8
+  parameter int BANKS = 8,
+  localparam int ROWS = 16 / BANKS
 ) (
   input  logic                    clk,
   input  logic                    core_rst_n,
@@ -36,7 +37,7 @@ module txsched_grant
   output logic [CONN_W-1:0]       hdu_conn,
   output logic [LEN_W-1:0]        hdu_length,
   output logic                    hdu_empty,
-  input  logic [BANKS-1:0]        hdu_stale,
+  input  logic [BANKS*ROWS-1:0]   hdu_stale,
   output logic [CONN_W-1:0]       head_conn,
   input  logic                    head_listed,
 
@@ -77,8 +78,8 @@ module txsched_grant
   logic                         dropped;
   logic [BANK_W-1:0]          head_bank;
 
-  logic [BANKS-1:0]           stale;
-  logic [BANK_W:0]            stale_sum;
+  logic [BANKS*ROWS-1:0]      stale;
+  logic [4:0]                 stale_sum;
   logic [31:0]                stale_count;
   logic                       reg_request;
   logic                       reg_legal;
@@ -211,9 +212,9 @@ module txsched_grant
 
   // Count stale updates
   always_comb begin
-    stale_sum = (BANK_W + 1)'(dropped);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      stale_sum = stale_sum + (BANK_W + 1)'(stale[bank]);
+    stale_sum = 5'(dropped);
+    for (int row = 0; row < BANKS * ROWS; row++) begin
+      stale_sum = stale_sum + 5'(stale[row]);
     end
   end
 
