@@ -314,7 +314,8 @@ bits    field         meaning
 ======= ============= ====================================================
 
 An update for a connection that is not listed is dropped and counted in
-``HEAD_STALE``.
+``HEAD_STALE``. After a core reset no connection is listed until its first
+doorbell.
 
 Normal operation
 ================
@@ -426,15 +427,16 @@ its limit (below).
 
 The last two orders arise only when a doorbell is delayed past the grant of
 its own packet, which needs the engine to have named the packet first. The
-block counts, per connection, whether the doorbell of every packet it knows
-has come in, and takes a doorbell that is owed as the late one. A connection
-that owes a doorbell stays listed after the engine reports its queue empty,
-until the doorbell arrives.
+block counts, per connection, the packets it knows whose doorbells have not
+come in, up to 14, and takes each late doorbell as the oldest one owed. A
+connection that owes a doorbell stays listed after the engine reports its
+queue empty, until the doorbell arrives.
 
 The balance has one limit. It is exact only while no doorbell has arrived
 ahead of the packets that the block knows. Once one has, and until the
 connection leaves its list, the block cannot tell a late doorbell from a new
-packet, and one extra grant of the connection is possible. The *txsched
+packet, and one extra grant of the connection is possible. The same holds
+after a connection has owed more than 14 doorbells at once. The *txsched
 specification* (section Doorbell and head-length orders) works through the
 cases.
 

@@ -185,7 +185,7 @@ column A     bits     field
 tokens       33:0     unsigned 16.18 bytes
 last         57:34    cycle of the last refresh
 burst code   61:58    from the last rate update
-spare        63:62    0
+balance      63:62    high half of the doorbell balance
 ============ ======== ===========================================
 
 ============ ================= ===========================================
@@ -197,7 +197,7 @@ state        40:38             length state, see below
 deficit      54:41             connection deficit in bytes, unsigned
 next         60:55 (61:55)     next connection in the bank list, 6 bits at 8 banks (7 at 4)
 spare        61 (none)         0
-balance      63:62             doorbell balance, see below
+balance      63:62             low half of the doorbell balance, see below
 ============ ================= ===========================================
 
 A pointer names one of the connections of one port in one bank, ``C[8:3]`` at
@@ -219,17 +219,18 @@ The doorbell balance compares the doorbells that the bank has taken for a
 listed connection with the packets it knows of (the head, or the held packet
 in state HELD).
 
-===== ========= ==================================================================
-code  balance   meaning
-===== ========= ==================================================================
-0     UNKNOWN   doorbells may be ahead of the packets known, no doorbell is owed
-1     EVEN      every known packet's doorbell is in, and no other
-2     OWED      an update named the head before its doorbell came in
-===== ========= ==================================================================
+The balance is 4 bits, column A bits 63:62 above column B bits 63:62.
 
-Code 3 is not used. An init update and a removal set EVEN, and an append
-keeps it, so a connection starts every time it is listed with its own doorbell
-counted.
+======== ========= ==================================================================
+code     balance   meaning
+======== ========= ==================================================================
+0        UNKNOWN   doorbells may be ahead of the packets known, no doorbell is owed
+1        EVEN      every known packet's doorbell is in, and no other
+n + 1    OWED n    updates named n packets (1 to 14) whose doorbells have not come in
+======== ========= ==================================================================
+
+An init update and a removal set EVEN, and an append keeps it, so a connection
+starts every time it is listed with its own doorbell counted.
 
 Doorbell and head-length rules
 ------------------------------
@@ -242,7 +243,7 @@ state of c                           doorbell
 ==================================== ====================================================
 not listed                           append c to its group's list in its bank, VALID, length L, deficit 0, set listed bit
 IDLE, appended word not yet written  VALID, length L, balance UNKNOWN
-OWED balance                         discard, the doorbell belongs to a packet already named, balance EVEN
+OWED balance                         discard, the doorbell belongs to the oldest packet named without one, OWED n becomes OWED n - 1 (EVEN from OWED 1)
 VALID                                discard, the update after the head's grant covers the new packet, balance EVEN becomes UNKNOWN
 PENDING                              HELD, length L
 HELD                                 discard, the held packet is the next head, balance EVEN becomes UNKNOWN
@@ -261,27 +262,34 @@ EMPTY                 VALID, length L               EMPTY
 not listed            dropped, ``HEAD_STALE`` + 1   dropped, ``HEAD_STALE`` + 1
 ===================== ============================= ==========================
 
-An update with a length in state PENDING turns an EVEN balance into OWED,
-because no doorbell beyond the granted packet has come in, so the named
-packet's doorbell is still to come. Every other update keeps the balance.
-An OWED balance stays OWED when a further update names a packet, so the later
-of two owed doorbells is not recognized.
+An update with a length in state PENDING adds one owed doorbell (EVEN becomes
+OWED 1, OWED n becomes OWED n + 1), because no doorbell beyond the known
+packets has come in, so the named packet's doorbell is still to come. An
+update that finds OWED 14 sets UNKNOWN instead. Every other update keeps the
+balance.
+
+Whether a connection is listed is taken from its listed bit as the update
+enters the block's head-length queue, because no reset writes the state in
+the connection word. After a core reset no connection is listed until its
+first doorbell.
 
 The VALID rows of the update table need a second update without a grant,
 which a correct engine never sends. They are defined so that the state stays
 consistent.
 
-The bank queues doorbell and head-length updates and applies them in arrival
-order per connection. When both arrive for one connection in the same cycle,
-the head-length update goes first. Every sequence that a correct engine can
-produce ends in the same state in either order, so the order is free at the
-ports.
+Each row of connection macros in a bank has a head-length queue, a doorbell
+queue and an update stage of its own. The stage applies each kind in arrival
+order and takes a head-length update before a doorbell. A doorbell that waits
+behind a later head-length update of its connection is handled as the same
+doorbell arriving after that update, which the host may always do, so the
+order of a doorbell and a head-length update is free at the ports.
 
 Init and rate updates
 ---------------------
 
 An init update writes all of column A (tokens equal to the burst, ``last``
-equal to ``now``, the burst code), the rate, state IDLE and deficit 0. A rate
+equal to ``now``, the burst code), the rate, state IDLE, deficit 0, balance
+EVEN and column B's spare bit. A rate
 update without init reads the connection, refreshes its tokens at the old
 rate, then writes tokens clipped to the new burst, ``last``, the new burst
 code and the new rate. Both run through the bank's side port, described under
@@ -368,8 +376,7 @@ and reaches the pins in the next cycle:
    (claimed at V6, on the pins at V7);
 3. link and word of an append that runs alone, which the bank registers from
    the arbiter a cycle before it claims;
-4. doorbell and head-length updates, from one queue in arrival order, with a
-   head-length update ahead of a doorbell of the same cycle;
+4. doorbell and head-length updates, from the row's update stage;
 5. side writes of the rate unit (rate, init, scrub).
 
 The arbiter grants an append write only into a row that neither claim 1 nor
@@ -504,9 +511,11 @@ these orders.
 
 D2 can also arrive after p2 itself was granted, when the update after p1
 named p2 first. The update found p1 PENDING with an EVEN balance, so it left
-p2 VALID with the balance OWED, and the grant of p2 keeps it. D2 is then
+p2 VALID with the balance OWED 1, and the grant of p2 keeps it. D2 is then
 discarded in PENDING or EMPTY and makes the balance EVEN, and the update after
-p2's grant decides the head alone. An EMPTY connection that owes a doorbell
+p2's grant decides the head alone. If that update names p3 before D2 arrives,
+the balance becomes OWED 2, and D2 and then D3 each take one off, so every
+late doorbell is recognized while no more than 14 are owed. An EMPTY connection that owes a doorbell
 rotates instead of being removed, so that the late doorbell cannot append it
 again. It is removed at the first visit after the doorbell.
 
@@ -540,14 +549,16 @@ kind    fields written
 ======= ==============================================================
 RATE    A.tokens, A.last, A.burst, B.rate
 SCRUB   A.tokens, A.last
-INIT    all of A, B.rate, B.state (IDLE), B.deficit (0)
+INIT    all of A, B.rate, B.state (IDLE), B.deficit (0), B.spare (0), balance (EVEN)
 ======= ==============================================================
 
 A side write is dirty when, after its side read, a visit read the connection
 at V2 or a write changed its tokens or time (a visit writeback or another side
 write). Links, appended words and state updates leave it clean, because they
-touch no field that the side write carries. A side write to a connection other
-than the bank's last side read counts as dirty. A dirty SCRUB is dropped. A
+touch no field that the side write carries. A bank takes no side read while a
+side write waits in it, so the last side read before a RATE or SCRUB write is
+that write's own. A side write to a connection other than the bank's last side
+read counts as dirty. A dirty SCRUB is dropped. A
 dirty RATE writes only ``B.rate`` and ``A.burst``, because the visit's tokens
 and time are newer than the rate unit's. A side write whose connection is at
 V5 is merged into that writeback in the same reduced form, and one whose
@@ -624,8 +635,9 @@ Held doorbells
 The HELD state in the connection word replaces a table of held doorbells. A
 doorbell is never refused for lack of space, and slow connections with queued
 packets take no shared resource. Doorbells leave the enqueue unit in order, so
-one that waits for a full bank update queue (6 entries, which drain into free
-row slots) holds back the doorbells behind it for that time. ``db_ready``
+one that waits for a full doorbell queue in a bank (4 entries in each row,
+which drain into free row slots) holds back the doorbells behind it for that
+time. ``db_ready``
 falls only while the core is in reset or clearing, in BIST mode, or while the
 doorbell pipeline is stalled in this way or by a full append queue.
 
@@ -643,12 +655,16 @@ before the reset.
 Skew into one bank
 ------------------
 
-If every eligible head of all four ports lies in one bank, that bank's column B
-takes a visit writeback every cycle and a head-length update with every grant,
-one write per cycle per row at 8 banks. Doorbell updates, appends and rate
-updates to that bank row then wait until the traffic spreads again, and their
-ports push back. Nothing is lost. This is a limit of the 8-bank setting and
-does not arise at 4 banks.
+If every eligible head of all four ports lies in one bank, each grant brings
+that bank a head-length update and, in steady traffic, a doorbell, both in the
+row of the granted connection. Each row applies its own updates on its own
+slots. At 4 banks a row serves one port, whose visits take one read and one
+write slot in four cycles, so a row has room for the two updates of its port's
+grant, and the bank keeps one grant per cycle. At 8 banks a row serves two
+ports and the visits take every other cycle, so the free slots take the
+head-length update of every grant first, and doorbells, appends and rate
+updates to that bank row wait until the traffic spreads again, and their ports
+push back. Nothing is lost.
 
 Clocks
 ======
@@ -685,9 +701,9 @@ enable comes from registers:
   enables are not registers, so those gates take a registered superset: the
   flag clear, the port's V5 or V7 writeback, a held append write and a ring
   write.
-* A bank's read gates open for the visit row in every cycle and for a row
-  that holds the next queued update or a pending side read. The exact side
-  read enable passes through the update queue's issue logic and comes too
+* A bank's read gates open for the visit row in every cycle, for a row whose
+  update queues hold an update, and for the row of a pending side read. The
+  exact read enables pass through the update stages' issue logic and come too
   late. A group macro's read gate opens in its port's V0 slot, for an append
   that may start, and for a ring read.
 * In BIST mode the gates take the collar's registered BIST enables.
