@@ -279,10 +279,13 @@ consistent.
 
 Each row of connection macros in a bank has a head-length queue, a doorbell
 queue and an update stage of its own. The stage applies each kind in arrival
-order and takes a head-length update before a doorbell. A doorbell that waits
-behind a later head-length update of its connection is handled as the same
-doorbell arriving after that update, which the host may always do, so the
-order of a doorbell and a head-length update is free at the ports.
+order and takes a head-length update before a doorbell of another connection.
+A head-length update waits for every doorbell of its connection that reached
+the block before it, first in the doorbell intake and then in the bank's
+queue, so the updates of one connection are applied in arrival order. When
+both arrive for one connection in the same cycle, either may go first. Every
+sequence that a correct engine can produce ends in the same state in either
+order, so the order is free at the ports.
 
 Init and rate updates
 ---------------------
@@ -661,8 +664,11 @@ row of the granted connection. Each row applies its own updates on its own
 slots. At 4 banks a row serves one port, whose visits take one read and one
 write slot in four cycles, so a row has room for the two updates of its port's
 grant, and the bank keeps one grant per cycle. At 8 banks a row serves two
-ports and the visits take every other cycle, so the free slots take the
-head-length update of every grant first, and doorbells, appends and rate
+ports and the visits take every other cycle, which leaves one free read slot
+for each grant of the row's ports. Head-length updates take those slots ahead
+of doorbells of other connections, but each waits for the older doorbells of
+its own connection, so when every grant also brings a doorbell, the bank
+gives at most about one grant every two cycles. Doorbells, appends and rate
 updates to that bank row wait until the traffic spreads again, and their ports
 push back. Nothing is lost.
 

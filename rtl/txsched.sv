@@ -103,6 +103,8 @@ module txsched
   logic [BANKS-1:0][ROWS-1:0]         hdu_stale;
   logic [CONN_W-1:0]                  head_conn;
   logic                               head_listed;
+  logic [HEAD_DEPTH:0][CONN_W-1:0]    queued_conn;
+  logic [HEAD_DEPTH:0]                queued_behind;
   logic                               wake_db_valid;
   logic [GROUP_W-1:0]                 wake_db_group;
   logic                               wake_hd_valid;
@@ -227,6 +229,8 @@ module txsched
     .init_hold     (init_hold),
     .head_conn     (head_conn),
     .head_listed   (head_listed),
+    .queued_conn   (queued_conn),
+    .queued_behind (queued_behind),
     .reg_sel       (sel_enq),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
@@ -301,6 +305,8 @@ module txsched
     .hdu_stale     (hdu_stale),
     .head_conn     (head_conn),
     .head_listed   (head_listed),
+    .queued_conn   (queued_conn),
+    .queued_behind (queued_behind),
     .wake_hd_valid (wake_hd_valid),
     .wake_hd_group (wake_hd_group),
     .reg_sel       (sel_grant),

@@ -370,6 +370,10 @@ module txsched_bank
   // update queues, one of each kind in every row, and one update stage per row
   update_t               hdu_queue [ROWS][QUEUE_DEPTH];
   update_t               dbu_queue [ROWS][QUEUE_DEPTH];
+  logic [COUNT_W-1:0]    hdu_waits [ROWS][QUEUE_DEPTH];
+  logic [COUNT_W-1:0]    incoming_waits [ROWS];
+  logic                  hdu_pop [ROWS];
+  logic                  dbu_pop [ROWS];
   logic [COUNT_W-1:0]    hdu_count [ROWS];
   logic [COUNT_W-1:0]    dbu_count [ROWS];
   logic                  hdu_push;
@@ -985,35 +989,62 @@ module txsched_bank
   assign incoming_hdu = '{hdu: 1'b1, loc: hdu_conn[CONN_W-1:BANK_W], length: hdu_length, empty: hdu_empty};
   assign incoming_dbu = '{hdu: 1'b0, loc: dbu_conn[CONN_W-1:BANK_W], length: dbu_length, empty: 1'b0};
 
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      hdu_pop[r] = op_capture[r] & op_reading_hdu[r];
+      dbu_pop[r] = op_capture[r] & ~op_reading_hdu[r];
+    end
+  end
+
+  // Count the older doorbells of its connection that a head-length update must wait for
+  // A head-length update passes doorbells of other connections only, so that
+  // a doorbell keeps its place before a later update of its own connection.
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      incoming_waits[r] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (COUNT_W'(i) < dbu_count[r] && dbu_queue[r][i].loc == incoming_hdu.loc) begin
+          incoming_waits[r] = COUNT_W'(i + 1);
+        end
+      end
+      if (dbu_pop[r] && incoming_waits[r] != '0) begin
+        incoming_waits[r] = incoming_waits[r] - COUNT_W'(1);
+      end
+    end
+  end
+
   // Queue each update in the row of its connection
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      logic hdu_pop;
-      logic dbu_pop;
       logic hdu_here;
       logic dbu_here;
-      hdu_pop = op_capture[r] & op_reading_hdu[r];
-      dbu_pop = op_capture[r] & ~op_reading_hdu[r];
       hdu_here = hdu_push & (incoming_hdu.loc.row == ROW_W'(r));
       dbu_here = dbu_push & (incoming_dbu.loc.row == ROW_W'(r));
       if (!core_rst_n) begin
         hdu_count[r] <= '0;
         dbu_count[r] <= '0;
       end else begin
-        hdu_count[r] <= hdu_count[r] - COUNT_W'(hdu_pop) + COUNT_W'(hdu_here);
-        dbu_count[r] <= dbu_count[r] - COUNT_W'(dbu_pop) + COUNT_W'(dbu_here);
+        hdu_count[r] <= hdu_count[r] - COUNT_W'(hdu_pop[r]) + COUNT_W'(hdu_here);
+        dbu_count[r] <= dbu_count[r] - COUNT_W'(dbu_pop[r]) + COUNT_W'(dbu_here);
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (hdu_pop && i < QUEUE_DEPTH - 1) begin
+        logic [COUNT_W-1:0] waits;
+        waits = (hdu_pop[r] && i < QUEUE_DEPTH - 1) ? hdu_waits[r][i+1] : hdu_waits[r][i];
+        if (dbu_pop[r] && waits != '0) begin
+          waits = waits - COUNT_W'(1);
+        end
+        hdu_waits[r][i] <= waits;
+        if (hdu_pop[r] && i < QUEUE_DEPTH - 1) begin
           hdu_queue[r][i] <= hdu_queue[r][i+1];
         end
-        if (hdu_here && COUNT_W'(i) == hdu_count[r] - COUNT_W'(hdu_pop)) begin
+        if (hdu_here && COUNT_W'(i) == hdu_count[r] - COUNT_W'(hdu_pop[r])) begin
           hdu_queue[r][i] <= incoming_hdu;
+          hdu_waits[r][i] <= incoming_waits[r];
         end
-        if (dbu_pop && i < QUEUE_DEPTH - 1) begin
+        if (dbu_pop[r] && i < QUEUE_DEPTH - 1) begin
           dbu_queue[r][i] <= dbu_queue[r][i+1];
         end
-        if (dbu_here && COUNT_W'(i) == dbu_count[r] - COUNT_W'(dbu_pop)) begin
+        if (dbu_here && COUNT_W'(i) == dbu_count[r] - COUNT_W'(dbu_pop[r])) begin
           dbu_queue[r][i] <= incoming_dbu;
         end
       end
@@ -1023,23 +1054,31 @@ module txsched_bank
   // ------------------------------------------------------------------
   // update stages
 
-  // Read the next update of each row, head-length updates before doorbells
-  // A doorbell that waits behind a head-length update of its connection acts
-  // as a doorbell that came later, which the rules allow in every order.
+  // Take the data of the update read last cycle when the stage is free
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      op_capture[r] = op_reading[r] & (~op_valid[r] | op_done[r]);
+    end
+  end
+
+  // Read the next update of each row, head-length updates first
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic hdu_next;
       logic dbu_next;
       loc_t hdu_loc;
       loc_t dbu_loc;
-      op_capture[r] = op_reading[r] & (~op_valid[r] | op_done[r]);
+      logic [COUNT_W-1:0] hdu_wait;
       if (op_reading[r] && op_reading_hdu[r]) begin
         hdu_next = hdu_count[r] >= COUNT_W'(2);
         hdu_loc = hdu_queue[r][1].loc;
+        hdu_wait = hdu_waits[r][1];
       end else begin
         hdu_next = hdu_count[r] != '0;
         hdu_loc = hdu_queue[r][0].loc;
+        hdu_wait = hdu_waits[r][0];
       end
+      hdu_next = hdu_next & ((hdu_wait == '0) | ((hdu_wait == COUNT_W'(1)) & dbu_pop[r]));
       if (op_reading[r] && !op_reading_hdu[r]) begin
         dbu_next = dbu_count[r] >= COUNT_W'(2);
         dbu_loc = dbu_queue[r][1].loc;

@@ -38,6 +38,8 @@ module txsched_enq
 
   input  logic [CONN_W-1:0]            head_conn,
   output logic                         head_listed,
+  input  logic [HEAD_DEPTH:0][CONN_W-1:0] queued_conn,
+  output logic [HEAD_DEPTH:0]          queued_behind,
 
   input  logic                         reg_sel,
   input  logic                         reg_valid,
@@ -413,6 +415,17 @@ module txsched_enq
 
   // Look up the listed bit of an arriving head-length update
   assign head_listed = listed[head_conn];
+
+  // Find doorbells past the pin register for the connections of queued head-length updates
+  always_comb begin
+    for (int i = 0; i <= HEAD_DEPTH; i++) begin
+      queued_behind[i] = (intake_valid & (intake_conn == queued_conn[i]))
+                       | (sorted_valid & (sorted_conn == queued_conn[i]));
+      for (int k = 0; k < SKID; k++) begin
+        queued_behind[i] = queued_behind[i] | (skid_valid[k] & (skid_conn[k] == queued_conn[i]));
+      end
+    end
+  end
 
   // Answer register reads
   assign reg_request = reg_valid & reg_sel & ~reg_done;
