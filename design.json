@@ -61,17 +61,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bist",
-      "+test=reset",
+      "+test=bist +also=bist_held",
+      "+test=reset +also=head_stale",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=rate",
-      "+test=order",
+      "+test=rate +also=rate_refresh",
+      "+test=order +also=owed_doorbells",
       "+test=lists",
       "+test=latency",
       "+test=drr",
-      "+test=skew",
-      "+test=ring"
+      "+test=skew +also=skew_rows",
+      "+test=ring +also=init_word"
     ]
   },
   "spec": "doc/plan.rst",

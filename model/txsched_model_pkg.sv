@@ -21,6 +21,11 @@ package txsched_model_pkg;
   localparam int STATE_EMPTY = 3;
   localparam int STATE_HELD = 4;
 
+  // doorbell balance, OWED n coded as n + 1
+  localparam int BALANCE_UNKNOWN = 0;
+  localparam int BALANCE_EVEN = 1;
+  localparam int BALANCE_OWED_MAX = 15;
+
   typedef struct packed {
     logic valid;
     logic [1:0] port;
@@ -90,6 +95,7 @@ package txsched_model_pkg;
     int state[CONNS];
     int deficit[CONNS];
     int next[CONNS];
+    int balance[CONNS];
     bit listed[CONNS];
 
     // group state
@@ -139,6 +145,7 @@ package txsched_model_pkg;
         state[c] = STATE_IDLE;
         deficit[c] = 0;
         next[c] = c;
+        balance[c] = BALANCE_EVEN;
         listed[c] = 0;
         granted_bytes[c] = 0;
         granted_packets[c] = 0;
@@ -245,9 +252,12 @@ package txsched_model_pkg;
         return;
       end
 
-      // append or apply to the listed connection
+      // append, take an owed doorbell, or apply to the listed connection
       if (!listed[conn]) begin
         append(conn, group, packet_length);
+      end else if (balance[conn] > BALANCE_EVEN
+                   && (state[conn] == STATE_VALID || state[conn] == STATE_PENDING || state[conn] == STATE_EMPTY)) begin
+        balance[conn]--;
       end else begin
         case (state[conn])
           STATE_PENDING: begin
@@ -257,8 +267,11 @@ package txsched_model_pkg;
           STATE_EMPTY: begin
             state[conn] = STATE_VALID;
             length[conn] = packet_length;
+            balance[conn] = BALANCE_EVEN;
           end
-          STATE_VALID, STATE_HELD: ;
+          STATE_VALID, STATE_HELD: begin
+            if (balance[conn] == BALANCE_EVEN) balance[conn] = BALANCE_UNKNOWN;
+          end
           default: protocol_errors++;
         endcase
       end
@@ -290,6 +303,7 @@ package txsched_model_pkg;
         bucket[conn] = init_bucket(rate, code, cycle_t'(now));
         deficit[conn] = 0;
         state[conn] = STATE_IDLE;
+        balance[conn] = BALANCE_EVEN;
       end else begin
         bucket[conn] = rate_update(bucket[conn], rate, code, cycle_t'(now));
       end
@@ -315,7 +329,11 @@ package txsched_model_pkg;
       end
 
       // apply by state
+      // An update that names a packet after a grant adds the doorbell of that packet to those owed.
       if (!empty) begin
+        if (state[conn] == STATE_PENDING && balance[conn] != BALANCE_UNKNOWN) begin
+          balance[conn] = (balance[conn] == BALANCE_OWED_MAX) ? BALANCE_UNKNOWN : balance[conn] + 1;
+        end
         state[conn] = STATE_VALID;
         length[conn] = packet_length;
       end else begin
@@ -381,6 +399,7 @@ package txsched_model_pkg;
         head[group][b] = next[conn];
       end
       state[conn] = STATE_IDLE;
+      balance[conn] = BALANCE_EVEN;
       listed[conn] = 0;
       if (count[group] > 0) begin
         count[group]--;
@@ -429,7 +448,7 @@ package txsched_model_pkg;
                 any_eligible = 1;
               end
             end
-            STATE_EMPTY: head_class[b] = HEAD_EMPTY;
+            STATE_EMPTY: head_class[b] = (balance[conn] > BALANCE_EVEN) ? HEAD_WAITING : HEAD_EMPTY;
             default: head_class[b] = HEAD_WAITING;
           endcase
         end
@@ -541,6 +560,7 @@ package txsched_model_pkg;
       word[33:0] = bucket[conn].tokens;
       word[57:34] = bucket[conn].last;
       word[61:58] = bucket[conn].code;
+      word[63:62] = 2'(balance[conn] >> 2);
       return word;
     endfunction
 
@@ -556,6 +576,7 @@ package txsched_model_pkg;
       word[40:38] = 3'(state[conn]);
       word[54:41] = 14'(deficit[conn]);
       word[61:55] = 7'(pointer);
+      word[63:62] = 2'(balance[conn]);
       return word;
     endfunction
 

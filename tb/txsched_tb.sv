@@ -224,6 +224,7 @@ module txsched_tb;
     int     group;
     int     serial;
     bit     named;
+    int     length;
   } head_entry_t;
 
   typedef struct packed {
@@ -240,6 +241,7 @@ module txsched_tb;
   bit              head_busy;
   head_entry_t     head_current;
   longint          rate_accept_cycle;
+  longint          conn_rate_accept [CONNS];
   longint          head_accept_cycle;
 
   // reset tracking
@@ -311,6 +313,7 @@ module txsched_tb;
       conn_bytes[c] = 0;
       conn_grants[c] = 0;
       conn_last_grant[c] = -1;
+      conn_rate_accept[c] = -1;
       pace_tracked[c] = 1'b0;
       pace_first[c] = -1;
       pace_last[c] = -1;
@@ -511,6 +514,7 @@ module txsched_tb;
     entry.group = conn_group[c];
     entry.serial = 0;
     entry.named = 1'b0;
+    entry.length = 0;
     head_fifo.push_back(entry);
   endfunction
 
@@ -753,6 +757,7 @@ module txsched_tb;
       entry = rate_fifo.pop_front();
       rate_busy = 1'b0;
       rate_accept_cycle = cycle;
+      conn_rate_accept[entry.conn] = cycle;
       if (cycle - cc_wait_start > cc_wait_longest) cc_wait_longest = cycle - cc_wait_start;
       if (entry.refuse) begin
         cc_refused_expected++;
@@ -779,7 +784,9 @@ module txsched_tb;
         head_busy = 1'b1;
         c = head_current.conn;
         head_current.named = 1'b0;
-        if (head_current.stale || queue_count(c) == 0) begin
+        if (head_current.stale) begin
+          head_data = head_word(c, head_current.group, head_current.length, head_current.length == 0);
+        end else if (queue_count(c) == 0) begin
           head_data = head_word(c, head_current.group, 0, 1'b1);
         end else begin
           slot = serial_head[c] % QUEUE_DEPTH;
@@ -1405,17 +1412,19 @@ module txsched_tb;
 
   localparam int RATE_MAX = 24'hFF_FFFF;
 
-  // BIST start pulse, driven at the falling edge like every other input
+  // BIST start pulse and level, driven at the falling edge like every other input
   bit bist_start_request;
+  bit bist_start_level;
   longint bist_start_cycle;
 
   initial begin
     bist_start_request = 1'b0;
+    bist_start_level = 1'b0;
     bist_start_cycle = 0;
   end
 
   always @(negedge clk) begin
-    bist_start = bist_start_request;
+    bist_start = bist_start_request | bist_start_level;
     if (bist_start_request) bist_start_cycle = cycle;
     bist_start_request = 1'b0;
   end
@@ -2540,6 +2549,7 @@ module txsched_tb;
     stale.group = conn_group[spare[1]];
     stale.serial = 0;
     stale.named = 1'b0;
+    stale.length = 0;
     head_fifo.push_back(stale);
     token_unknown(spare[0], cycle);
     skip_init[spare[0]] = 1'b1;
@@ -3253,6 +3263,635 @@ module txsched_tb;
     check_counters();
   endtask
 
+  // Power up for a step, or reset into its mode when a test ran before it in the same run.
+  task automatic step_power_up(input bit bist);
+    if (!checks_armed) begin
+      power_up(bist);
+    end else begin
+      enter_mode(bist);
+      if (!bist) wait_clear_end();
+      wait_ring_cycles(4);
+    end
+    forget_conns();
+  endtask
+
+  // doorbells owed for several packets
+
+  localparam int OWED_CONN = 336;
+  localparam int OWED_BATCHES = 8;
+  localparam int OWED_PACKETS_MAX = 6;
+
+  // Run one batch through the reference model in zero time, with the engine answering each grant
+  // after the RTL run's delays and each late doorbell following its own packet's grant as in the
+  // RTL run. Return the model's grants of the connection.
+  function automatic int model_owed_grants(input int lengths [$], input int doorbell_delays [$],
+                                           input int head_delays [$]);
+    txsched_model_pkg::txsched_model model;
+    txsched_model_pkg::grant_t grant;
+    int     group;
+    int     granted;
+    int     rung;
+    longint head_due;
+    longint doorbell_due [OWED_PACKETS_MAX];
+    group = group_number(0, 49);
+    model = new(banks);
+    model.write_group_quantum(group, 255);
+    model.add_credit(0, 1024);
+    model.rate_update_word(rate_word(OWED_CONN, group, RATE_MAX, 15, 1'b1));
+    model.doorbell(doorbell_word(OWED_CONN, group, lengths[0]));
+    for (int k = 0; k < OWED_PACKETS_MAX; k++) doorbell_due[k] = -1;
+    granted = 0;
+    rung = 1;
+    head_due = -1;
+    while (model.now < 4000 && (model.listed[OWED_CONN] || head_due >= 0 || rung < lengths.size())) begin
+      // engine answers, naming the next packet while one is left
+      if (head_due >= 0 && model.now >= head_due) begin
+        if (granted < lengths.size()) model.head_update(head_word(OWED_CONN, group, lengths[granted], 1'b0));
+        else model.head_update(head_word(OWED_CONN, group, 0, 1'b1));
+        model.add_credit(0, 1);
+        head_due = -1;
+      end
+
+      // late doorbells
+      for (int k = 1; k < lengths.size(); k++) begin
+        if (doorbell_due[k] >= 0 && model.now >= doorbell_due[k]) begin
+          model.doorbell(doorbell_word(OWED_CONN, group, lengths[k]));
+          doorbell_due[k] = -1;
+          rung++;
+        end
+      end
+
+      grant = model.step();
+      if (grant.valid && int'(grant.conn) == OWED_CONN) begin
+        if (granted > 0 && granted < lengths.size()) doorbell_due[granted] = model.now + doorbell_delays[granted];
+        granted++;
+        head_due = model.now + head_delays[granted - 1];
+      end
+    end
+    if (model.listed[OWED_CONN]) granted = -1;
+    return granted;
+  endfunction
+
+  // The host rings only for the first packet of a batch, and each later doorbell comes 2 to 12
+  // cycles after its own packet's grant, so the connection owes several at once. Every packet must
+  // be granted exactly once, on the RTL and on the reference model.
+  task automatic test_owed_doorbells();
+    int     c;
+    int     group;
+    int     count;
+    int     released;
+    int     serial;
+    int     lengths [$];
+    int     doorbell_delays [$];
+    int     head_delays [$];
+    int     model_grants;
+    longint grants;
+    longint seen;
+    longint start;
+    longint total;
+    step_power_up(1'b0);
+    phantom_allowed = 1'b0;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 6;
+    c = OWED_CONN;
+    group = group_number(0, 49);
+    add_conn(c, group, RATE_MAX, 15, 64, 1500);
+    fork
+      settle_rates();
+      expect_write(REG_GROUP_QUANTUM + 24'(group), 255, "GROUP_QUANTUM");
+    join
+    total = 0;
+
+    for (int batch = 0; batch < OWED_BATCHES; batch++) begin
+      count = (batch < 5) ? batch + 2 : $urandom_range(OWED_PACKETS_MAX, 2);
+      lengths.delete();
+      doorbell_delays.delete();
+      head_delays.delete();
+      for (int k = 0; k < count; k++) begin
+        lengths.push_back($urandom_range(1500, 64));
+        doorbell_delays.push_back($urandom_range(12, 2));
+        head_delays.push_back($urandom_range(4, 1));
+      end
+
+      // first packet rung at once, the others visible to the engine only
+      grants = conn_grants[c];
+      head_delay_fixed[c] = head_delays[0];
+      new_packet(c, lengths[0], cycle);
+      while (queue_count(c) == 0) @(posedge clk);
+      for (int k = 1; k < count; k++) early_packet(c, lengths[k], cycle + 1000000);
+
+      // release each doorbell a few cycles after the grant of its own packet
+      released = 0;
+      seen = conn_grants[c];
+      start = cycle;
+      while (released < count - 1 && cycle < start + 400 * count) begin
+        @(posedge clk);
+        if (conn_grants[c] != seen) begin
+          seen = conn_grants[c];
+          serial = serial_head[c] - 1;
+          if (seen - grants < count) head_delay_fixed[c] = head_delays[seen - grants];
+          for (int i = 0; i < doorbell_fifo.size(); i++) begin
+            if (doorbell_fifo[i].conn == c && doorbell_fifo[i].early && doorbell_fifo[i].serial == serial) begin
+              doorbell_fifo[i].not_before = cycle + doorbell_delays[seen - grants - 1];
+              released++;
+            end
+          end
+        end
+      end
+      if (released < count - 1) begin
+        fail($sformatf("owed doorbells: batch %0d released %0d of %0d late doorbells", batch, released, count - 1));
+        for (int i = 0; i < doorbell_fifo.size(); i++) begin
+          if (doorbell_fifo[i].conn == c) doorbell_fifo[i].not_before = cycle;
+        end
+      end
+
+      // let an extra grant show
+      wait_quiet(c, 600);
+      wait_cycles(300);
+      head_delay_fixed[c] = -1;
+      total += count;
+      $display("owed doorbells: batch %0d of %0d packets, %0d grants", batch, count, conn_grants[c] - grants);
+      if (conn_grants[c] - grants != count) begin
+        fail($sformatf("owed doorbells: connection %0d granted %0d times for a batch of %0d packets", c,
+                       conn_grants[c] - grants, count));
+      end
+
+      // the same batch on the reference model
+      model_grants = model_owed_grants(lengths, doorbell_delays, head_delays);
+      if (model_grants != count) begin
+        fail($sformatf("owed doorbells: the model grants %0d times for a batch of %0d packets", model_grants, count));
+      end
+    end
+    $display("owed doorbells: %0d packets in %0d batches, %0d grants", total, OWED_BATCHES, conn_grants[c]);
+    check_counters();
+  endtask
+
+  // bist_start held through a core reset
+
+  localparam int BIST_QUIET_CYCLES = BIST_ACCESS_CYCLES + 600;
+
+  // With bist_start high through a core reset into BIST mode, no session may start until the pin
+  // has been low for a cycle and rises. The rise must then run a full clean session.
+  task automatic bist_held_case(input string name);
+    longint start;
+    longint rise;
+    logic [1:0] kind;
+    logic [31:0] data;
+    while (!rst_n) @(posedge clk);
+    start = cycle;
+    while (bist_done !== 1'b1 && cycle < start + BIST_QUIET_CYCLES) @(posedge clk);
+    if (bist_done === 1'b1) begin
+      fail($sformatf("bist start %s: a session ran from the held level, bist_done %0d cycles after the release",
+                     name, cycle - reset_release_cycle));
+    end else begin
+      $display("bist start %s: no session in %0d cycles after the release", name, cycle - reset_release_cycle);
+    end
+    ring_read(REG_BIST_DONE, kind, data);
+    if (kind != KIND_OK || data !== 32'h0) begin
+      fail($sformatf("bist start %s: BIST_DONE reads %h (kind %0d) before any rise", name, data, kind));
+    end
+
+    // A real rise starts a session, which first clears bist_done.
+    bist_start_level = 1'b0;
+    wait_cycles(2);
+    bist_start_level = 1'b1;
+    @(negedge clk);
+    rise = cycle;
+    while (bist_done !== 1'b0 && cycle < rise + 8) @(posedge clk);
+    if (bist_done !== 1'b0) fail($sformatf("bist start %s: bist_done still high after a rise of bist_start", name));
+    while (bist_done !== 1'b1 && cycle < rise + 20000) @(posedge clk);
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("bist start %s: no session finished after a rise of bist_start", name));
+      return;
+    end
+    $display("bist start %s: session after the rise took %0d cycles", name, cycle - rise);
+    if (cycle - rise < BIST_ACCESS_CYCLES) fail($sformatf("bist start %s: session shorter than its access cycles", name));
+    if (bist_fail !== 1'b0) fail($sformatf("bist start %s: bist_fail set in a clean session", name));
+    expect_read(REG_BIST_DONE, 32'h1, "BIST_DONE");
+    expect_read(REG_BIST_FAIL_LO, 32'h0, "BIST_FAIL_LO");
+    expect_read(REG_BIST_FAIL_HI, 32'h0, "BIST_FAIL_HI");
+  endtask
+
+  task automatic test_bist_held();
+    step_power_up(1'b1);
+    wait_cycles(50);
+
+    // raised while rst_n is low
+    request_reset(RESET_CYCLES);
+    wait_cycles(10);
+    bist_start_level = 1'b1;
+    bist_held_case("raised in reset");
+
+    // high since the last session, through a longer reset
+    request_reset(RESET_CYCLES + 16);
+    bist_held_case("held from a finished session");
+
+    // high since functional mode, entering BIST through the reset
+    enter_mode(1'b0);
+    wait_clear_end();
+    wait_cycles(200);
+    request_reset(RESET_CYCLES + 52);
+    @(posedge clk);
+    bist_mode = 1'b1;
+    bist_held_case("held from functional mode");
+    bist_start_level = 1'b0;
+    wait_cycles(10);
+  endtask
+
+  // head-length updates for connections that are not listed
+
+  localparam int STALE_UPDATES = 40;
+
+  function automatic int stale_conn(input int index);
+    return conn_number(index % PORTS, index % 8, 10 + index / 8);
+  endfunction
+
+  // Send one head-length update to each of the stale connections, half with a length and half
+  // empty, and check that HEAD_STALE counts every one.
+  task automatic send_stale_updates(input string name);
+    head_entry_t entry;
+    longint start;
+    logic [1:0] kind;
+    logic [31:0] data;
+    head_stale_expected = 0;
+    for (int i = 0; i < STALE_UPDATES; i++) begin
+      entry.conn = stale_conn(i);
+      entry.due = cycle + i / 4;
+      entry.stale = 1'b1;
+      entry.group = group_number(conn_port(entry.conn), 10 + i % 8);
+      entry.serial = 0;
+      entry.named = 1'b0;
+      entry.length = (i % 2 == 0) ? 64 + 37 * i : 0;
+      head_fifo.push_back(entry);
+    end
+    start = cycle;
+    while ((head_fifo.size() > 0 || head_busy) && cycle < start + 2000) @(posedge clk);
+    if (head_fifo.size() > 0 || head_busy) fail($sformatf("head stale %s: updates not taken", name));
+    wait_cycles(40);
+    ring_read(REG_HEAD_STALE, kind, data);
+    $display("head stale %s: HEAD_STALE reads %0d after %0d updates for unlisted connections", name, data,
+             head_stale_expected);
+    if (kind != KIND_OK || data !== 32'(head_stale_expected) || head_stale_expected != STALE_UPDATES) begin
+      fail($sformatf("head stale %s: HEAD_STALE reads %0d (kind %0d), %0d updates for unlisted connections sent",
+                     name, data, kind, head_stale_expected));
+    end
+  endtask
+
+  task automatic test_head_stale();
+    int c;
+    step_power_up(1'b0);
+    send_stale_updates("after the first reset");
+
+    // A BIST session leaves test patterns in every connection word, as an unknown power-up would.
+    enter_mode(1'b1);
+    bist_session("patterns for stale updates", 32'h0, 32'h0);
+    enter_mode(1'b0);
+    wait_clear_end();
+    wait_ring_cycles(4);
+    send_stale_updates("after BIST");
+
+    // list the connections in traffic, then reset without init updates
+    for (int p = 0; p < PORTS; p++) set_credits(p, 4);
+    credit_return_delay = 30;
+    for (int i = 0; i < STALE_UPDATES; i++) begin
+      c = stale_conn(i);
+      add_conn(c, group_number(conn_port(c), 10 + i % 8), (i % 3 == 0) ? (1 << 16) : RATE_MAX, 3, 64, 512);
+    end
+    fork
+      settle_rates();
+      for (int i = 0; i < 8; i++) begin
+        for (int p = 0; p < PORTS; p++) expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 10 + i)), 16, "GROUP_QUANTUM");
+      end
+    join
+    for (int i = 0; i < STALE_UPDATES; i++) backlog(stale_conn(i), 4);
+    wait_cycles(1500);
+    $display("head stale: %0d grants before the reset", total_grants);
+    request_reset(RESET_CYCLES);
+    for (int i = 0; i < STALE_UPDATES; i++) begin
+      c = stale_conn(i);
+      backlogged[c] = 1'b0;
+      serial_tail[c] = serial_head[c];
+      conn_used[c] = 1'b0;
+    end
+    while (!rst_n) @(posedge clk);
+    wait_clear_end();
+    wait_ring_cycles(4);
+    send_stale_updates("after a reset in traffic");
+    check_counters();
+  endtask
+
+  // one grant per cycle with the backlog in one bank
+
+  localparam int ROWS_CONNS = 12;
+  localparam int ROWS_WARM_UP = 1500;
+  localparam int ROWS_WINDOW = 4000;
+  localparam real ROWS_GRANTS_MIN = 0.95;
+
+  // Keep 12 connections of each port backlogged in bank 0, in three groups at quantum 40, with
+  // packets of 64 to 256 bytes and head-length updates 1 to 4 cycles after each grant. Every row
+  // of the bank then takes the updates of its own port, and the block must still grant in nearly
+  // every cycle.
+  task automatic test_skew_rows();
+    int     c;
+    longint start;
+    longint grants;
+    longint cycles;
+    step_power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 64);
+    credit_return_delay = 12;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < ROWS_CONNS; index++) begin
+        c = conn_number(p, 0, 20 + index);
+        add_conn(c, group_number(p, 20 + index % 3), RATE_MAX, 15, 64, 256);
+      end
+    end
+    fork
+      settle_rates();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int g = 0; g < 3; g++) expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 20 + g)), 40, "GROUP_QUANTUM");
+      end
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < ROWS_CONNS; index++) backlog(conn_number(p, 0, 20 + index), 4);
+    end
+    wait_cycles(ROWS_WARM_UP);
+
+    // measure
+    db_ready_low = 0;
+    head_ready_low = 0;
+    start = cycle;
+    grants = total_grants;
+    wait_cycles(ROWS_WINDOW);
+    grants = total_grants - grants;
+    cycles = cycle - start;
+    $display("bank rows: %0d grants in %0d cycles with all traffic in bank 0, db_ready low %0d cycles, head_ready low %0d cycles",
+             grants, cycles, db_ready_low, head_ready_low);
+    $display("FIGURE skew_rows_grants_per_cycle %s", ratio_text(grants, cycles));
+    if (real'(grants) < ROWS_GRANTS_MIN * real'(cycles)) begin
+      fail($sformatf("bank rows: %s grants per cycle with every backlogged connection in bank 0, below %0.2f",
+                     ratio_text(grants, cycles), ROWS_GRANTS_MIN));
+    end
+
+    // stop the backlog and drain
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < ROWS_CONNS; index++) backlogged[conn_number(p, 0, 20 + index)] = 1'b0;
+    end
+    drain(20000);
+    check_counters();
+  endtask
+
+  // rate updates of idle connections while their bank row is busy
+
+  localparam int REFRESH_PACKET = 16000;
+  localparam int REFRESH_LEFT = 16384 - REFRESH_PACKET;
+  localparam int REFRESH_RAISED = 24;
+  localparam int REFRESH_LOWERED = 12;
+  localparam int REFRESH_HOLDERS = 16;
+  localparam int REFRESH_JOINERS = 8;
+  localparam int REFRESH_HOLD = 300;
+  localparam int REFRESH_LOW_RATE = 1 << 10;
+  localparam int REFRESH_IDLE = 400;
+  localparam int REFRESH_GRANT_MAX = 800;
+  localparam int REFRESH_LEAD = 2;
+
+  // The raised, lowered and holding connections all lie in row 1 (port 1) of bank 2.
+  function automatic int raised_conn(input int index);
+    return conn_number(1, 2, 8 + index);
+  endfunction
+
+  function automatic int lowered_conn(input int index);
+    return conn_number(1, 6, 8 + index);
+  endfunction
+
+  function automatic int holder_conn(input int index);
+    return conn_number(1, 2, 48 + index);
+  endfunction
+
+  function automatic int joiner_conn(input int index);
+    return conn_number(1, 6, 48 + index);
+  endfunction
+
+  // Ring once for every holder and wait until all of them wait for their late updates.
+  task automatic wait_holders(output bit ready);
+    longint start;
+    int c;
+    for (int i = 0; i < REFRESH_HOLDERS; i++) wait_quiet(holder_conn(i), 2 * REFRESH_HOLD);
+    for (int i = 0; i < REFRESH_JOINERS; i++) wait_quiet(joiner_conn(i), 2 * REFRESH_HOLD);
+    for (int i = 0; i < REFRESH_HOLDERS; i++) new_packet(holder_conn(i), 64, cycle);
+    start = cycle;
+    ready = 1'b0;
+    while (!ready && cycle < start + REFRESH_HOLD) begin
+      @(posedge clk);
+      ready = 1'b1;
+      for (int i = 0; i < REFRESH_HOLDERS; i++) begin
+        c = holder_conn(i);
+        ready &= outstanding[c] && queue_count(c) == 0 && doorbells_queued[c] == 0;
+      end
+      for (int i = 0; i < head_fifo.size(); i++) begin
+        if (head_fifo[i].due < cycle + 40) ready = 1'b0;
+      end
+    end
+  endtask
+
+  // Accept a rate update of c with a ring read of another connection of the bank close behind, and
+  // fill the row's write slots with the holders' updates and the joiners' appends, so that the side
+  // write of c waits while the rate unit goes on to the read and to a third connection's update.
+  task automatic refresh_update(input int c, input int rate, input int other, input int third,
+                                output longint accepted, output bit armed);
+    logic [1:0] kind;
+    logic [31:0] data;
+    longint start;
+    wait_holders(armed);
+    fork
+      ring_read(REG_CONN_WORD + 24'(4 * other + 2), kind, data);
+      begin
+        // The read takes about 25 cycles to reach the rate unit, and must arrive during the refresh of c.
+        wait_cycles($urandom_range(16, 9));
+        send_rate(c, rate, 3, 1'b0, cycle);
+        for (int i = 0; i < REFRESH_HOLDERS; i++) begin
+          new_packet(holder_conn(i), 64, cycle + 6);
+          if (i < REFRESH_JOINERS) new_packet(joiner_conn(i), 64, cycle + 6);
+        end
+      end
+    join
+    send_rate(third, $urandom_range(RATE_MAX, 1 << 20), 3, 1'b0, cycle);
+    start = cycle;
+    while ((rate_fifo.size() > 0 || rate_busy) && cycle < start + 2000) @(posedge clk);
+    accepted = conn_rate_accept[c];
+  endtask
+
+  // An idle connection at rate 0 with 384 bytes left takes the largest rate and a 16000-byte
+  // packet, which may not be evaluated before the new rate has refilled it from 2 cycles before the
+  // update was accepted. An idle connection whose bucket filled at the largest rate takes 1/256
+  // byte per cycle and must still send the same packet at once.
+  task automatic test_rate_refresh();
+    int     other;
+    int     third;
+    int     c;
+    int     early;
+    int     late;
+    longint grants;
+    longint accepted;
+    longint when;
+    longint earliest;
+    longint start;
+    bit     armed;
+    int     armed_trials;
+    step_power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 32);
+    credit_return_delay = 8;
+    other = conn_number(3, 2, 7);
+    third = conn_number(2, 2, 7);
+    add_conn(other, group_number(3, 62), RATE_MAX, 3, 64, 64);
+    add_conn(third, group_number(2, 62), RATE_MAX, 3, 64, 64);
+    for (int i = 0; i < REFRESH_RAISED; i++) add_conn(raised_conn(i), group_number(1, 40 + i % 4), 0, 3, 64, 64);
+    for (int i = 0; i < REFRESH_LOWERED; i++) add_conn(lowered_conn(i), group_number(1, 44 + i % 4), RATE_MAX, 3, 64, 64);
+    for (int i = 0; i < REFRESH_HOLDERS; i++) begin
+      add_conn(holder_conn(i), group_number(1, 48 + i % 4), RATE_MAX, 15, 64, 64);
+      head_delay_fixed[holder_conn(i)] = REFRESH_HOLD;
+    end
+    for (int i = 0; i < REFRESH_JOINERS; i++) add_conn(joiner_conn(i), group_number(1, 48 + i % 4), RATE_MAX, 15, 64, 64);
+    fork
+      settle_rates();
+      for (int g = 40; g < 52; g++) expect_write(REG_GROUP_QUANTUM + 24'(group_number(1, g)), 255, "GROUP_QUANTUM");
+    join
+
+    // leave 384 bytes in every bucket
+    for (int i = 0; i < REFRESH_RAISED; i++) new_packet(raised_conn(i), REFRESH_PACKET, cycle);
+    for (int i = 0; i < REFRESH_LOWERED; i++) new_packet(lowered_conn(i), REFRESH_PACKET, cycle);
+    for (int i = 0; i < REFRESH_RAISED; i++) wait_quiet(raised_conn(i), 2000);
+    for (int i = 0; i < REFRESH_LOWERED; i++) wait_quiet(lowered_conn(i), 2000);
+    $display("rate refresh: %0d buckets left at %0d bytes by cycle %0d", REFRESH_RAISED + REFRESH_LOWERED,
+             REFRESH_LEFT, cycle);
+
+    wait_cycles(REFRESH_IDLE);
+
+    // raise the rate of each idle connection at 0
+    armed_trials = 0;
+    early = 0;
+    for (int i = 0; i < REFRESH_RAISED; i++) begin
+      c = raised_conn(i);
+      refresh_update(c, RATE_MAX, other, third, accepted, armed);
+      armed_trials += armed;
+      new_packet(c, REFRESH_PACKET, accepted + 30);
+      wait_grant(c, REFRESH_GRANT_MAX, when);
+      earliest = accepted - REFRESH_LEAD
+               + longint'(((longint'(REFRESH_PACKET - REFRESH_LEFT) << FRACTION) + RATE_MAX - 1) / RATE_MAX);
+      if (when >= 0 && when - EVALUATION_LEAD < earliest) begin
+        early++;
+        fail($sformatf("rate refresh: connection %0d granted %0d bytes %0d cycles after its rate update, its tokens cover them from %0d cycles",
+                       c, REFRESH_PACKET, when - accepted, earliest + EVALUATION_LEAD - accepted));
+      end
+    end
+    $display("rate refresh: %0d of %0d raised connections granted before their tokens allowed", early,
+             REFRESH_RAISED);
+
+    // lower the rate of each idle connection whose bucket has filled
+    late = 0;
+    for (int i = 0; i < REFRESH_LOWERED; i++) begin
+      c = lowered_conn(i);
+      grants = conn_grants[c];
+      refresh_update(c, REFRESH_LOW_RATE, other, third, accepted, armed);
+      armed_trials += armed;
+      new_packet(c, REFRESH_PACKET, accepted + 30);
+      start = cycle;
+      while (conn_grants[c] == grants && cycle < start + REFRESH_GRANT_MAX) @(posedge clk);
+      if (conn_grants[c] == grants) begin
+        late++;
+        fail($sformatf("rate refresh: connection %0d not granted %0d bytes within %0d cycles of a rate update that kept a full bucket",
+                       c, REFRESH_PACKET, REFRESH_GRANT_MAX));
+        send_rate(c, RATE_MAX, 3, 1'b0, cycle);
+      end
+    end
+    $display("rate refresh: %0d of %0d lowered connections lost their bucket", late, REFRESH_LOWERED);
+
+    // the busy row must have stood in most trials
+    $display("rate refresh: every holder waited for its update in %0d of %0d trials", armed_trials,
+             REFRESH_RAISED + REFRESH_LOWERED);
+    if (4 * armed_trials < 3 * (REFRESH_RAISED + REFRESH_LOWERED)) begin
+      fail($sformatf("rate refresh: the holders kept the row busy in only %0d of %0d trials", armed_trials,
+                     REFRESH_RAISED + REFRESH_LOWERED));
+    end
+
+    for (int i = 0; i < REFRESH_HOLDERS; i++) head_delay_fixed[holder_conn(i)] = -1;
+    drain(20000);
+    check_counters();
+  endtask
+
+  // connection words after an init update
+
+  localparam int INIT_WORDS = 48;
+
+  function automatic int init_word_conn(input int index);
+    return conn_number(index % PORTS, index % 8, 20 + index / 8);
+  endfunction
+
+  // Check every field that an init update defines in all four words, starting from BIST patterns so
+  // that no field passes by keeping a power-up zero. At 4 banks column B has no spare bit and the
+  // init writes every bit checked here, so the step fails there only if an init drops a field.
+  task automatic test_init_word();
+    int c;
+    int rate;
+    int code;
+    int checked;
+    longint unsigned tokens;
+    logic [1:0] kind;
+    logic [31:0] words [4];
+    step_power_up(1'b1);
+    bist_session("patterns for init updates", 32'h0, 32'h0);
+    enter_mode(1'b0);
+    wait_clear_end();
+    wait_ring_cycles(4);
+    for (int i = 0; i < INIT_WORDS; i++) begin
+      c = init_word_conn(i);
+      add_conn(c, group_number(conn_port(c), 20), (i * 349525 + 4097) & RATE_MAX, 3 + i % 13, 64, 64);
+    end
+    settle_rates();
+
+    checked = 0;
+    for (int i = 0; i < INIT_WORDS; i++) begin
+      c = init_word_conn(i);
+      rate = conn_rate[c];
+      code = conn_burst[c];
+      for (int k = 0; k < 4; k++) begin
+        ring_read(REG_CONN_WORD + 24'(4 * c + k), kind, words[k]);
+        if (kind != KIND_OK) fail($sformatf("init word: CONN_WORD %0d of connection %0d answered with kind %0d", k, c, kind));
+      end
+      tokens = {words[1][1:0], words[0]};
+      if (tokens != burst_tokens(code)) begin
+        fail($sformatf("init word: connection %0d holds tokens %h after its init, burst code %0d gives %h", c, tokens,
+                       code, burst_tokens(code)));
+      end
+      if (words[1][29:26] != code[3:0]) fail($sformatf("init word: connection %0d burst code %0d, sent %0d", c, words[1][29:26], code));
+      if (words[1][31:30] != 2'b00) fail($sformatf("init word: connection %0d column A bits 63:62 read %b", c, words[1][31:30]));
+      if (words[2][23:0] != rate[23:0]) fail($sformatf("init word: connection %0d rate %h, sent %h", c, words[2][23:0], rate));
+      if (words[3][8:6] != 3'(STATE_IDLE)) fail($sformatf("init word: connection %0d state %0d", c, words[3][8:6]));
+      if (words[3][22:9] != 0) fail($sformatf("init word: connection %0d deficit %0d", c, words[3][22:9]));
+      if (words[3][31:30] != 2'b01) fail($sformatf("init word: connection %0d balance %b, EVEN expected", c, words[3][31:30]));
+      if (banks == 8 && words[3][29] != 1'b0) fail($sformatf("init word: connection %0d column B spare bit 61 set", c));
+      checked++;
+    end
+    $display("init word: %0d connection words checked after their init updates, %0d banks", checked, banks);
+    check_counters();
+  endtask
+
+  // Each of these steps starts from its own power-up, so it can also follow a test in one run.
+  string also_name;
+
+  task automatic run_step(input string name);
+    case (name)
+      "owed_doorbells": test_owed_doorbells();
+      "bist_held": test_bist_held();
+      "head_stale": test_head_stale();
+      "skew_rows": test_skew_rows();
+      "rate_refresh": test_rate_refresh();
+      "init_word": test_init_word();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     seed = 1;
     banks = 4;
@@ -3284,8 +3923,14 @@ module txsched_tb;
       "skew": test_skew();
       "ring": test_ring();
       "late_doorbell": test_late_doorbell();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: run_step(test_name);
     endcase
+
+    // a further step in the same run
+    if ($value$plusargs("also=%s", also_name)) begin
+      $display("step %s from cycle %0d", also_name, cycle);
+      run_step(also_name);
+    end
     finish();
   end
 
