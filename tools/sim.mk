@@ -18,10 +18,15 @@ SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 SIM_TOP := txsched_tb
 
 # one entry per run, as the sign-off configuration lists them
-SIM_RUNS := test=workload test=bist test=reset test=random,seed=1 test=random,seed=2 test=rate \
-	test=order test=lists test=latency test=drr test=skew test=ring
+SIM_RUNS := test=workload test=bist,also=bist_held test=reset,also=head_stale test=random,seed=1 \
+	test=random,seed=2 test=rate,also=rate_refresh test=order,also=owed_doorbells test=lists test=latency \
+	test=drr test=skew,also=skew_rows test=ring,also=init_word
 
-.PHONY: sim sim-all verilator verilator-run verilator-all late-doorbell gate-assertion-negative sim-clean
+# steps that the runs above take on with +also, each also run alone
+SIM_STEPS := owed_doorbells bist_held head_stale skew_rows rate_refresh init_word
+
+.PHONY: sim sim-all verilator verilator-run verilator-all verilator-steps late-doorbell gate-assertion-negative \
+	sim-clean
 
 $(SIM_DIR)/files.f: $(SIM_DESIGN) $(SIM_BENCH)
 	mkdir -p $(SIM_DIR)
@@ -70,6 +75,16 @@ verilator-all: $(SIM_DIR)/verilator/$(SIM_TOP)
 		echo "verilator $$run: $${verdict:-no verdict} in $$milliseconds ms"; \
 		[ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; echo "verilator: all runs in $$total ms"; exit $$status
+
+# Each added step in a run of its own
+verilator-steps: $(SIM_DIR)/verilator/$(SIM_TOP)
+	@status=0; for step in $(SIM_STEPS); do \
+		log=$(SIM_DIR)/verilator-$$step.log; \
+		$(SIM_DIR)/verilator/$(SIM_TOP) +test=$$step +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		verdict=$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log | tail -1); \
+		echo "verilator test=$$step: $${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
 
 # Doorbell after the grant of its own packet, outside the sign-off runs
 late-doorbell: $(SIM_DIR)/verilator/$(SIM_TOP)
