@@ -234,16 +234,18 @@ run marked "not run yet" waits for the flow.
      - high
      - A doorbell that arrives after its packet's head-length update stays
        held and later causes a second grant of the packet.
-     - A two-bit doorbell balance in column B records whether the doorbell
-       of every packet known is in. An update that names a packet while the
-       granted one's doorbell is the last one in marks the doorbell owed, and
-       the owed doorbell is discarded when it comes. An EMPTY connection that
-       owes one stays listed until it arrives. After a doorbell arrives ahead
-       of the packets known the balance is unknown until the connection
-       leaves its list, and an extra grant remains possible there.
+     - A four-bit doorbell balance counts the doorbells owed by packets that
+       updates have named, up to 14. An update that names a packet after a
+       grant, with no doorbell beyond the known packets in, adds one owed
+       doorbell, and each late doorbell is discarded as the oldest owed one.
+       An EMPTY connection that owes one stays listed until it arrives. After
+       a doorbell arrives ahead of the packets known the balance is unknown
+       until the connection leaves its list, and an extra grant remains
+       possible there.
      - ``make -f tools/sim.mk late-doorbell`` (no second grant);
        ``+test=order``, doorbell in every cycle around the update, with no
-       extra grant
+       extra grant, and its step ``owed_doorbells``, several late doorbells
+       owed at once
    * - S5
      - high
      - A core reset in mid-traffic clears credits that the engine has already
