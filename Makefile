@@ -334,6 +334,7 @@ ci:
 	sh scripts/open_item.sh routed_slack sh scripts/check_route.sh slack $(BUILD) 6_eco
 	$(MAKE) route-check-negative
 	$(MAKE) gds
+	sh scripts/open_item.sh equivalence_final $(MAKE) equivalence-final EQUIV_WALL=900
 	sh scripts/open_item.sh gate_depth $(MAKE) check-gate-depth
 	$(MAKE) gate-depth-negative
 	sh scripts/open_item.sh views $(MAKE) handoff

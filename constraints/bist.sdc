@@ -2,6 +2,7 @@
 
 set clk_period 833.3
 set ring_period 4000.0
+set clocks_in_phase 0
 
 set scan_en_value 0
 set bist_mode_value 1

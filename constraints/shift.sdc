@@ -3,6 +3,9 @@
 set clk_period 5000.0
 set ring_period 5000.0
 
+# The scan shift test drives both clocks from one source in phase.
+set clocks_in_phase 1
+
 set scan_en_value 1
 set bist_mode_value 0
 

@@ -194,7 +194,7 @@ LEF                           placement and routing at the chip level
 Liberty, SS and FF            chip timing, setup and hold, functional mode
 gate netlist                  chip simulation and equivalence, no supply pins
 SPEF, one per corner          parasitics of the block for flat chip timing
-SDC, one per mode             the block's clocks and port budgets
+SDC, one per mode             the block's clocks, port budgets and sign-off derates
 east pin order                packet engine placement
 ============================= ==================================================
 
@@ -204,7 +204,8 @@ pin on the east edge, and the Liberty model's grant outputs, credit inputs
 and head-length inputs within their budgets.
 
 The Liberty models carry no timing derates. Apply the block's 0.95 early and
-1.05 late derates in chip timing, or the models read about 5% fast. The
+1.05 late derates in chip timing, or the models read about 5% fast. The SDC
+of each mode sets them, with 0.90 and 1.10 on the register files. The
 models give no clock insertion either, so the budgets above hold from the
 mean arrival that ``build/handoff/NOTES.txt`` gives for each corner.
 

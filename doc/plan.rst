@@ -719,11 +719,9 @@ reset on, that no gate is closed in a cycle in which its port is enabled.
 
 The layout builds one tree for each clock from LVT buffers under a BUFx24
 root, with tree cells up to 120 um apart. Clock wires are estimated on M5, and
-the tree builder bounds skew to 30 ps. The builder puts the ``clk`` root 83 um
-from the port, so a BUFx12f (SLVT) stands at the port in front of it, as the
-1.0 tree had a root cell beside the port; it keeps the hand-off's mean arrival
-at the registers near release 1.0's, from which the port budgets count (East
-edge). The register-file clock gates are kept off the tree builder: each
+the tree builder bounds skew to 30 ps. The ``clk`` tree has 7 levels below
+the port, which keeps the hand-off's mean arrival at the registers near
+release 1.0's, from which the port budgets count (East edge). The register-file clock gates are kept off the tree builder: each
 stands beside its macro's clock pin from the floorplan on (Floorplan), and
 after the tree is built it hangs on the input net of the leaf buffer of the
 register nearest the pin, where release 1.0 put a copy of that leaf buffer.

@@ -53,9 +53,9 @@ foreach entry [macro_clock_gates] {
 puts "cts: [expr {[llength $macro_gates] / 2}] register-file clock gates held off the tree"
 
 # build the clk and ring_clk trees
-# With the builder's own spacing between tree cells, this placement got a core tree of 7 to 8
-# levels, against 6 to 7 in release 1.0, and a mean arrival 35 ps later, which would move every
-# port budget of the hand-off. Tree cells up to 120 um apart build it in 6 levels.
+# With the builder's own spacing between tree cells, a core tree gets a level more than release
+# 1.0's and a mean arrival about 35 ps later, which would move every port budget of the hand-off.
+# Tree cells up to 120 um apart keep the 1.0 depth.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
@@ -64,46 +64,9 @@ clock_tree_synthesis \
     -max_skew 30 \
     -max_slew 50
 
-# A first stage at the clk port. With tree cells 120 um apart the builder puts the root buffer
-# 83 um from the port, so the port drives that wire itself, and the tree below the root is one
-# level shorter than in release 1.0: the hand-off's mean arrival at the registers (ideal port)
-# came out 19.0 ps earlier at SS and 10.6 ps at FF than in 1.0, while a port driven as in the
-# constraints read 4.8 ps later at SS. A buffer at the port puts back the 1.0 structure, a root
-# cell beside the port, and the 1.0 insertion. A BUFx12f in L moved the hand-off's mean to
-# +5.2 ps (SS) and +3.5 ps (FF) of 1.0; the same cell in SL reads 3.3 and 0.8 ps earlier.
-proc add_port_stage {clock master} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $clock]
-    set port_net [$bterm getNet]
-    set loads [$port_net getITerms]
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_port_$clock]
-    set net [odb::dbNet_create $block clknet_port_$clock]
-    $net setSigType CLOCK
-    set rule [$port_net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        $net setNonDefaultRule $rule
-    }
-    foreach term $loads {
-        $term disconnect
-        $term connect $net
-    }
-    [$stage findITerm A] connect $port_net
-    [$stage findITerm Y] connect $net
-    # on the lowest row, centred on the port; detailed placement legalizes it
-    set box [$bterm getBBox]
-    set y ""
-    foreach row [$block getRows] {
-        set row_y [lindex [$row getOrigin] 1]
-        if {$y eq "" || $row_y < $y} {
-            set y $row_y
-        }
-    }
-    set x [expr {([$box xMin] + [$box xMax] - [[$stage getMaster] getWidth]) / 2}]
-    $stage setLocation $x $y
-    $stage setPlacementStatus PLACED
-    puts "cts: $master at the $clock port drives [llength $loads] root cell(s)"
-}
-add_port_stage clk BUFx12f_ASAP7_75t_SL
+# The clk port drives the root buffer's wire itself. With the registers of the banks' update
+# stages per row the tree has 7 levels, one more than release 1.1 had below its port buffer, and
+# the hand-off's mean arrival at the registers lies within 5 ps of release 1.0's without one.
 
 # hang each gate on the input net of its register's leaf buffer
 set index 0

@@ -371,7 +371,7 @@ def read_netlist(path):
 
 SDC_COMMANDS = {"set", "set_units", "create_clock", "set_clock_uncertainty", "set_case_analysis",
                 "set_driving_cell", "set_load", "set_input_delay", "set_output_delay", "set_false_path",
-                "set_max_delay"}
+                "set_max_delay", "set_timing_derate"}
 
 
 def sdc_words(line):
@@ -403,7 +403,7 @@ def sdc_words(line):
 def read_sdc(path):
     text = read_text(path).replace("\\\n", " ")
     sdc = {"clocks": {}, "uncertainty": {}, "delays": {}, "bits": {}, "load": None,
-           "clock_ports": set(), "bounded": set()}
+           "clock_ports": set(), "bounded": set(), "derates": []}
 
     def mark(names, direction, number):
         for name in names:
@@ -419,6 +419,9 @@ def read_sdc(path):
         command = words[0]
         if command not in SDC_COMMANDS:
             raise Failed(f"{path}:{number}: unparsed command {command}")
+        if command == "set_timing_derate":
+            sdc["derates"].append(derate_of(words, f"{path}:{number}"))
+            continue
         options = {}
         objects = []
         flags = []
@@ -566,15 +569,31 @@ def budget_of(budgets, name):
 
 # sign-off derates of the project's constraints
 
+def derate_of(words, where):
+    """(options, factor, objects) of one set_timing_derate, from its words."""
+    options = " ".join(sorted(word for word in words[1:] if isinstance(word, str) and word.startswith("-")))
+    factors = [word for word in words[1:] if isinstance(word, str) and not word.startswith("-")]
+    objects = tuple((kind, tuple(names)) for kind, names in (word for word in words[1:] if isinstance(word, tuple)))
+    if len(factors) != 1:
+        raise Failed(f"{where}: set_timing_derate without exactly one factor")
+    return options, float(factors[0]), objects
+
+
+def derate_text(derate):
+    options, factor, objects = derate
+    return " ".join([options, f"{factor:g}"] + [f"[{kind} {' '.join(names)}]" for kind, names in objects])
+
+
 def read_derates(path):
-    found = {}
-    for line in read_text(path).splitlines():
-        match = re.fullmatch(r"\s*set_timing_derate\s+(-early|-late)\s+(\d+(?:\.\d+)?)\s*", line)
-        if match:
-            found[match.group(1)] = float(match.group(2))
+    """Every set_timing_derate of the constraints, and the global early and late factors."""
+    derates = []
+    for number, line in enumerate(read_text(path).replace("\\\n", " ").splitlines(), 1):
+        if re.match(r"\s*set_timing_derate\s", line):
+            derates.append(derate_of(sdc_words(line.strip()), f"{path}:{number}"))
+    found = {options: factor for options, factor, objects in derates if options in ("-early", "-late") and not objects}
     if set(found) != {"-early", "-late"}:
         raise Failed(f"{path} sets no global early and late derate")
-    return found["-early"], found["-late"]
+    return derates, found["-early"], found["-late"]
 
 
 # NOTES.txt of the hand-off
@@ -777,6 +796,16 @@ def check(report, view, args):
     report.judge("sdc", problems, "clocks and port budgets of every mode as the integration notes give them "
                                   "(shift holds every port to half its period)")
 
+    # the sign-off derates in the SDC of every mode
+    derates, early, late = read_derates(args.constraints)
+    problems = []
+    for mode, sdc in sdcs.items():
+        problems += [f"{mode}: lacks set_timing_derate {derate_text(derate)}"
+                     for derate in derates if derate not in sdc["derates"]]
+        problems += [f"{mode}: has set_timing_derate {derate_text(derate)}, which {args.constraints} does not set"
+                     for derate in sdc["derates"] if derate not in derates]
+    report.judge("derates", problems, f"every mode's SDC carries the {len(derates)} derates of {args.constraints}")
+
     # the models' east arcs within the block's side of each budget
     func = sdcs["func"]
     period = func["clocks"]["clk"]
@@ -785,7 +814,6 @@ def check(report, view, args):
     load = func["load"]
     if load is None:
         raise Failed("the func SDC sets no output load")
-    early, late = read_derates(args.constraints)
     spread = late - early
     print(f"rule  The block's side of a clk budget B is {period} - B - {setup_margin} ps: the period less the "
           f"outside budget, which counts from the mean clock arrival L at the registers, and less the setup "

@@ -86,6 +86,7 @@ $(HANDOFF_DIR)/NOTES.txt: $(HANDOFF_DIR)/notes_ss.txt $(HANDOFF_DIR)/notes_ff.tx
 	   printf '%s\n' "" \
 		"The models carry no timing derates. The block was signed off with 0.95 early and 1.05 late," \
 		"and 0.90 early and 1.10 late on the register files, so apply the same to the block at the chip." \
+		"The SDC of each mode sets them." \
 		"The supply pins hold the M9 straps and the M8 and M9 ring. Connect the chip grid to the M9" \
 		"straps, from which the block's IR drop is measured." \
 		"The register files are empty cells in the GDS, because the kit ships no layout for them." \
@@ -95,7 +96,8 @@ $(HANDOFF_DIR)/NOTES.txt: $(HANDOFF_DIR)/notes_ss.txt $(HANDOFF_DIR)/notes_ff.tx
 	} > $@
 	@echo "handoff: $@"
 
-# The check must fail on a LEF that lost a grant pin and on a model with a slow grant.
+# The check must fail on a LEF that lost a grant pin, on a model with a slow grant and on an SDC
+# without its derates.
 NEGATIVE_DIR := $(HANDOFF_DIR)/negative
 views-negative: $(HANDOFF_VIEWS)
 	@mkdir -p $(NEGATIVE_DIR)
@@ -110,4 +112,9 @@ views-negative: $(HANDOFF_VIEWS)
 		echo "views-negative: a model with a slow grant_valid passed"; exit 1; fi
 	@grep '^FAIL  budgets ss: grant_valid' $(NEGATIVE_DIR)/grant.log \
 		|| { echo "views-negative: the slow grant_valid failed for another reason"; exit 1; }
+	@sed '/^set_timing_derate/d' $(HANDOFF_DIR)/txsched_shift.sdc > $(NEGATIVE_DIR)/txsched_shift.sdc
+	@if $(check_views) --replace txsched_shift.sdc=$(NEGATIVE_DIR)/txsched_shift.sdc > $(NEGATIVE_DIR)/derates.log; then \
+		echo "views-negative: a shift SDC without derates passed"; exit 1; fi
+	@grep '^FAIL  derates: shift: lacks set_timing_derate -early 0.95' $(NEGATIVE_DIR)/derates.log \
+		|| { echo "views-negative: the shift SDC without derates failed for another reason"; exit 1; }
 	@echo "views-negative: rejected as expected"

@@ -95,6 +95,9 @@ proc word {value} {
         clocks {
             return "\[get_clocks {$names}\]"
         }
+        lib_cells {
+            return "\[get_lib_cells {$names}\]"
+        }
         default {
             return "\[$kind\]"
         }
@@ -111,13 +114,13 @@ proc create_clock {args} {
     emit create_clock $args
 }
 foreach command {set_clock_uncertainty set_case_analysis set_driving_cell set_load set_input_delay
-                 set_output_delay set_false_path set_max_delay set_min_delay set_clock_groups} {
+                 set_output_delay set_false_path set_max_delay set_min_delay set_clock_groups
+                 set_timing_derate} {
     proc $command {args} "emit $command \$args"
 }
 
-# The derates are the block's own sign-off margins and are already in its Liberty views, and
-# the register files they name are not visible from the chip.
-proc set_timing_derate {args} {}
+# The derates are written as the block was signed off with them, since its Liberty views carry
+# none. The register files that some of them name are cells of the hand-off netlist.
 proc get_lib_cells {patterns} { handle lib_cells $patterns }
 
 # Only the constraints' own files are read. The sign-off helper that they also source gives
@@ -143,4 +146,6 @@ puts "set_units -time ps -capacitance fF"
 puts ""
 puts "# Port delays count from the mean arrival of each clock at the block's own registers."
 puts "# Ports are written bit by bit, as they stand in the netlist."
+puts "# The timing derates are the block's sign-off derates, which its Liberty models do not carry."
+puts "# Those on the register files apply where the chip times the block's netlist flat."
 puts [join $out \n]
