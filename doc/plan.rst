@@ -1132,3 +1132,12 @@ register files, almost all of it internal power on ``rclk`` and ``wclk``,
 which every macro took on every edge whether its port was enabled or not.
 Each macro clock pin now has a clock gate in its SRAM wrapper (Clocks). The
 outline, pins, macro placement, power grid and scan architecture stay.
+
+Release 1.2 changes the RTL from failing tests, each a rule of the interface
+or this specification that release 1.1 broke at the ports: the doorbell
+balance counts up to 14 owed doorbells, a bank takes no side read while a
+side write waits, the ``bist_start`` pin register resets high, an init update
+writes column B's spare bit, a head-length update is judged by its
+connection's listed bit, and each connection-macro row has an update stage of
+its own, so that one bank keeps one grant per cycle at 4 banks. The outline,
+pins, macro placement, power grid and scan architecture stay.
