@@ -277,15 +277,15 @@ The VALID rows of the update table need a second update without a grant,
 which a correct engine never sends. They are defined so that the state stays
 consistent.
 
-Each row of connection macros in a bank has a head-length queue, a doorbell
-queue and an update stage of its own. The stage applies each kind in arrival
-order and takes a head-length update before a doorbell of another connection.
-A head-length update waits for every doorbell of its connection that reached
-the block before it, first in the doorbell intake and then in the bank's
-queue, so the updates of one connection are applied in arrival order. When
-both arrive for one connection in the same cycle, either may go first. Every
-sequence that a correct engine can produce ends in the same state in either
-order, so the order is free at the ports.
+Each row of connection macros in a bank has an update queue of 4 entries and
+an update stage of its own, which applies the doorbells and head-length
+updates of the row's connections in the order in which they reach the bank.
+A head-length update is held back while a doorbell of its connection that
+came in before it is still in the doorbell intake, so the updates of one
+connection are applied in arrival order. When both arrive for one connection
+in the same cycle, the head-length update goes first. Every sequence that a
+correct engine can produce ends in the same state in either order, so the
+order is free at the ports.
 
 Init and rate updates
 ---------------------
@@ -480,7 +480,7 @@ Doorbell and removal
 
 The removal of connection c is decided at V5, and the bank reports it to the
 enqueue unit, which clears c's listed bit. A doorbell for c that sits in the
-bank's doorbell queue at V5, or enters it in that cycle, turns the removal
+bank's update queue at V5, or enters it in that cycle, turns the removal
 into a rotation with the doorbell's length, and no removal is reported. A
 doorbell that the enqueue unit classifies in the same cycle as a reported
 removal of c is taken as one for an unlisted connection and appends c again.
@@ -638,9 +638,9 @@ Held doorbells
 The HELD state in the connection word replaces a table of held doorbells. A
 doorbell is never refused for lack of space, and slow connections with queued
 packets take no shared resource. Doorbells leave the enqueue unit in order, so
-one that waits for a full doorbell queue in a bank (4 entries in each row,
-which drain into free row slots) holds back the doorbells behind it for that
-time. ``db_ready``
+one that waits for a bank's update queues (4 entries in each row, taken while
+every row has room for two, which drain into free row slots) holds back the
+doorbells behind it for that time. ``db_ready``
 falls only while the core is in reset or clearing, in BIST mode, or while the
 doorbell pipeline is stalled in this way or by a full append queue.
 
@@ -665,10 +665,9 @@ slots. At 4 banks a row serves one port, whose visits take one read and one
 write slot in four cycles, so a row has room for the two updates of its port's
 grant, and the bank keeps one grant per cycle. At 8 banks a row serves two
 ports and the visits take every other cycle, which leaves one free read slot
-for each grant of the row's ports. Head-length updates take those slots ahead
-of doorbells of other connections, but each waits for the older doorbells of
-its own connection, so when every grant also brings a doorbell, the bank
-gives at most about one grant every two cycles. Doorbells, appends and rate
+for each grant of the row's ports. The updates take those slots in arrival
+order, so when every grant also brings a doorbell, the bank gives at most
+about one grant every two cycles. Doorbells, appends and rate
 updates to that bank row wait until the traffic spreads again, and their ports
 push back. Nothing is lost.
 
@@ -708,7 +707,7 @@ enable comes from registers:
   flag clear, the port's V5 or V7 writeback, a held append write and a ring
   write.
 * A bank's read gates open for the visit row in every cycle, for a row whose
-  update queues hold an update, and for the row of a pending side read. The
+  update queue holds an update, and for the row of a pending side read. The
   exact read enables pass through the update stages' issue logic and come too
   late. A group macro's read gate opens in its port's V0 slot, for an append
   that may start, and for a ring read.

@@ -367,28 +367,18 @@ module txsched_bank
   logic                  wr_reg_en_b [ROWS];
   write_t                last_write [ROWS];
 
-  // update queues, one of each kind in every row, and one update stage per row
-  update_t               hdu_queue [ROWS][QUEUE_DEPTH];
-  update_t               dbu_queue [ROWS][QUEUE_DEPTH];
-  logic [COUNT_W-1:0]    hdu_waits [ROWS][QUEUE_DEPTH];
-  logic [COUNT_W-1:0]    incoming_waits [ROWS];
-  logic                  hdu_pop [ROWS];
-  logic                  dbu_pop [ROWS];
-  logic [COUNT_W-1:0]    hdu_count [ROWS];
-  logic [COUNT_W-1:0]    dbu_count [ROWS];
+  // update queue and update stage of each row
+  update_t               queue [ROWS][QUEUE_DEPTH];
+  logic [COUNT_W-1:0]    queue_count [ROWS];
   logic                  hdu_push;
   logic                  dbu_push;
   update_t               incoming_hdu;
   update_t               incoming_dbu;
-  logic                  hdu_room;
-  logic                  dbu_room;
+  logic                  queue_room;
   logic                  op_issue [ROWS];
-  logic                  op_issue_hdu [ROWS];
-  logic [ADDR_W-1:0]     op_read_word [ROWS];
+  loc_t                  op_read_loc [ROWS];
   logic                  op_reading [ROWS];
-  logic                  op_reading_hdu [ROWS];
   logic                  op_capture [ROWS];
-  update_t               op_entry [ROWS];
   update_t               op [ROWS];
   logic                  op_valid [ROWS];
   logic [STATE_W-1:0]    op_state [ROWS];
@@ -651,7 +641,7 @@ module txsched_bank
         other_addr = visit_word_early;
       end else begin
         rd_en[r] = op_issue[r] || (side_issue && side_loc.row == ROW_W'(r));
-        other_addr = op_issue[r] ? op_read_word[r] : side_loc.word;
+        other_addr = op_issue[r] ? op_read_loc[r].word : side_loc.word;
       end
       rd_addr[r] = (pick_redirect && ROW_W'(r) == visit_row) ? next_word5 : other_addr;
     end
@@ -663,8 +653,7 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       rd_clock_en[r] = (ROW_W'(r) == visit_row)
-                     || (hdu_count[r] != '0)
-                     || (dbu_count[r] != '0)
+                     || (queue_count[r] != '0)
                      || (side_pending && side_loc.row == ROW_W'(r));
     end
   end
@@ -813,7 +802,7 @@ module txsched_bank
         cancel_queued = 1'b1;
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < dbu_count[r] && dbu_queue[r][i].loc == s5.loc) begin
+        if (COUNT_W'(i) < queue_count[r] && !queue[r][i].hdu && queue[r][i].loc == s5.loc) begin
           cancel_queued = 1'b1;
         end
       end
@@ -830,7 +819,7 @@ module txsched_bank
         touched5 = 1'b1;
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < hdu_count[r] && hdu_queue[r][i].loc == s5.loc) begin
+        if (COUNT_W'(i) < queue_count[r] && queue[r][i].hdu && queue[r][i].loc == s5.loc) begin
           touched5 = 1'b1;
         end
       end
@@ -970,82 +959,45 @@ module txsched_bank
   // ------------------------------------------------------------------
   // update queues
 
-  assign hdu_push = hdu_valid & hdu_ready;
-  assign dbu_push = dbu_valid & dbu_ready;
-
-  // Take an update only while every row's queue of its kind has room
+  // Take updates only while every row's queue has room for two
   always_comb begin
-    hdu_room = 1'b1;
-    dbu_room = 1'b1;
+    queue_room = 1'b1;
     for (int r = 0; r < ROWS; r++) begin
-      hdu_room = hdu_room & (hdu_count[r] != COUNT_W'(QUEUE_DEPTH));
-      dbu_room = dbu_room & (dbu_count[r] != COUNT_W'(QUEUE_DEPTH));
+      queue_room = queue_room & (queue_count[r] <= COUNT_W'(QUEUE_DEPTH - 2));
     end
   end
 
-  assign hdu_ready = hdu_room;
-  assign dbu_ready = dbu_room;
+  assign hdu_ready = queue_room;
+  assign dbu_ready = queue_room;
+  assign hdu_push = hdu_valid & hdu_ready;
+  assign dbu_push = dbu_valid & dbu_ready;
 
   assign incoming_hdu = '{hdu: 1'b1, loc: hdu_conn[CONN_W-1:BANK_W], length: hdu_length, empty: hdu_empty};
   assign incoming_dbu = '{hdu: 1'b0, loc: dbu_conn[CONN_W-1:BANK_W], length: dbu_length, empty: 1'b0};
 
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      hdu_pop[r] = op_capture[r] & op_reading_hdu[r];
-      dbu_pop[r] = op_capture[r] & ~op_reading_hdu[r];
-    end
-  end
-
-  // Count the older doorbells of its connection that a head-length update must wait for
-  // A head-length update passes doorbells of other connections only, so that
-  // a doorbell keeps its place before a later update of its own connection.
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      incoming_waits[r] = '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < dbu_count[r] && dbu_queue[r][i].loc == incoming_hdu.loc) begin
-          incoming_waits[r] = COUNT_W'(i + 1);
-        end
-      end
-      if (dbu_pop[r] && incoming_waits[r] != '0) begin
-        incoming_waits[r] = incoming_waits[r] - COUNT_W'(1);
-      end
-    end
-  end
-
-  // Queue each update in the row of its connection
+  // Queue each update in the row of its connection, a head-length update ahead of a doorbell of the same cycle
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
       logic hdu_here;
       logic dbu_here;
+      logic [COUNT_W-1:0] base;
       hdu_here = hdu_push & (incoming_hdu.loc.row == ROW_W'(r));
       dbu_here = dbu_push & (incoming_dbu.loc.row == ROW_W'(r));
+      base = queue_count[r] - COUNT_W'(op_capture[r]);
       if (!core_rst_n) begin
-        hdu_count[r] <= '0;
-        dbu_count[r] <= '0;
+        queue_count[r] <= '0;
       end else begin
-        hdu_count[r] <= hdu_count[r] - COUNT_W'(hdu_pop[r]) + COUNT_W'(hdu_here);
-        dbu_count[r] <= dbu_count[r] - COUNT_W'(dbu_pop[r]) + COUNT_W'(dbu_here);
+        queue_count[r] <= base + COUNT_W'(hdu_here) + COUNT_W'(dbu_here);
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        logic [COUNT_W-1:0] waits;
-        waits = (hdu_pop[r] && i < QUEUE_DEPTH - 1) ? hdu_waits[r][i+1] : hdu_waits[r][i];
-        if (dbu_pop[r] && waits != '0) begin
-          waits = waits - COUNT_W'(1);
+        if (op_capture[r] && i < QUEUE_DEPTH - 1) begin
+          queue[r][i] <= queue[r][i+1];
         end
-        hdu_waits[r][i] <= waits;
-        if (hdu_pop[r] && i < QUEUE_DEPTH - 1) begin
-          hdu_queue[r][i] <= hdu_queue[r][i+1];
+        if ((hdu_here || dbu_here) && COUNT_W'(i) == base) begin
+          queue[r][i] <= hdu_here ? incoming_hdu : incoming_dbu;
         end
-        if (hdu_here && COUNT_W'(i) == hdu_count[r] - COUNT_W'(hdu_pop[r])) begin
-          hdu_queue[r][i] <= incoming_hdu;
-          hdu_waits[r][i] <= incoming_waits[r];
-        end
-        if (dbu_pop[r] && i < QUEUE_DEPTH - 1) begin
-          dbu_queue[r][i] <= dbu_queue[r][i+1];
-        end
-        if (dbu_here && COUNT_W'(i) == dbu_count[r] - COUNT_W'(dbu_pop[r])) begin
-          dbu_queue[r][i] <= incoming_dbu;
+        if (hdu_here && dbu_here && COUNT_W'(i) == base + COUNT_W'(1)) begin
+          queue[r][i] <= incoming_dbu;
         end
       end
     end
@@ -1054,42 +1006,14 @@ module txsched_bank
   // ------------------------------------------------------------------
   // update stages
 
-  // Take the data of the update read last cycle when the stage is free
+  // Take the data of the update read last cycle when the stage is free, and
+  // read the next update behind it, for one update per cycle in each row
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       op_capture[r] = op_reading[r] & (~op_valid[r] | op_done[r]);
-    end
-  end
-
-  // Read the next update of each row, head-length updates first
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      logic hdu_next;
-      logic dbu_next;
-      loc_t hdu_loc;
-      loc_t dbu_loc;
-      logic [COUNT_W-1:0] hdu_wait;
-      if (op_reading[r] && op_reading_hdu[r]) begin
-        hdu_next = hdu_count[r] >= COUNT_W'(2);
-        hdu_loc = hdu_queue[r][1].loc;
-        hdu_wait = hdu_waits[r][1];
-      end else begin
-        hdu_next = hdu_count[r] != '0;
-        hdu_loc = hdu_queue[r][0].loc;
-        hdu_wait = hdu_waits[r][0];
-      end
-      hdu_next = hdu_next & ((hdu_wait == '0) | ((hdu_wait == COUNT_W'(1)) & dbu_pop[r]));
-      if (op_reading[r] && !op_reading_hdu[r]) begin
-        dbu_next = dbu_count[r] >= COUNT_W'(2);
-        dbu_loc = dbu_queue[r][1].loc;
-      end else begin
-        dbu_next = dbu_count[r] != '0;
-        dbu_loc = dbu_queue[r][0].loc;
-      end
-      op_issue_hdu[r] = hdu_next;
-      op_read_word[r] = hdu_next ? hdu_loc.word : dbu_loc.word;
-      op_issue[r] = (~op_reading[r] | op_capture[r]) & (hdu_next | dbu_next) & (ROW_W'(r) != visit_row);
-      op_entry[r] = op_reading_hdu[r] ? hdu_queue[r][0] : dbu_queue[r][0];
+      op_read_loc[r] = op_reading[r] ? queue[r][1].loc : queue[r][0].loc;
+      op_issue[r] = (op_reading[r] ? (op_capture[r] & (queue_count[r] >= COUNT_W'(2))) : (queue_count[r] != '0))
+                  & (ROW_W'(r) != visit_row);
     end
   end
 
@@ -1097,8 +1021,8 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic [AB_W-1:0] data;
-      data = overlay({rd_b[r], rd_a[r]}, last_write[r], op_entry[r].loc.word);
-      data = overlay(data, wr_reg[r], op_entry[r].loc.word);
+      data = overlay({rd_b[r], rd_a[r]}, last_write[r], queue[r][0].loc.word);
+      data = overlay(data, wr_reg[r], queue[r][0].loc.word);
       capture_state[r] = STATE_W'(data >> (WORD_W + B_STATE_LO));
       capture_length[r] = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
       capture_balance[r] = balance_of(data);
@@ -1114,9 +1038,8 @@ module txsched_bank
         op_reading[r] <= op_issue[r];
         op_valid[r] <= op_capture[r] | (op_valid[r] & ~op_done[r]);
       end
-      op_reading_hdu[r] <= op_issue_hdu[r];
       if (op_capture[r]) begin
-        op[r] <= op_entry[r];
+        op[r] <= queue[r][0];
         op_state[r] <= capture_state[r];
         op_length[r] <= capture_length[r];
         op_balance[r] <= capture_balance[r];
