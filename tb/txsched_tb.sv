@@ -1876,6 +1876,34 @@ module txsched_tb;
     for (int offset = -6; offset <= 16; offset += 2) begin
       order_scenario(c, offset, 1'b0, 1, lead, first);
     end
+    backlogged[conn_number(0, 6, 9)] = 1'b0;
+    wait_quiet(conn_number(0, 6, 9), 2000);
+
+    // the first sweep on a connection in each other bank, whose update stages are separate logic
+    for (int b = 0; b < 4; b++) begin
+      int other;
+      longint other_lead;
+      if (b == c % banks) continue;
+      other = conn_number(0, b, 10);
+      add_conn(other, group_number(0, 10 + b), RATE_MAX, 15, 200, 200);
+      settle_rates();
+      head_delay_fixed[other] = 2;
+      other_lead = cycle;
+      new_packet(other, 200, cycle);
+      wait_grant(other, 400, first);
+      other_lead = first - other_lead;
+      wait_quiet(other, 600);
+      wait_cycles(40);
+      for (int early = 0; early < 2; early++) begin
+        for (int delay = 1; delay <= 4; delay += 3) begin
+          for (int offset = -6; offset <= 16; offset++) begin
+            order_scenario(other, offset, early[0], delay, other_lead, first);
+            covered++;
+          end
+        end
+      end
+      $display("orders on connection %0d of bank %0d run, %0d in all", other, b, covered);
+    end
     drain(20000);
     check_counters();
   endtask
@@ -3284,60 +3312,56 @@ module txsched_tb;
   // Run one batch through the reference model in zero time, with the engine answering each grant
   // after the RTL run's delays and each late doorbell following its own packet's grant as in the
   // RTL run. Return the model's grants of the connection.
-  function automatic int model_owed_grants(input int lengths [$], input int doorbell_delays [$],
-                                           input int head_delays [$]);
+  function automatic int model_owed_grants(input int c, input int group, input int lengths [$],
+                                           input int doorbell_delays [$], input int head_delays [$]);
     txsched_model_pkg::txsched_model model;
     txsched_model_pkg::grant_t grant;
-    int     group;
     int     granted;
     int     rung;
     longint head_due;
     longint doorbell_due [OWED_PACKETS_MAX];
-    group = group_number(0, 49);
     model = new(banks);
     model.write_group_quantum(group, 255);
-    model.add_credit(0, 1024);
-    model.rate_update_word(rate_word(OWED_CONN, group, RATE_MAX, 15, 1'b1));
-    model.doorbell(doorbell_word(OWED_CONN, group, lengths[0]));
+    model.add_credit(conn_port(c), 1024);
+    model.rate_update_word(rate_word(c, group, RATE_MAX, 15, 1'b1));
+    model.doorbell(doorbell_word(c, group, lengths[0]));
     for (int k = 0; k < OWED_PACKETS_MAX; k++) doorbell_due[k] = -1;
     granted = 0;
     rung = 1;
     head_due = -1;
-    while (model.now < 4000 && (model.listed[OWED_CONN] || head_due >= 0 || rung < lengths.size())) begin
+    while (model.now < 4000 && (model.listed[c] || head_due >= 0 || rung < lengths.size())) begin
       // engine answers, naming the next packet while one is left
       if (head_due >= 0 && model.now >= head_due) begin
-        if (granted < lengths.size()) model.head_update(head_word(OWED_CONN, group, lengths[granted], 1'b0));
-        else model.head_update(head_word(OWED_CONN, group, 0, 1'b1));
-        model.add_credit(0, 1);
+        if (granted < lengths.size()) model.head_update(head_word(c, group, lengths[granted], 1'b0));
+        else model.head_update(head_word(c, group, 0, 1'b1));
+        model.add_credit(conn_port(c), 1);
         head_due = -1;
       end
 
       // late doorbells
       for (int k = 1; k < lengths.size(); k++) begin
         if (doorbell_due[k] >= 0 && model.now >= doorbell_due[k]) begin
-          model.doorbell(doorbell_word(OWED_CONN, group, lengths[k]));
+          model.doorbell(doorbell_word(c, group, lengths[k]));
           doorbell_due[k] = -1;
           rung++;
         end
       end
 
       grant = model.step();
-      if (grant.valid && int'(grant.conn) == OWED_CONN) begin
+      if (grant.valid && int'(grant.conn) == c) begin
         if (granted > 0 && granted < lengths.size()) doorbell_due[granted] = model.now + doorbell_delays[granted];
         granted++;
         head_due = model.now + head_delays[granted - 1];
       end
     end
-    if (model.listed[OWED_CONN]) granted = -1;
+    if (model.listed[c]) granted = -1;
     return granted;
   endfunction
 
   // The host rings only for the first packet of a batch, and each later doorbell comes 2 to 12
   // cycles after its own packet's grant, so the connection owes several at once. Every packet must
   // be granted exactly once, on the RTL and on the reference model.
-  task automatic test_owed_doorbells();
-    int     c;
-    int     group;
+  task automatic owed_batches(input int c, input int group, input int companion);
     int     count;
     int     released;
     int     serial;
@@ -3349,17 +3373,13 @@ module txsched_tb;
     longint seen;
     longint start;
     longint total;
-    step_power_up(1'b0);
-    phantom_allowed = 1'b0;
-    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
-    credit_return_delay = 6;
-    c = OWED_CONN;
-    group = group_number(0, 49);
     add_conn(c, group, RATE_MAX, 15, 64, 1500);
+    if (companion >= 0) add_conn(companion, group, RATE_MAX, 15, 64, 256);
     fork
       settle_rates();
       expect_write(REG_GROUP_QUANTUM + 24'(group), 255, "GROUP_QUANTUM");
     join
+    if (companion >= 0) backlog(companion, 2);
     total = 0;
 
     for (int batch = 0; batch < OWED_BATCHES; batch++) begin
@@ -3417,12 +3437,33 @@ module txsched_tb;
       end
 
       // the same batch on the reference model
-      model_grants = model_owed_grants(lengths, doorbell_delays, head_delays);
+      model_grants = model_owed_grants(c, group, lengths, doorbell_delays, head_delays);
       if (model_grants != count) begin
         fail($sformatf("owed doorbells: the model grants %0d times for a batch of %0d packets", model_grants, count));
       end
     end
-    $display("owed doorbells: %0d packets in %0d batches, %0d grants", total, OWED_BATCHES, conn_grants[c]);
+    $display("owed doorbells: connection %0d, %0d packets in %0d batches, %0d grants", c, total, OWED_BATCHES,
+             conn_grants[c]);
+    if (companion >= 0) begin
+      backlogged[companion] = 1'b0;
+      wait_quiet(companion, 2000);
+    end
+  endtask
+
+  // Run the batches on connection 336 alone, then on a connection in every bank, each with a
+  // backlogged companion in its group and bank, so that the head-length updates also meet visits
+  // of the connection and merge into them.
+  task automatic test_owed_doorbells();
+    step_power_up(1'b0);
+    phantom_allowed = 1'b0;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 6;
+    owed_batches(OWED_CONN, group_number(0, 49), -1);
+    for (int b = 0; b < 4; b++) begin
+      int port;
+      port = (b + 1) % PORTS;
+      owed_batches(conn_number(port, b, 20), group_number(port, 50), conn_number(port, b, 21));
+    end
     check_counters();
   endtask
 
