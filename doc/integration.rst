@@ -47,13 +47,12 @@ setup uncertainty is 25 ps and the hold uncertainty 8 ps. The port budgets
 count from the mean arrival of each clock at the block's port registers, so
 you must balance the chip's clock to that mean arrival, on both sides of each
 interface. The mean arrivals that ``build/handoff/NOTES.txt`` gives are those
-of the delivered layout: in release 1.2, 247.2 ps at SS and 155.0 ps at FF for
+of the delivered layout: in release 1.2, 235.7 ps at SS and 147.5 ps at FF for
 ``clk`` (241.4 and 152.4 ps in release 1.0, 240.7 and 152.2 ps in 1.1), and
-84.3 and 55.7 ps for ``ring_clk`` (67.1 and 43.4 ps in 1.0, 65.8 and 44.0 ps
+77.3 and 53.7 ps for ``ring_clk`` (67.1 and 43.4 ps in 1.0, 65.8 and 44.0 ps
 in 1.1). The ``clk`` port drives the tree's root buffer directly, where
 release 1.1 had a BUFx12f beside the port: its pin capacitance in the SS model
-is 2.54 fF (2.49 fF in 1.1, 2.70 fF in 1.0). The ``ring_clk`` tree has a
-level more than in 1.1, which moves its mean arrival by about 18 ps. The
+is 10.98 fF (2.49 fF in 1.1, 2.70 fF in 1.0). The
 register-file clock pins are inside the block and appear in none of the
 hand-off Liberty models, so those models keep their pins and arcs.
 

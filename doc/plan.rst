@@ -718,8 +718,8 @@ reset on, that no gate is closed in a cycle in which its port is enabled.
 
 The layout builds one tree for each clock from LVT buffers under a BUFx24
 root, with tree cells up to 120 um apart. Clock wires are estimated on M5, and
-the tree builder bounds skew to 30 ps. The ``clk`` tree has 7 levels below
-the port, which keeps the hand-off's mean arrival at the registers near
+the tree builder bounds skew to 30 ps. The ``clk`` port drives the tree's
+root buffer, which keeps the hand-off's mean arrival at the registers near
 release 1.0's, from which the port budgets count (East edge). The register-file clock gates are kept off the tree builder: each
 stands beside its macro's clock pin from the floorplan on (Floorplan), and
 after the tree is built it hangs on the input net of the leaf buffer of the

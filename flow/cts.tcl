@@ -64,9 +64,10 @@ clock_tree_synthesis \
     -max_skew 30 \
     -max_slew 50
 
-# The clk port drives the root buffer's wire itself. With the registers of the banks' update
-# stages per row the tree has 7 levels, one more than release 1.1 had below its port buffer, and
-# the hand-off's mean arrival at the registers lies within 5 ps of release 1.0's without one.
+# The clk port drives the root buffer's wire itself. Release 1.1 put a buffer at the port to make
+# up for a tree a level shorter than 1.0's. With the registers of the banks' update stages the
+# hand-off's mean arrival at the registers lies within 6 ps of release 1.0's without that buffer,
+# and about 12 ps after it with the buffer (runs record "release 1.2 sign-off").
 
 # hang each gate on the input net of its register's leaf buffer
 set index 0
