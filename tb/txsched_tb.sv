@@ -1835,6 +1835,22 @@ module txsched_tb;
     seen = first;
   endtask
 
+  // Send 1 to 3 doorbells of listed neighbours in the same bank row just ahead of the second
+  // doorbell, so that it may wait behind them in the row's update queue while c is removed.
+  task automatic queued_removal_scenario(input int c, input int neighbours [3], input int ahead,
+                                         input int offset, input longint lead);
+    longint start;
+    longint first;
+    head_delay_fixed[c] = 1;
+    start = cycle;
+    new_packet(c, 200, start);
+    for (int k = 0; k < ahead; k++) new_packet(neighbours[k], 64, start + lead + offset);
+    new_packet(c, 300, start + lead + offset);
+    wait_grant(c, 400, first);
+    wait_quiet(c, 600);
+    wait_cycles(40);
+  endtask
+
   task automatic test_order();
     int c;
     longint lead;
@@ -1903,6 +1919,41 @@ module txsched_tb;
         end
       end
       $display("orders on connection %0d of bank %0d run, %0d in all", other, b, covered);
+    end
+
+    // removals beside doorbells queued in every row of every bank
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int subject;
+        int neighbours [3];
+        longint subject_lead;
+        subject = conn_number(p, b, 30);
+        add_conn(subject, group_number(p, 30 + b), RATE_MAX, 15, 200, 200);
+        for (int k = 0; k < 3; k++) begin
+          neighbours[k] = conn_number(p, b, 31 + k);
+          add_conn(neighbours[k], group_number(p, 30 + b), 273, 3, 16383, 16383);
+        end
+        settle_rates();
+        for (int k = 0; k < 3; k++) hold_listed(neighbours[k]);
+        head_delay_fixed[subject] = 2;
+        subject_lead = cycle;
+        new_packet(subject, 200, cycle);
+        wait_grant(subject, 400, first);
+        subject_lead = first - subject_lead;
+        wait_quiet(subject, 600);
+        wait_cycles(40);
+        // Rotate the neighbours so that none queues more packets than the bench holds.
+        for (int ahead = 1; ahead <= 3; ahead++) begin
+          int order [3];
+          for (int k = 0; k < 3; k++) order[k] = neighbours[(k + (ahead == 2 ? 1 : 0)) % 3];
+          for (int offset = 4; offset <= 16; offset++) begin
+            queued_removal_scenario(subject, order, ahead, offset, subject_lead);
+            covered++;
+          end
+        end
+        for (int k = 0; k < 3; k++) release_listed(neighbours[k]);
+      end
+      $display("removals beside queued doorbells in bank %0d run, %0d orders in all", b, covered);
     end
     drain(20000);
     check_counters();
@@ -3382,7 +3433,7 @@ module txsched_tb;
     if (companion >= 0) backlog(companion, 2);
     total = 0;
 
-    for (int batch = 0; batch < OWED_BATCHES; batch++) begin
+    for (int batch = 0; batch < ((companion >= 0) ? OWED_BATCHES / 2 : OWED_BATCHES); batch++) begin
       count = (batch < 5) ? batch + 2 : $urandom_range(OWED_PACKETS_MAX, 2);
       lengths.delete();
       doorbell_delays.delete();
@@ -3390,7 +3441,7 @@ module txsched_tb;
       for (int k = 0; k < count; k++) begin
         lengths.push_back($urandom_range(1500, 64));
         doorbell_delays.push_back($urandom_range(12, 2));
-        head_delays.push_back($urandom_range(4, 1));
+        head_delays.push_back($urandom_range((companion >= 0) ? 7 : 4, 1));
       end
 
       // first packet rung at once, the others visible to the engine only
@@ -3442,15 +3493,14 @@ module txsched_tb;
         fail($sformatf("owed doorbells: the model grants %0d times for a batch of %0d packets", model_grants, count));
       end
     end
-    $display("owed doorbells: connection %0d, %0d packets in %0d batches, %0d grants", c, total, OWED_BATCHES,
-             conn_grants[c]);
+    $display("owed doorbells: connection %0d, %0d packets, %0d grants", c, total, conn_grants[c]);
     if (companion >= 0) begin
       backlogged[companion] = 1'b0;
       wait_quiet(companion, 2000);
     end
   endtask
 
-  // Run the batches on connection 336 alone, then on a connection in every bank, each with a
+  // Run the batches on connection 336 alone, then on a connection in every row of every bank, each with a
   // backlogged companion in its group and bank, so that the head-length updates also meet visits
   // of the connection and merge into them.
   task automatic test_owed_doorbells();
@@ -3460,9 +3510,9 @@ module txsched_tb;
     credit_return_delay = 6;
     owed_batches(OWED_CONN, group_number(0, 49), -1);
     for (int b = 0; b < 4; b++) begin
-      int port;
-      port = (b + 1) % PORTS;
-      owed_batches(conn_number(port, b, 20), group_number(port, 50), conn_number(port, b, 21));
+      for (int port = 0; port < PORTS; port++) begin
+        owed_batches(conn_number(port, b, 20), group_number(port, 50 + b), conn_number(port, b, 21));
+      end
     end
     check_counters();
   endtask
