@@ -148,7 +148,7 @@ No functional port is ready and no grant is issued in BIST mode.
 Scan
 ====
 
-The block has 24 scan chains of 1096 or 1097 flops, chain k running from
+The block has 24 scan chains of 1019 or 1020 flops, chain k running from
 ``scan_in[k]`` to ``scan_out[k]``. The 225 ``ring_clk`` flops lead chain 21,
 followed by a lockup latch and then ``clk`` flops. In shift mode ``scan_en``
 is 1 and both clocks run at 200 MHz. Drive ``clk`` and ``ring_clk`` from one
