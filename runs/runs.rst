@@ -233,3 +233,13 @@ capacity). DRC is the router's violation count.
      - 4,376 edges
      - 0
      - 49,014
+   * - `release 1.2 sign-off <2026-12-26-release-1v2-signoff.rst>`_
+     - 84e66fd, flow and checks of 5534fa9
+     - GDS, full sign-off: SIGNOFF PASS; own step check-layout FAIL (utilization 64.7%)
+     - 128,346 synthesized
+     - -10.3 placed, +1.3 final (sign-off +15.0)
+     - 0
+     - +4.4 ps (sign-off +2.4)
+     - 6,114 edges
+     - 0
+     - 49,014
