@@ -273,7 +273,6 @@ module txsched_arb
   logic                v6_progress;
   logic                v6_woken;
   logic                v6_sleep;
-  logic [WORD_W-1:0]   v6_q;
   logic [WORD_W-1:0]   v6_mask_q;
   logic                a6_recount;
 
@@ -281,6 +280,9 @@ module txsched_arb
   logic                a7_valid;
   logic [GROUP_W-1:0]  a7_group;
   logic [WORD_W-1:0]   a7_q;
+  logic [9:0]          a7_count;
+  logic [9:0]          a7_fruitless;
+  logic [4:0]          a7_wake;
   logic                a7_sleep;
   logic [2:0]          a7_class;
   logic                a7_mark;
@@ -874,7 +876,9 @@ module txsched_arb
       a7_sleep <= v6_sleep;
     end
     a7_group <= a6_group;
-    a7_q <= v6_q;
+    a7_count <= v6_count;
+    a7_fruitless <= v6_fruitless;
+    a7_wake <= v6_wake;
     a7_class <= wake_class(v6_wake);
     for (int c = 0; c < 8; c++) begin
       a7_marks[c] <= timer_bit(now, 3'(c));
@@ -884,12 +888,16 @@ module txsched_arb
   // Take the timer bit of the wake class here, so that V6 ends at the class
   assign a7_mark = a7_marks[a7_class];
 
+  // the group word written at V7, from the fields that V6 changes
   always_comb begin
-    v6_q = '0;
+    a7_q = '0;
+    a7_q[Q_COUNT +: 10] = a7_count;
+    a7_q[Q_FRUITLESS +: 10] = a7_fruitless;
+    a7_q[Q_WAKE +: 5] = a7_wake;
+  end
+
+  always_comb begin
     v6_mask_q = '0;
-    v6_q[Q_COUNT +: 10] = v6_count;
-    v6_q[Q_FRUITLESS +: 10] = v6_fruitless;
-    v6_q[Q_WAKE +: 5] = v6_wake;
     v6_mask_q[Q_COUNT +: 10] = '1;
     v6_mask_q[Q_FRUITLESS +: 10] = '1;
     v6_mask_q[Q_WAKE +: 5] = '1;

@@ -98,14 +98,19 @@ module txsched_arb_append
   logic [LEN_W-1:0]   next_length [QUEUE];
   logic               write_slot;
   logic               word_request;
-  logic [WORD_W-1:0]  word_h;
-  logic [WORD_W-1:0]  word_t;
-  logic [WORD_W-1:0]  word_q;
-  logic [WORD_W-1:0]  word_mask_h;
-  logic [WORD_W-1:0]  word_mask_t;
-  logic [WORD_W-1:0]  word_mask_q;
+  logic [BANKS*PTR_W-1:0] word_h;
+  logic [BANKS*PTR_W-1:0] word_t;
+  logic [BANKS-1:0]   word_head_written;
+  logic [BANKS-1:0]   word_written;
   logic               held_request;
   logic               held_slot;
+
+  // registered group word: the bits that a batch can set, the rest being 0 in the word and its mask
+  logic [BANKS*PTR_W-1:0] held_h;
+  logic [BANKS*PTR_W-1:0] held_t;
+  logic [BANKS-1:0]       held_head_written;
+  logic [BANKS-1:0]       held_written;
+  logic [9:0]             held_count;
 
   // batches in progress, one group each
   logic [1:0]         state [SLOTS];
@@ -313,12 +318,31 @@ module txsched_arb_append
     end
     held_slot <= write_slot;
     write_addr <= group[write_slot][5:0];
-    write_h <= word_h;
-    write_t <= word_t;
-    write_q <= word_q;
-    write_mask_h <= word_mask_h;
-    write_mask_t <= word_mask_t;
-    write_mask_q <= word_mask_q;
+    held_h <= word_h;
+    held_t <= word_t;
+    held_head_written <= word_head_written;
+    held_written <= word_written;
+    held_count <= count[write_slot];
+  end
+
+  // A bank's pointer, its mask and its nonempty flag are written together, and the count always
+  always_comb begin
+    write_h = '0;
+    write_t = '0;
+    write_q = '0;
+    write_mask_h = '0;
+    write_mask_t = '0;
+    write_mask_q = '0;
+    write_h[BANKS*PTR_W-1:0] = held_h;
+    write_t[BANKS*PTR_W-1:0] = held_t;
+    for (int b = 0; b < BANKS; b++) begin
+      write_mask_h[b*PTR_W +: PTR_W] = {PTR_W{held_head_written[b]}};
+      write_mask_t[b*PTR_W +: PTR_W] = {PTR_W{held_written[b]}};
+    end
+    write_q[Q_NONEMPTY +: BANKS] = held_written;
+    write_mask_q[Q_NONEMPTY +: BANKS] = held_written;
+    write_q[Q_COUNT +: 10] = held_count;
+    write_mask_q[Q_COUNT +: 10] = '1;
   end
 
   assign write_request = held_request & (state[held_slot] == S_WRITE) & group_todo[held_slot];
@@ -326,10 +350,8 @@ module txsched_arb_append
   always_comb begin
     word_h = '0;
     word_t = '0;
-    word_q = '0;
-    word_mask_h = '0;
-    word_mask_t = '0;
-    word_mask_q = '0;
+    word_head_written = '0;
+    word_written = '0;
     // Decode the bank to fields at constant offsets
     // Yosys reads a field written at a bank-dependent offset as a part-select
     // of the narrow value at a negative base, which the simulator returns as zero.
@@ -337,18 +359,14 @@ module txsched_arb_append
       for (int b = 0; b < BANKS; b++) begin
         if (job_valid[write_slot][j] && bank_of(job_conn[write_slot][j]) == BANK_W'(b)) begin
           word_t[b*PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
-          word_mask_t[b*PTR_W +: PTR_W] = '1;
-          word_q[Q_NONEMPTY + b] = 1'b1;
-          word_mask_q[Q_NONEMPTY + b] = 1'b1;
+          word_written[b] = 1'b1;
           if (!job_listed[write_slot][j]) begin
             word_h[b*PTR_W +: PTR_W] = ptr_of(job_conn[write_slot][j]);
-            word_mask_h[b*PTR_W +: PTR_W] = '1;
+            word_head_written[b] = 1'b1;
           end
         end
       end
     end
-    word_q[Q_COUNT +: 10] = count[write_slot];
-    word_mask_q[Q_COUNT +: 10] = '1;
   end
 
   // Link each connection behind its tail, then write its word closing the circle

@@ -143,12 +143,19 @@ module txsched_bank
     logic                 balance_set;
   } head_t;
 
+  // an update in the queue and stage of its row, which gives the row of its location
   typedef struct packed {
-    logic             hdu;
-    loc_t loc;
-    logic [LEN_W-1:0] length;
-    logic             empty;
+    logic              hdu;
+    logic [ADDR_W-1:0] word;
+    logic [LEN_W-1:0]  length;
+    logic              empty;
   } update_t;
+
+  // location of a word in a row
+  function automatic loc_t row_loc(input int row, input logic [ADDR_W-1:0] word);
+    row_loc.row = ROW_W'(row);
+    row_loc.word = word;
+  endfunction
 
   typedef struct packed {
     logic [STATE_W-1:0] state;
@@ -328,6 +335,9 @@ module txsched_bank
   head_t                 v4_head;
   head_t                 v5_head;
   logic [TOKEN_W-1:0]    s5_burst_less;
+  logic [TOKEN_W-TOKEN_FRAC-1:0] s5_burst_less_high;
+  logic                  s5_burst_full;
+  logic [TOKEN_W-1:0]    burst4;
   logic [SUM_W-1:0]      fill;
   logic [SUM_W-1:0]      margin;
   logic [4:0]            rate_ceiling;
@@ -350,6 +360,11 @@ module txsched_bank
   logic [TOKEN_W-1:0]    tokens_granted;
   write_t                writeback;
   write_t                s6;
+  logic                  s6_valid;
+  logic                  s6_merge;
+  logic [ADDR_W-1:0]     s6_word;
+  logic [LEN_W-1:0]      s6_length;
+  logic [PTR_W-1:0]      s6_next;
   logic [ROW_W-1:0]      s6_row;
   logic [PTR_W-1:0]      early_ptr;
   logic                  early_valid;
@@ -373,6 +388,8 @@ module txsched_bank
   logic                  hdu_push;
   logic                  dbu_push;
   update_t               incoming_hdu;
+  loc_t                  hdu_loc;
+  loc_t                  dbu_loc;
   update_t               incoming_dbu;
   logic                  queue_room;
   logic                  op_issue [ROWS];
@@ -724,7 +741,7 @@ module txsched_bank
     .last         (v2_data[A_LAST_LO +: TIME_W]),
     .rate         (v2_data[WORD_W + B_RATE_LO +: RATE_W]),
     .tokens       (v2_data[A_TOKENS_LO +: TOKEN_W]),
-    .length       (v2_head.length),
+    .v3_length    (s3.length),
     .fill         (fill),
     .margin       (margin),
     .short_by     (short_by),
@@ -752,11 +769,17 @@ module txsched_bank
     end
   end
 
+  assign burst4 = burst_tokens(s4.burst);
+  assign s5_burst_less = {s5_burst_less_high, {TOKEN_FRAC{s5_burst_full}}};
+
   always_ff @(posedge clk) begin
     s3 <= v3_head;
     s4 <= v4_head;
     s5 <= v5_head;
-    s5_burst_less <= burst_tokens(s4.burst) - {{(TOKEN_W-LEN_W-TOKEN_FRAC){1'b0}}, s4.length, {TOKEN_FRAC{1'b0}}};
+    // The length has no fraction bits, so those of the difference are the burst's, which are all
+    // set when it saturates and else clear.
+    s5_burst_less_high <= burst4[TOKEN_W-1:TOKEN_FRAC] - {{(TOKEN_W-LEN_W-TOKEN_FRAC){1'b0}}, s4.length};
+    s5_burst_full <= burst4[0];
     if (!core_rst_n) begin
       s3.valid <= 1'b0;
       s4.valid <= 1'b0;
@@ -798,11 +821,11 @@ module txsched_bank
   always_comb begin
     cancel_queued = 1'b0;
     for (int r = 0; r < ROWS; r++) begin
-      if (op_valid[r] && !op[r].hdu && op[r].loc == s5.loc) begin
+      if (op_valid[r] && !op[r].hdu && s5.loc == row_loc(r, op[r].word)) begin
         cancel_queued = 1'b1;
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < queue_count[r] && !queue[r][i].hdu && queue[r][i].loc == s5.loc) begin
+        if (COUNT_W'(i) < queue_count[r] && !queue[r][i].hdu && s5.loc == row_loc(r, queue[r][i].word)) begin
           cancel_queued = 1'b1;
         end
       end
@@ -815,11 +838,11 @@ module txsched_bank
   always_comb begin
     touched5 = s5.state_set | s5.length_set | cancel_queued;
     for (int r = 0; r < ROWS; r++) begin
-      if (op_valid[r] && op[r].loc == s5.loc) begin
+      if (op_valid[r] && s5.loc == row_loc(r, op[r].word)) begin
         touched5 = 1'b1;
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < queue_count[r] && queue[r][i].hdu && queue[r][i].loc == s5.loc) begin
+        if (COUNT_W'(i) < queue_count[r] && queue[r][i].hdu && s5.loc == row_loc(r, queue[r][i].word)) begin
           touched5 = 1'b1;
         end
       end
@@ -899,24 +922,36 @@ module txsched_bank
   end
 
   // Claim the removal link or the appended word in the cycle after V5, for the pins at V7
+  // Only the appended word's length and the link vary; the word is built from them at V6.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      s6.valid <= 1'b0;
+      s6_valid <= 1'b0;
     end else begin
-      s6.valid <= (removing & ~single5) | mg_valid;
+      s6_valid <= (removing & ~single5) | mg_valid;
     end
     s6_row <= visit_row;
-    s6.data <= '0;
+    s6_merge <= mg_valid;
+    s6_length <= mg_length;
     if (mg_valid) begin
-      s6.word <= merge_word;
-      s6.fields <= WORD_FIELDS;
-      s6.data[WORD_W + B_LENGTH_LO +: LEN_W] <= mg_length;
-      s6.data[WORD_W + B_STATE_LO +: STATE_W] <= ST_VALID;
-      s6.data[WORD_W + B_NEXT_LO +: PTR_W] <= s5.valid ? s5.next : mg_ptr;
+      s6_word <= merge_word;
+      s6_next <= s5.valid ? s5.next : mg_ptr;
     end else begin
-      s6.word <= tail_word5;
-      s6.fields <= FIELDS'(1 << F_NEXT);
-      s6.data[WORD_W + B_NEXT_LO +: PTR_W] <= s5.next;
+      s6_word <= tail_word5;
+      s6_next <= s5.next;
+    end
+  end
+
+  always_comb begin
+    s6 = '0;
+    s6.valid = s6_valid;
+    s6.word = s6_word;
+    s6.data[WORD_W + B_NEXT_LO +: PTR_W] = s6_next;
+    if (s6_merge) begin
+      s6.fields = WORD_FIELDS;
+      s6.data[WORD_W + B_LENGTH_LO +: LEN_W] = s6_length;
+      s6.data[WORD_W + B_STATE_LO +: STATE_W] = ST_VALID;
+    end else begin
+      s6.fields = FIELDS'(1 << F_NEXT);
     end
   end
 
@@ -972,8 +1007,10 @@ module txsched_bank
   assign hdu_push = hdu_valid & hdu_ready;
   assign dbu_push = dbu_valid & dbu_ready;
 
-  assign incoming_hdu = '{hdu: 1'b1, loc: hdu_conn[CONN_W-1:BANK_W], length: hdu_length, empty: hdu_empty};
-  assign incoming_dbu = '{hdu: 1'b0, loc: dbu_conn[CONN_W-1:BANK_W], length: dbu_length, empty: 1'b0};
+  assign hdu_loc = hdu_conn[CONN_W-1:BANK_W];
+  assign dbu_loc = dbu_conn[CONN_W-1:BANK_W];
+  assign incoming_hdu = '{hdu: 1'b1, word: hdu_loc.word, length: hdu_length, empty: hdu_empty};
+  assign incoming_dbu = '{hdu: 1'b0, word: dbu_loc.word, length: dbu_length, empty: 1'b0};
 
   // Queue each update in the row of its connection, a head-length update ahead of a doorbell of the same cycle
   always_ff @(posedge clk) begin
@@ -981,8 +1018,8 @@ module txsched_bank
       logic hdu_here;
       logic dbu_here;
       logic [COUNT_W-1:0] base;
-      hdu_here = hdu_push & (incoming_hdu.loc.row == ROW_W'(r));
-      dbu_here = dbu_push & (incoming_dbu.loc.row == ROW_W'(r));
+      hdu_here = hdu_push & (hdu_loc.row == ROW_W'(r));
+      dbu_here = dbu_push & (dbu_loc.row == ROW_W'(r));
       base = queue_count[r] - COUNT_W'(op_capture[r]);
       if (!core_rst_n) begin
         queue_count[r] <= '0;
@@ -1011,7 +1048,7 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       op_capture[r] = op_reading[r] & (~op_valid[r] | op_done[r]);
-      op_read_loc[r] = op_reading[r] ? queue[r][1].loc : queue[r][0].loc;
+      op_read_loc[r] = row_loc(r, op_reading[r] ? queue[r][1].word : queue[r][0].word);
       op_issue[r] = (op_reading[r] ? (op_capture[r] & (queue_count[r] >= COUNT_W'(2))) : (queue_count[r] != '0))
                   & (ROW_W'(r) != visit_row);
     end
@@ -1021,8 +1058,8 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic [AB_W-1:0] data;
-      data = overlay({rd_b[r], rd_a[r]}, last_write[r], queue[r][0].loc.word);
-      data = overlay(data, wr_reg[r], queue[r][0].loc.word);
+      data = overlay({rd_b[r], rd_a[r]}, last_write[r], queue[r][0].word);
+      data = overlay(data, wr_reg[r], queue[r][0].word);
       capture_state[r] = STATE_W'(data >> (WORD_W + B_STATE_LO));
       capture_length[r] = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
       capture_balance[r] = balance_of(data);
@@ -1059,8 +1096,8 @@ module txsched_bank
       base[WORD_W + B_STATE_LO +: STATE_W] = op_state[r];
       base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length[r];
       base = with_balance(base, op_balance[r]);
-      base = overlay(base, last_write[r], op[r].loc.word);
-      base = overlay(base, wr_reg[r], op[r].loc.word);
+      base = overlay(base, last_write[r], op[r].word);
+      base = overlay(base, wr_reg[r], op[r].word);
       held_state[r] = base[WORD_W + B_STATE_LO +: STATE_W];
       held_length[r] = base[WORD_W + B_LENGTH_LO +: LEN_W];
       held_balance[r] = balance_of(base);
@@ -1071,10 +1108,10 @@ module txsched_bank
   // The update's own write depends on the held data only, never on a visit's.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      op_hit2[r] = op_valid[r] & s2_valid & (s2_loc == op[r].loc);
-      op_hit3[r] = op_valid[r] & s3.valid & (s3.loc == op[r].loc);
-      op_hit4[r] = op_valid[r] & s4.valid & (s4.loc == op[r].loc);
-      op_hit5[r] = op_valid[r] & s5.valid & (s5.loc == op[r].loc);
+      op_hit2[r] = op_valid[r] & s2_valid & (s2_loc == row_loc(r, op[r].word));
+      op_hit3[r] = op_valid[r] & s3.valid & (s3.loc == row_loc(r, op[r].word));
+      op_hit4[r] = op_valid[r] & s4.valid & (s4.loc == row_loc(r, op[r].word));
+      op_hit5[r] = op_valid[r] & s5.valid & (s5.loc == row_loc(r, op[r].word));
       op_own[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, held_state[r], held_length[r],
                                held_balance[r]);
       if (op_hit2[r]) begin
@@ -1106,7 +1143,7 @@ module txsched_bank
     for (int r = 0; r < ROWS; r++) begin
       op_write_word[r] = '0;
       op_write_word[r].valid = op_write[r];
-      op_write_word[r].word = op[r].loc.word;
+      op_write_word[r].word = op[r].word;
       op_write_word[r].fields[F_STATE] = op_own[r].state_set;
       op_write_word[r].fields[F_LENGTH] = op_own[r].length_set;
       op_write_word[r].fields[F_BALANCE] = op_own[r].balance_set;

@@ -14,7 +14,9 @@ module txsched_bank_eval
   input  logic [TIME_W-1:0]   last,
   input  logic [RATE_W-1:0]   rate,
   input  logic [TOKEN_W-1:0]  tokens,
-  input  logic [LEN_W-1:0]    length,
+
+  // V3, the head's length as the bank registered it
+  input  logic [LEN_W-1:0]    v3_length,
 
   // V5, from the registered halves
   output logic [SUM_W-1:0]    fill,
@@ -38,7 +40,6 @@ module txsched_bank_eval
   logic [DIGITS-1:0] v3_one;
   logic [DIGITS-1:0] v3_two;
   logic [TOKEN_W-1:0] v3_tokens;
-  logic [LEN_W-1:0] v3_length;
   logic [RATE_W-1:0] v3_rate;
 
   logic [SUM_W-1:0] rows [ROWS];
@@ -152,7 +153,6 @@ module txsched_bank_eval
     v3_one <= booth_one;
     v3_two <= booth_two;
     v3_tokens <= tokens;
-    v3_length <= length;
     v3_rate <= rate;
   end
 
