@@ -150,7 +150,9 @@ set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+# The repair times its changes on global routes; once routed again, a repaired path has read up
+# to 2.6 ps worse than the repair's estimate, so it aims 5 ps beyond the clock.
+repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_hold
 
 # mend the slew of delay cells that hold repair put before heavy loads
