@@ -243,3 +243,23 @@ capacity). DRC is the router's violation count.
      - 6,114 edges
      - 0
      - 49,014
+   * - `register trim <2026-12-26-register-trim.rst>`_ (development flow)
+     - c936bb5
+     - GDS; sign-off ``--only slack``: PASS
+     - 120,970 synthesized
+     - +19.6 placed, -2.2 final (sign-off +5.5)
+     - -0.002
+     - +5.9 ps (sign-off +5.4)
+     - 5,558 edges
+     - 0
+     - 49,014
+   * - `register trim <2026-12-26-register-trim.rst>`_, ECO aiming 5 ps beyond the clock (development flow)
+     - c936bb5, flow of a6cd916
+     - GDS
+     - 120,970 synthesized
+     - +19.6 placed, +6.2 final
+     - 0
+     - +5.9 ps
+     - 5,558 edges
+     - 0
+     - 49,014
