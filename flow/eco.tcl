@@ -149,7 +149,13 @@ remove_fillers
 set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
+# The layout constraints hold bist_mode at 0, so timing carries no slew on its net, and the
+# electrical repairs leave that net alone; sign-off checks its slew in every mode. On the release
+# run of 4d156d9 its port buffer drove 40 fF of wire to loads 150 um away, 0.42 ns against the
+# 0.32 ns limit at SS. The repairs of slew, load and fanout here therefore see bist_mode free.
+unset_case_analysis [get_ports bist_mode]
 repair_design
+set_case_analysis 0 [get_ports bist_mode]
 # The repair times its changes on global routes; once routed again, a repaired path has read up
 # to 2.6 ps worse than the repair's estimate, so it aims 5 ps beyond the clock.
 repair_timing -setup -skip_pin_swap -setup_margin 5
@@ -157,7 +163,9 @@ repair_hold
 
 # mend the slew of delay cells that hold repair put before heavy loads
 # A 10% margin covers the wires that routing adds: one such cell read 326 ps against 320.
+unset_case_analysis [get_ports bist_mode]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports bist_mode]
 
 # Only new and resized cells move in legalization, and the cells that a clock gate overlaps once
 # it took ICGx5: the rest are locked for it. The gates themselves stay locked where the
