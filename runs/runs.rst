@@ -263,3 +263,23 @@ capacity). DRC is the router's violation count.
      - 5,558 edges
      - 0
      - 49,014
+   * - `release 1.3 sign-off, first run <2026-12-26-release-1v3-signoff.rst>`_ (stopped)
+     - c936bb5, flow and checks of 4d156d9
+     - GDS, sign-off: electrical FAIL (slew on ``bist_mode``'s net), 21 checks passed before the stop
+     - 120,970 synthesized
+     - +19.6 placed, +6.2 final (sign-off +13.7)
+     - 0
+     - +5.9 ps (sign-off +5.4)
+     - 5,558 edges
+     - 0
+     - 49,014
+   * - `release 1.3 sign-off <2026-12-26-release-1v3-signoff.rst>`_
+     - c936bb5, flow and checks of 8003adb
+     - GDS, full sign-off: SIGNOFF PASS; every own step passed
+     - 120,970 synthesized
+     - +19.6 placed, +6.2 final (sign-off +13.7)
+     - 0
+     - +5.9 ps (sign-off +5.4)
+     - 5,558 edges
+     - 0
+     - 49,014
