@@ -16,7 +16,7 @@ set_false_path -setup -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The lockup latch of chain 21 launches on the fall of ring_clk, half a shift cycle ahead of the
+# The lockup latch of the ring_clk chain launches on the fall of ring_clk, half a shift cycle ahead of the
 # clk flop that takes its bit. The func periods put a clk edge next to that fall, which is not a
 # shift path, so the latch's hold is left to shift mode.
 set_false_path -hold -fall_from [get_clocks ring_clk] -to [get_clocks clk]

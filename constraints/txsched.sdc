@@ -83,7 +83,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The ring node and the core are asynchronous in func and bist mode. Requests and answers cross
 # through txsched_sync pairs with the data held stable, so each crossing is bounded to the faster
 # period and has no hold check. In shift mode the tester drives both clocks from one source in
-# phase, and chain 21 shifts from the ring_clk flops through its lockup latch into clk flops, so
+# phase, and one chain shifts from the ring_clk flops through its lockup latch into clk flops, so
 # there a path between the clocks is timed as one within a clock, setup and hold with latency.
 if {!$clocks_in_phase} {
     set crossing_bound [expr {min($clk_period, $ring_period)}]

@@ -65,9 +65,11 @@ clock_tree_synthesis \
     -max_slew 50
 
 # The clk port drives the root buffer's wire itself. Release 1.1 put a buffer at the port to make
-# up for a tree a level shorter than 1.0's. With the registers of the banks' update stages the
-# hand-off's mean arrival at the registers lies within 6 ps of release 1.0's without that buffer,
-# and about 12 ps after it with the buffer (runs record "release 1.2 sign-off").
+# up for a tree a level shorter than 1.0's. With the registers of release 1.2's update stages the
+# hand-off's mean arrival at the registers lay within 6 ps of release 1.0's without that buffer,
+# and about 12 ps after it with the buffer (runs record "release 1.2 sign-off"). Release 1.3 has
+# about 2,000 registers fewer, and the arrival lies 23 ps before 1.0's (runs record "release 1.3
+# sign-off").
 
 # hang each gate on the input net of its register's leaf buffer
 set index 0
