@@ -719,8 +719,9 @@ reset on, that no gate is closed in a cycle in which its port is enabled.
 The layout builds one tree for each clock from LVT buffers under a BUFx24
 root, with tree cells up to 120 um apart. Clock wires are estimated on M5, and
 the tree builder bounds skew to 30 ps. The ``clk`` port drives the tree's
-root buffer, which keeps the hand-off's mean arrival at the registers near
-release 1.0's, from which the port budgets count (East edge). The register-file clock gates are kept off the tree builder: each
+root buffer. The port budgets count from the hand-off's mean arrival at the
+registers (East edge), which the integration notes give for each release:
+in release 1.3 it lies 23.1 ps before release 1.0's at SS. The register-file clock gates are kept off the tree builder: each
 stands beside its macro's clock pin from the floorplan on (Floorplan), and
 after the tree is built it hangs on the input net of the leaf buffer of the
 register nearest the pin, where release 1.0 put a copy of that leaf buffer.
@@ -826,7 +827,7 @@ Every flip-flop except the four reset synchronizer stages is a scan
 flip-flop. After a first global placement, the layout stitches them into 24
 chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. The chains
 are cut from one Hilbert curve over the die, so each covers a compact region,
-and their lengths differ by one flop at most (1019 or 1020 at 4 banks). The
+and their lengths differ by one flop at most (935 or 936 at 4 banks). The
 225 ``ring_clk`` flops are too few for a chain of their own. They lead one
 chain and are followed by a lockup latch (DLLx1, transparent while
 ``ring_clk`` is low) and then ``clk`` flops. No chain ends on the first stage
@@ -1140,3 +1141,15 @@ writes column B's spare bit, a head-length update is judged by its
 connection's listed bit, and each connection-macro row has an update stage of
 its own, so that one bank keeps one grant per cycle at 4 banks. The outline,
 pins, macro placement, power grid and scan architecture stay.
+
+Release 1.3 changes the RTL from the floorplan check, which holds the
+synthesized cells and macros to 62% of the outline above: release 1.2's
+update stages had brought them to 64.7% (19,936.5 um2 of cells). Six words
+that were registered whole now register only their varying bits: the group
+words and masks of each port's append unit, each bank's V6 write word, the
+arbiter's V7 group word, the fraction bits of the burst-less-length sum
+(all equal to the burst's saturation), the row bits of the update queues'
+and stages' locations (each row's own number), and the V3 head length,
+which the token evaluation now takes from the bank's V3 register. The ports
+see the same values in every cycle. Cells come to 18,593.1 um2 and
+utilization to 62.0%; the outline stays.
