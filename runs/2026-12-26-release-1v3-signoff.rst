@@ -110,3 +110,13 @@ this run's:
 * the layout tool's own crosstalk reading (``make crosstalk-reading``
   script, 4 threads): -376.3 ps worst setup slack at SS, -1,352.8 ns TNS
   (release 1.2: -405.9 ps, -1,818.9 ns). Crosstalk is not analysed.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 4810179 (documents after 8003adb
+only), with ``HOME`` empty and ``build`` linked to an empty folder, passed in
+about 59 minutes: every project check passed or was rejected as expected on
+its bad input, the floorplan check among them with no open-list row, the
+routed-slack check read +6.23 ps and hold +5.91 ps, and both equivalence
+proofs passed. Its final DEF equals this release run's byte for byte.
