@@ -136,7 +136,7 @@ Memory BIST
 A BIST session tests all 44 register files in parallel:
 
 1. Hold ``rst_n`` low, set ``bist_mode`` to 1, and release ``rst_n``.
-2. Hold ``bist_start`` low for at least one cycle after the reset ends, then
+2. Hold ``bist_start`` low for at least 3 cycles after ``rst_n`` rises, then
    raise it.
 3. Wait for ``bist_done``, about 2,570 ``clk`` cycles later. ``bist_fail`` is
    valid with it.

@@ -423,7 +423,8 @@ its limit (below).
      - the doorbell is discarded, the packet is granted once
    * - the same, after doorbells of the connection ran ahead of its grants
      - the doorbell may be taken as a new packet, so one extra grant with that
-       length may follow, which the engine answers by rule 4
+       length may follow, which the engine answers by rule 4 when its queue is
+       empty
 
 The last two orders arise only when a doorbell is delayed past the grant of
 its own packet, which needs the engine to have named the packet first. The
@@ -435,7 +436,10 @@ queue empty, until the doorbell arrives.
 The balance has one limit. It is exact only while no doorbell has arrived
 ahead of the packets that the block knows. Once one has, and until the
 connection leaves its list, the block cannot tell a late doorbell from a new
-packet, and one extra grant of the connection is possible. The same holds
+packet, and each late doorbell can be taken as a new packet and give one extra
+grant, in this listing or the next. While the engine still has packets of the
+connection queued, the grants after it can carry the length of the packet
+before the engine's head until the queue is empty. The same holds
 after a connection has owed more than 14 doorbells at once. The *txsched
 specification* (section Doorbell and head-length orders) works through the
 cases.
@@ -695,8 +699,8 @@ Memory BIST
 Set ``bist_mode`` while ``rst_n`` is low and release the reset. A rise of
 ``bist_start`` (low in one cycle, high in the next) in BIST mode starts a
 session over all 44 macros in parallel. A level held through the reset does
-not start one, so ``bist_start`` must be low for at least one cycle after the
-reset before it rises. The session runs March C- (10 operations per word) over
+not start one, so ``bist_start`` must be low for at least 3 cycles after
+``rst_n`` rises before it rises. The session runs March C- (10 operations per word) over
 128 words with a solid and then a checkerboard background, 2,560 access
 cycles, and ``bist_done`` rises about 2,570 cycles after ``bist_start``. The
 64-word group macros skip the upper half of the addresses.
