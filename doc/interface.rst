@@ -356,10 +356,10 @@ Throughput is one grant per cycle while every visit finds an eligible head in
 its group and its port has credit.
 
 One connection cannot be granted again until the engine's head-length update
-for its last grant has come in and a visit has found it. With its update 1 to 3
-cycles after each grant, one connection is granted once every 16 cycles, and
-with 4 or 5 cycles once every 20, so a single connection reaches 200 Gb/s only
-with packets of about 335 bytes or more. A port reaches its rate with short
+for its last grant has come in and a visit has found it. With its update 1 to 5
+cycles after each grant, one connection is granted once every 16 cycles, so a
+single connection reaches 200 Gb/s only with packets of about 335 bytes or
+more. A port reaches its rate with short
 packets only when several of its connections are backlogged.
 
 Latencies
@@ -429,9 +429,12 @@ its limit (below).
 The last two orders arise only when a doorbell is delayed past the grant of
 its own packet, which needs the engine to have named the packet first. The
 block counts, per connection, the packets it knows whose doorbells have not
-come in, up to 14, and takes each late doorbell as the oldest one owed. A
+come in, and takes each late doorbell as the oldest one owed. A connection
+that owes 14 doorbells is not granted again until one of them arrives, and a
 connection that owes a doorbell stays listed after the engine reports its
-queue empty, until the doorbell arrives.
+queue empty, until the doorbell arrives. A doorbell that is still inside the
+block when its connection is granted is never taken as a new packet, because
+the engine knew its packet at that grant.
 
 The balance has one limit. It is exact only while no doorbell has arrived
 ahead of the packets that the block knows. Once one has, and until the
@@ -439,8 +442,7 @@ connection leaves its list, the block cannot tell a late doorbell from a new
 packet, and each late doorbell can be taken as a new packet and give one extra
 grant, in this listing or the next. While the engine still has packets of the
 connection queued, the grants after it can carry the length of the packet
-before the engine's head until the queue is empty. The same holds
-after a connection has owed more than 14 doorbells at once. The *txsched
+before the engine's head until the queue is empty. The *txsched
 specification* (section Doorbell and head-length orders) works through the
 cases.
 

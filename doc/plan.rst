@@ -242,15 +242,27 @@ state.
 state of c                           doorbell
 ==================================== ====================================================
 not listed                           append c to its group's list in its bank, VALID, length L, deficit 0, set listed bit
+not listed, doorbell overtaken       dropped
 IDLE, appended word not yet written  VALID, length L, balance UNKNOWN
 OWED balance                         discard, the doorbell belongs to the oldest packet named without one, OWED n becomes OWED n - 1 (EVEN from OWED 1)
 VALID                                discard, the update after the head's grant covers the new packet, balance EVEN becomes UNKNOWN
 PENDING                              HELD, length L
+PENDING, doorbell overtaken          discard, balance EVEN becomes UNKNOWN
 HELD                                 discard, the held packet is the next head, balance EVEN becomes UNKNOWN
 EMPTY                                VALID, length L, balance EVEN, c stays listed
+EMPTY, doorbell overtaken            discard, balance EVEN becomes UNKNOWN
 ==================================== ====================================================
 
 The OWED row comes first. It applies in states VALID, PENDING and EMPTY.
+
+A doorbell is overtaken when it is still in the doorbell intake, in its
+bank's doorbell queue or in the update stage at a grant of its connection. It
+reached the pins before that grant, so its packet was visible to the engine
+when the engine took the grant, and the engine's updates after the grant
+account for it. Such a doorbell is never taken as a new packet. A bank marks
+the doorbells that it holds or takes in at V5 of the grant, and the enqueue
+unit marks those that it holds in the next cycle, when the arbiter's pick is
+registered.
 
 ===================== ============================= ==========================
 state of c            update with length L          update with ``empty``
@@ -264,9 +276,9 @@ not listed            dropped, ``HEAD_STALE`` + 1   dropped, ``HEAD_STALE`` + 1
 
 An update with a length in state PENDING adds one owed doorbell (EVEN becomes
 OWED 1, OWED n becomes OWED n + 1), because no doorbell beyond the known
-packets has come in, so the named packet's doorbell is still to come. An
-update that finds OWED 14 sets UNKNOWN instead. Every other update keeps the
-balance.
+packets has come in, so the named packet's doorbell is still to come. Every
+other update keeps the balance. A connection that owes 14 doorbells is not
+eligible until one of them comes in, so the balance never passes OWED 14.
 
 Whether a connection is listed is taken from its listed bit as the update
 enters the block's head-length queue, because no reset writes the state in
@@ -277,15 +289,17 @@ The VALID rows of the update table need a second update without a grant,
 which a correct engine never sends. They are defined so that the state stays
 consistent.
 
-Each row of connection macros in a bank has an update queue of 4 entries and
-an update stage of its own, which applies the doorbells and head-length
-updates of the row's connections in the order in which they reach the bank.
-A head-length update is held back while a doorbell of its connection that
-came in before it is still in the doorbell intake, so the updates of one
-connection are applied in arrival order. When both arrive for one connection
-in the same cycle, the head-length update goes first. Every sequence that a
-correct engine can produce ends in the same state in either order, so the
-order is free at the ports.
+Each row of connection macros in a bank has a queue of 2 head-length updates,
+a queue of 4 doorbells and an update stage of its own. The stage reads and
+applies one update at a time on the row's free slots, a head-length update
+ahead of any queued doorbell, and the doorbells in arrival order. The grant
+unit sends its oldest head-length update, and the enqueue unit its oldest
+doorbell, as soon as the queue of that kind in the connection's row has room,
+so a full queue holds back only its own kind and only while that row is busy.
+A head-length update can thus be applied before a doorbell of its connection
+that reached the pins first. Both orders end in the same state, because until
+the next grant the doorbell only confirms the head or, in EMPTY, becomes it,
+and at the next grant it is overtaken.
 
 Init and rate updates
 ---------------------
@@ -480,10 +494,11 @@ Doorbell and removal
 
 The removal of connection c is decided at V5, and the bank reports it to the
 enqueue unit, which clears c's listed bit. A doorbell for c that sits in the
-bank's update queue at V5, or enters it in that cycle, turns the removal
+bank's doorbell queue at V5, or enters it in that cycle, turns the removal
 into a rotation with the doorbell's length, and no removal is reported. A
 doorbell that the enqueue unit classifies in the same cycle as a reported
-removal of c is taken as one for an unlisted connection and appends c again.
+removal of c is taken as one for an unlisted connection and appends c again,
+unless it is overtaken, when it is dropped because its packet was granted.
 Either way the packet is scheduled once.
 
 Doorbell and head-length orders
@@ -498,6 +513,7 @@ D2 for p2.
 order                                        state after each event
 ============================================ ======================================
 D2 before the grant of p1                    VALID(p1), D2 discarded, the next update names p2
+D2 in the block at the grant of p1           PENDING, D2 overtaken and discarded, the next update names p2
 grant, D2, update(p2)                        PENDING, HELD(p2), VALID(p2)
 grant, D2, update(empty)                     PENDING, HELD(p2), VALID(p2)
 grant, update(p2), D2                        PENDING, VALID(p2), D2 discarded
@@ -510,7 +526,9 @@ never stranded. The update(empty) in the third row was computed before p2
 became visible to the engine, and the held length recovers p2. The fourth row
 is the case where the doorbell arrives after its packet's update: VALID
 discards it, so it causes no second grant. No sequence numbers are needed for
-these orders.
+these orders. An update can reach the connection word before a doorbell that
+came in first (see Doorbell and head-length rules), and then the rows with
+the two swapped apply, with the same result.
 
 D2 can also arrive after p2 itself was granted, when the update after p1
 named p2 first. The update found p1 PENDING with an EVEN balance, so it left
@@ -518,7 +536,9 @@ p2 VALID with the balance OWED 1, and the grant of p2 keeps it. D2 is then
 discarded in PENDING or EMPTY and makes the balance EVEN, and the update after
 p2's grant decides the head alone. If that update names p3 before D2 arrives,
 the balance becomes OWED 2, and D2 and then D3 each take one off, so every
-late doorbell is recognized while no more than 14 are owed. An EMPTY connection that owes a doorbell
+late doorbell is recognized. A VALID connection that owes 14 is not
+eligible, so no update can find OWED 14 in PENDING, and the next late
+doorbell lets it go on. An EMPTY connection that owes a doorbell
 rotates instead of being removed, so that the late doorbell cannot append it
 again. It is removed at the first visit after the doorbell.
 
@@ -527,8 +547,9 @@ it knows. A doorbell taken in VALID or HELD makes it UNKNOWN, because the
 count of doorbells ahead is not stored, and it stays UNKNOWN until the
 connection leaves the list, or an EMPTY connection is made VALID by a doorbell.
 With an UNKNOWN balance the block cannot tell a late doorbell from a new
-packet, so a doorbell delayed past the grant of its own packet still gives one
-extra grant of that packet. The engine answers it by sending nothing,
+packet, so a doorbell that reaches the block after the grant of its own packet
+still gives one extra grant of that packet. One that is still in the block at
+that grant is overtaken and discarded. The engine answers it by sending nothing,
 returning the credit and sending update(empty). This needs a connection whose
 doorbells ran ahead of its grants and later fell behind them by more than the
 engine's update and a visit.
@@ -638,8 +659,8 @@ Held doorbells
 The HELD state in the connection word replaces a table of held doorbells. A
 doorbell is never refused for lack of space, and slow connections with queued
 packets take no shared resource. Doorbells leave the enqueue unit in order, so
-one that waits for a bank's update queues (4 entries in each row, taken while
-every row has room for two, which drain into free row slots) holds back the
+one that waits for the doorbell queue of its bank row (4 entries, which drain
+into the row's free slots after its head-length updates) holds back the
 doorbells behind it for that time. ``db_ready``
 falls only while the core is in reset or clearing, in BIST mode, or while the
 doorbell pipeline is stalled in this way or by a full append queue.
@@ -661,15 +682,15 @@ Skew into one bank
 If every eligible head of all four ports lies in one bank, each grant brings
 that bank a head-length update and, in steady traffic, a doorbell, both in the
 row of the granted connection. Each row applies its own updates on its own
-slots. At 4 banks a row serves one port, whose visits take one read and one
-write slot in four cycles, so a row has room for the two updates of its port's
-grant, and the bank keeps one grant per cycle. At 8 banks a row serves two
-ports and the visits take every other cycle, which leaves one free read slot
-for each grant of the row's ports. The updates take those slots in arrival
-order, so when every grant also brings a doorbell, the bank gives at most
-about one grant every two cycles. Doorbells, appends and rate
-updates to that bank row wait until the traffic spreads again, and their ports
-push back. Nothing is lost.
+slots, head-length updates first. At 4 banks a row serves one port, whose
+visits take one read and one write slot in four cycles, so a row has room for
+the two updates of its port's grant, and the bank keeps one grant per cycle
+while its visits find eligible heads. At 8 banks a row serves two ports and
+the visits take every other cycle, which leaves one free read slot for each
+grant of the row's ports. The head-length update of every grant fits, and
+each row queues up to 4 of them. Doorbells, appends and rate updates to that
+bank row take the slots left over and wait until the traffic spreads again,
+and their ports push back. Nothing is lost.
 
 Clocks
 ======
@@ -707,7 +728,7 @@ enable comes from registers:
   flag clear, the port's V5 or V7 writeback, a held append write and a ring
   write.
 * A bank's read gates open for the visit row in every cycle, for a row whose
-  update queue holds an update, and for the row of a pending side read. The
+  update queues hold an update, and for the row of a pending side read. The
   exact read enables pass through the update stages' issue logic and come too
   late. A group macro's read gate opens in its port's V0 slot, for an append
   that may start, and for a ring read.

@@ -92,19 +92,18 @@ module txsched
   logic [GROUP_W-1:0]                 app_group;
   logic [LEN_W-1:0]                   app_length;
   logic [BANKS-1:0]                   dbu_valid;
-  logic [BANKS-1:0]                   dbu_ready;
+  logic [BANKS-1:0][ROWS-1:0]         dbu_ready;
   logic [CONN_W-1:0]                  dbu_conn;
   logic [LEN_W-1:0]                   dbu_length;
+  logic                               dbu_overtaken;
   logic [BANKS-1:0]                   hdu_valid;
-  logic [BANKS-1:0]                   hdu_ready;
+  logic [BANKS-1:0][ROWS-1:0]         hdu_ready;
   logic [CONN_W-1:0]                  hdu_conn;
   logic [LEN_W-1:0]                   hdu_length;
   logic                               hdu_empty;
   logic [BANKS-1:0][ROWS-1:0]         hdu_stale;
   logic [CONN_W-1:0]                  head_conn;
   logic                               head_listed;
-  logic [HEAD_DEPTH:0][CONN_W-1:0]    queued_conn;
-  logic [HEAD_DEPTH:0]                queued_behind;
   logic                               wake_db_valid;
   logic [GROUP_W-1:0]                 wake_db_group;
   logic                               wake_hd_valid;
@@ -222,6 +221,9 @@ module txsched
     .dbu_ready     (dbu_ready),
     .dbu_conn      (dbu_conn),
     .dbu_length    (dbu_length),
+    .dbu_overtaken (dbu_overtaken),
+    .pick_valid    (pick_valid),
+    .pick_conn     (pick_conn),
     .rm_valid      (rm_valid),
     .rm_conn       (rm_conn),
     .wake_db_valid (wake_db_valid),
@@ -229,8 +231,6 @@ module txsched
     .init_hold     (init_hold),
     .head_conn     (head_conn),
     .head_listed   (head_listed),
-    .queued_conn   (queued_conn),
-    .queued_behind (queued_behind),
     .reg_sel       (sel_enq),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
@@ -305,8 +305,6 @@ module txsched
     .hdu_stale     (hdu_stale),
     .head_conn     (head_conn),
     .head_listed   (head_listed),
-    .queued_conn   (queued_conn),
-    .queued_behind (queued_behind),
     .wake_hd_valid (wake_hd_valid),
     .wake_hd_group (wake_hd_group),
     .reg_sel       (sel_grant),
@@ -420,6 +418,7 @@ module txsched
       .dbu_ready     (dbu_ready[bank]),
       .dbu_conn      (dbu_conn),
       .dbu_length    (dbu_length),
+      .dbu_overtaken (dbu_overtaken),
       .hdu_valid     (hdu_valid[bank]),
       .hdu_ready     (hdu_ready[bank]),
       .hdu_conn      (hdu_conn),

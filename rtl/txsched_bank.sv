@@ -50,11 +50,12 @@ module txsched_bank
 
   // doorbell and head-length updates
   input  logic                  dbu_valid,
-  output logic                  dbu_ready,
+  output logic [ROWS-1:0]       dbu_ready,
   input  logic [CONN_W-1:0]     dbu_conn,
   input  logic [LEN_W-1:0]      dbu_length,
+  input  logic                  dbu_overtaken,
   input  logic                  hdu_valid,
-  output logic                  hdu_ready,
+  output logic [ROWS-1:0]       hdu_ready,
   input  logic [CONN_W-1:0]     hdu_conn,
   input  logic [LEN_W-1:0]      hdu_length,
   input  logic                  hdu_empty,
@@ -83,8 +84,10 @@ module txsched_bank
   localparam int ROW_W = LOC_W - ADDR_W;
   localparam int AB_W = 2 * WORD_W;
   localparam int SUM_W = 50;
-  localparam int QUEUE_DEPTH = 4;
-  localparam int COUNT_W = 3;
+  localparam int HDU_DEPTH = (ROWS == 2) ? 4 : 1;
+  localparam int HDU_COUNT_W = $clog2(HDU_DEPTH + 1);
+  localparam int DBU_DEPTH = (ROWS == 2) ? 4 : 3;
+  localparam int DBU_COUNT_W = $clog2(DBU_DEPTH + 1);
   localparam int B_SPARE_LO = B_NEXT_LO + PTR_W;
   localparam int B_BALANCE_LO = WORD_W - 2;
   localparam int A_BALANCE_LO = A_BURST_LO + BURST_W;
@@ -143,12 +146,20 @@ module txsched_bank
     logic                 balance_set;
   } head_t;
 
-  // an update in the queue and stage of its row, which gives the row of its location
+  // A queued update, in the queue of its row, which gives the row of its location. The flag is
+  // the empty bit of a head-length update and the overtaken bit of a doorbell.
+  typedef struct packed {
+    logic [ADDR_W-1:0] word;
+    logic [LEN_W-1:0]  length;
+    logic              flag;
+  } entry_t;
+
+  // the update in the stage of its row
   typedef struct packed {
     logic              hdu;
     logic [ADDR_W-1:0] word;
     logic [LEN_W-1:0]  length;
-    logic              empty;
+    logic              flag;
   } update_t;
 
   // location of a word in a row
@@ -213,11 +224,17 @@ module txsched_bank
   // Apply a doorbell or head-length update to a state, length and balance
   // The balance counts the doorbells of packets that updates have already
   // named. A doorbell that a connection owes is taken as the oldest of them
-  // and changes nothing else.
-  function automatic rule_t apply_update(input logic hdu, input logic empty, input logic [LEN_W-1:0] update_length,
+  // and changes nothing else. An overtaken doorbell was still on its way
+  // when its connection was granted, so the engine knew its packet at that
+  // grant, and it never becomes a new head.
+  function automatic rule_t apply_update(input logic hdu, input logic flag, input logic [LEN_W-1:0] update_length,
                                          input logic [STATE_W-1:0] state, input logic [LEN_W-1:0] length,
                                          input logic [3:0] balance);
     rule_t result;
+    logic overtaken;
+    logic empty;
+    overtaken = ~hdu & flag;
+    empty = hdu & flag;
     result.state = state;
     result.length = length;
     result.balance = balance;
@@ -229,12 +246,12 @@ module txsched_bank
       if (balance > BALANCE_EVEN && (state == ST_VALID || state == ST_PENDING || state == ST_EMPTY)) begin
         result.balance = balance - 4'd1;
         result.balance_set = 1'b1;
-      end else if (state == ST_PENDING) begin
+      end else if (state == ST_PENDING && !overtaken) begin
         result.state = ST_HELD;
         result.length = update_length;
         result.state_set = 1'b1;
         result.length_set = 1'b1;
-      end else if (state == ST_VALID || state == ST_HELD) begin
+      end else if (state == ST_VALID || state == ST_HELD || state == ST_PENDING || (state == ST_EMPTY && overtaken)) begin
         if (balance == BALANCE_EVEN) begin
           result.balance = BALANCE_UNKNOWN;
           result.balance_set = 1'b1;
@@ -262,7 +279,7 @@ module txsched_bank
       result.state_set = 1'b1;
       result.length_set = 1'b1;
       if (state == ST_PENDING && balance != BALANCE_UNKNOWN) begin
-        result.balance = (balance == BALANCE_OWED_MAX) ? BALANCE_UNKNOWN : balance + 4'd1;
+        result.balance = balance + 4'd1;
         result.balance_set = 1'b1;
       end
     end else if (state == ST_HELD) begin
@@ -336,6 +353,7 @@ module txsched_bank
   head_t                 v5_head;
   logic [TOKEN_W-1:0]    s5_burst_less;
   logic [TOKEN_W-TOKEN_FRAC-1:0] s5_burst_less_high;
+  logic                  s5_owed_full;
   logic                  s5_burst_full;
   logic [TOKEN_W-1:0]    burst4;
   logic [SUM_W-1:0]      fill;
@@ -382,20 +400,28 @@ module txsched_bank
   logic                  wr_reg_en_b [ROWS];
   write_t                last_write [ROWS];
 
-  // update queue and update stage of each row
-  update_t               queue [ROWS][QUEUE_DEPTH];
-  logic [COUNT_W-1:0]    queue_count [ROWS];
+  // update queues and update stage of each row
+  entry_t                hdu_queue [ROWS][HDU_DEPTH];
+  logic [HDU_COUNT_W-1:0] hdu_count [ROWS];
+  entry_t                dbu_queue [ROWS][DBU_DEPTH];
+  logic [DBU_COUNT_W-1:0] dbu_count [ROWS];
+  entry_t                hdu_queue_next [ROWS][HDU_DEPTH];
+  logic [HDU_COUNT_W-1:0] hdu_count_next [ROWS];
+  entry_t                dbu_queue_next [ROWS][DBU_DEPTH];
+  logic [DBU_COUNT_W-1:0] dbu_count_next [ROWS];
   logic                  hdu_push;
   logic                  dbu_push;
-  update_t               incoming_hdu;
   loc_t                  hdu_loc;
   loc_t                  dbu_loc;
-  update_t               incoming_dbu;
-  logic                  queue_room;
+  logic                  hdu_pop [ROWS];
+  logic                  dbu_pop [ROWS];
   logic                  op_issue [ROWS];
+  logic                  op_issue_hdu [ROWS];
   loc_t                  op_read_loc [ROWS];
   logic                  op_reading [ROWS];
+  logic                  op_reading_hdu [ROWS];
   logic                  op_capture [ROWS];
+  update_t               op_next [ROWS];
   update_t               op [ROWS];
   logic                  op_valid [ROWS];
   logic [STATE_W-1:0]    op_state [ROWS];
@@ -670,7 +696,7 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       rd_clock_en[r] = (ROW_W'(r) == visit_row)
-                     || (queue_count[r] != '0)
+                     || (hdu_count[r] != '0) || (dbu_count[r] != '0)
                      || (side_pending && side_loc.row == ROW_W'(r));
     end
   end
@@ -726,7 +752,7 @@ module txsched_bank
     v2_head.next = v2_data[WORD_W + B_NEXT_LO +: PTR_W];
     v2_head.burst = v2_data[A_BURST_LO +: BURST_W];
     v2_head.tail = v2_tail;
-    v2_head.deficit_ok = v2_head.deficit >= v2_head.length;
+    v2_head.deficit_ok = 1'b0;
     v2_head.live_state = v2_head.state;
     v2_head.live_length = v2_head.length;
     v2_head.live_balance = balance_of(v2_data);
@@ -752,6 +778,8 @@ module txsched_bank
   // ------------------------------------------------------------------
   // V2 to V4, carry the head and merge updates of held connections
 
+  // An update merged at V2 counts as read, so that the visit can already grant the new head.
+  // The deficit is compared at V3 for that reason.
   always_comb begin
     v3_head = v2_head;
     v4_head = s3;
@@ -759,6 +787,8 @@ module txsched_bank
     for (int r = 0; r < ROWS; r++) begin
       if (op_hit2[r] && op_done[r]) begin
         v3_head = merge_head(v2_head, op_result[r]);
+        v3_head.state = op_result[r].state;
+        v3_head.length = op_result[r].length;
       end
       if (op_hit3[r] && op_done[r]) begin
         v4_head = merge_head(s3, op_result[r]);
@@ -767,6 +797,7 @@ module txsched_bank
         v5_head = merge_head(s4, op_result[r]);
       end
     end
+    v4_head.deficit_ok = s3.deficit >= s3.length;
   end
 
   assign burst4 = burst_tokens(s4.burst);
@@ -780,6 +811,7 @@ module txsched_bank
     // set when it saturates and else clear.
     s5_burst_less_high <= burst4[TOKEN_W-1:TOKEN_FRAC] - {{(TOKEN_W-LEN_W-TOKEN_FRAC){1'b0}}, s4.length};
     s5_burst_full <= burst4[0];
+    s5_owed_full <= v5_head.live_balance == BALANCE_OWED_MAX;
     if (!core_rst_n) begin
       s3.valid <= 1'b0;
       s4.valid <= 1'b0;
@@ -796,7 +828,8 @@ module txsched_bank
   // V5, classification, removal and writeback
 
   assign head_valid5 = s5.valid;
-  assign eligible5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & ~margin[SUM_W-1];
+  // Hold a connection that owes 14 doorbells until one comes in, so that the count never overflows
+  assign eligible5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & ~margin[SUM_W-1] & ~s5_owed_full;
   assign deficit_short5 = s5.valid & (s5.state == ST_VALID) & ~s5.deficit_ok;
   assign token_short5 = s5.valid & (s5.state == ST_VALID) & s5.deficit_ok & margin[SUM_W-1];
   // Keep an EMPTY head listed while it owes a doorbell, so that the doorbell cannot append it again
@@ -824,8 +857,8 @@ module txsched_bank
       if (op_valid[r] && !op[r].hdu && s5.loc == row_loc(r, op[r].word)) begin
         cancel_queued = 1'b1;
       end
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < queue_count[r] && !queue[r][i].hdu && s5.loc == row_loc(r, queue[r][i].word)) begin
+      for (int i = 0; i < DBU_DEPTH; i++) begin
+        if (DBU_COUNT_W'(i) < dbu_count[r] && s5.loc == row_loc(r, dbu_queue[r][i].word)) begin
           cancel_queued = 1'b1;
         end
       end
@@ -841,8 +874,8 @@ module txsched_bank
       if (op_valid[r] && s5.loc == row_loc(r, op[r].word)) begin
         touched5 = 1'b1;
       end
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (COUNT_W'(i) < queue_count[r] && queue[r][i].hdu && s5.loc == row_loc(r, queue[r][i].word)) begin
+      for (int i = 0; i < HDU_DEPTH; i++) begin
+        if (HDU_COUNT_W'(i) < hdu_count[r] && s5.loc == row_loc(r, hdu_queue[r][i].word)) begin
           touched5 = 1'b1;
         end
       end
@@ -994,49 +1027,65 @@ module txsched_bank
   // ------------------------------------------------------------------
   // update queues
 
-  // Take updates only while every row's queue has room for two
+  // Take an update into a row whose queue of its kind has room
   always_comb begin
-    queue_room = 1'b1;
     for (int r = 0; r < ROWS; r++) begin
-      queue_room = queue_room & (queue_count[r] <= COUNT_W'(QUEUE_DEPTH - 2));
+      hdu_ready[r] = hdu_count[r] < HDU_COUNT_W'(HDU_DEPTH);
+      dbu_ready[r] = dbu_count[r] < DBU_COUNT_W'(DBU_DEPTH);
     end
   end
 
-  assign hdu_ready = queue_room;
-  assign dbu_ready = queue_room;
-  assign hdu_push = hdu_valid & hdu_ready;
-  assign dbu_push = dbu_valid & dbu_ready;
-
   assign hdu_loc = hdu_conn[CONN_W-1:BANK_W];
   assign dbu_loc = dbu_conn[CONN_W-1:BANK_W];
-  assign incoming_hdu = '{hdu: 1'b1, word: hdu_loc.word, length: hdu_length, empty: hdu_empty};
-  assign incoming_dbu = '{hdu: 1'b0, word: dbu_loc.word, length: dbu_length, empty: 1'b0};
+  assign hdu_push = hdu_valid & hdu_ready[hdu_loc.row];
+  assign dbu_push = dbu_valid & dbu_ready[dbu_loc.row];
 
-  // Queue each update in the row of its connection, a head-length update ahead of a doorbell of the same cycle
-  always_ff @(posedge clk) begin
+  // Queue each update in the row of its connection
+  // A grant marks the doorbells of its connection that are queued or come in
+  // with it as overtaken.
+  always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic hdu_here;
       logic dbu_here;
-      logic [COUNT_W-1:0] base;
+      logic [HDU_COUNT_W-1:0] hdu_base;
+      logic [DBU_COUNT_W-1:0] dbu_base;
       hdu_here = hdu_push & (hdu_loc.row == ROW_W'(r));
       dbu_here = dbu_push & (dbu_loc.row == ROW_W'(r));
-      base = queue_count[r] - COUNT_W'(op_capture[r]);
+      hdu_base = hdu_count[r] - HDU_COUNT_W'(hdu_pop[r]);
+      dbu_base = dbu_count[r] - DBU_COUNT_W'(dbu_pop[r]);
+      hdu_count_next[r] = hdu_base + HDU_COUNT_W'(hdu_here);
+      dbu_count_next[r] = dbu_base + DBU_COUNT_W'(dbu_here);
+
+      for (int i = 0; i < HDU_DEPTH; i++) begin
+        hdu_queue_next[r][i] = (hdu_pop[r] && i < HDU_DEPTH - 1) ? hdu_queue[r][(i + 1) % HDU_DEPTH] : hdu_queue[r][i];
+        if (hdu_here && HDU_COUNT_W'(i) == hdu_base) begin
+          hdu_queue_next[r][i] = '{word: hdu_loc.word, length: hdu_length, flag: hdu_empty};
+        end
+      end
+
+      for (int i = 0; i < DBU_DEPTH; i++) begin
+        dbu_queue_next[r][i] = (dbu_pop[r] && i < DBU_DEPTH - 1) ? dbu_queue[r][(i + 1) % DBU_DEPTH] : dbu_queue[r][i];
+        if (dbu_here && DBU_COUNT_W'(i) == dbu_base) begin
+          dbu_queue_next[r][i] = '{word: dbu_loc.word, length: dbu_length, flag: dbu_overtaken};
+        end
+        if (v5_pick && s5.loc == row_loc(r, dbu_queue_next[r][i].word)) begin
+          dbu_queue_next[r][i].flag = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
       if (!core_rst_n) begin
-        queue_count[r] <= '0;
+        hdu_count[r] <= '0;
+        dbu_count[r] <= '0;
       end else begin
-        queue_count[r] <= base + COUNT_W'(hdu_here) + COUNT_W'(dbu_here);
+        hdu_count[r] <= hdu_count_next[r];
+        dbu_count[r] <= dbu_count_next[r];
       end
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (op_capture[r] && i < QUEUE_DEPTH - 1) begin
-          queue[r][i] <= queue[r][i+1];
-        end
-        if ((hdu_here || dbu_here) && COUNT_W'(i) == base) begin
-          queue[r][i] <= hdu_here ? incoming_hdu : incoming_dbu;
-        end
-        if (hdu_here && dbu_here && COUNT_W'(i) == base + COUNT_W'(1)) begin
-          queue[r][i] <= incoming_dbu;
-        end
-      end
+      hdu_queue[r] <= hdu_queue_next[r];
+      dbu_queue[r] <= dbu_queue_next[r];
     end
   end
 
@@ -1044,12 +1093,26 @@ module txsched_bank
   // update stages
 
   // Take the data of the update read last cycle when the stage is free, and
-  // read the next update behind it, for one update per cycle in each row
+  // read the next update behind it, for one update per cycle in each row.
+  // Head-length updates go first, so doorbells wait while the row is busy. A
+  // doorbell applied after a later head-length update gives the same result,
+  // because a grant in between marks it as overtaken.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
+      logic [HDU_COUNT_W-1:0] hdu_left;
+      logic [DBU_COUNT_W-1:0] dbu_left;
+      entry_t next_hdu;
+      entry_t next_dbu;
       op_capture[r] = op_reading[r] & (~op_valid[r] | op_done[r]);
-      op_read_loc[r] = row_loc(r, op_reading[r] ? queue[r][1].word : queue[r][0].word);
-      op_issue[r] = (op_reading[r] ? (op_capture[r] & (queue_count[r] >= COUNT_W'(2))) : (queue_count[r] != '0))
+      hdu_pop[r] = op_capture[r] & op_reading_hdu[r];
+      dbu_pop[r] = op_capture[r] & ~op_reading_hdu[r];
+      hdu_left = hdu_count[r] - HDU_COUNT_W'(hdu_pop[r]);
+      dbu_left = dbu_count[r] - DBU_COUNT_W'(dbu_pop[r]);
+      next_hdu = hdu_queue[r][(hdu_pop[r] && HDU_DEPTH > 1) ? 1 : 0];
+      next_dbu = dbu_queue[r][dbu_pop[r] ? 1 : 0];
+      op_issue_hdu[r] = hdu_left != '0;
+      op_read_loc[r] = row_loc(r, op_issue_hdu[r] ? next_hdu.word : next_dbu.word);
+      op_issue[r] = (~op_reading[r] | op_capture[r]) & (op_issue_hdu[r] | (dbu_left != '0))
                   & (ROW_W'(r) != visit_row);
     end
   end
@@ -1058,8 +1121,11 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic [AB_W-1:0] data;
-      data = overlay({rd_b[r], rd_a[r]}, last_write[r], queue[r][0].word);
-      data = overlay(data, wr_reg[r], queue[r][0].word);
+      entry_t entry;
+      entry = op_reading_hdu[r] ? hdu_queue[r][0] : dbu_queue[r][0];
+      op_next[r] = '{hdu: op_reading_hdu[r], word: entry.word, length: entry.length, flag: entry.flag};
+      data = overlay({rd_b[r], rd_a[r]}, last_write[r], entry.word);
+      data = overlay(data, wr_reg[r], entry.word);
       capture_state[r] = STATE_W'(data >> (WORD_W + B_STATE_LO));
       capture_length[r] = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
       capture_balance[r] = balance_of(data);
@@ -1075,12 +1141,21 @@ module txsched_bank
         op_reading[r] <= op_issue[r];
         op_valid[r] <= op_capture[r] | (op_valid[r] & ~op_done[r]);
       end
+      if (op_issue[r]) begin
+        op_reading_hdu[r] <= op_issue_hdu[r];
+      end
       if (op_capture[r]) begin
-        op[r] <= queue[r][0];
+        op[r] <= op_next[r];
+        if (!op_next[r].hdu && v5_pick && s5.loc == row_loc(r, op_next[r].word)) begin
+          op[r].flag <= 1'b1;
+        end
         op_state[r] <= capture_state[r];
         op_length[r] <= capture_length[r];
         op_balance[r] <= capture_balance[r];
       end else begin
+        if (!op[r].hdu && v5_pick && s5.loc == row_loc(r, op[r].word)) begin
+          op[r].flag <= 1'b1;
+        end
         op_state[r] <= held_state[r];
         op_length[r] <= held_length[r];
         op_balance[r] <= held_balance[r];
@@ -1112,16 +1187,16 @@ module txsched_bank
       op_hit3[r] = op_valid[r] & s3.valid & (s3.loc == row_loc(r, op[r].word));
       op_hit4[r] = op_valid[r] & s4.valid & (s4.loc == row_loc(r, op[r].word));
       op_hit5[r] = op_valid[r] & s5.valid & (s5.loc == row_loc(r, op[r].word));
-      op_own[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, held_state[r], held_length[r],
+      op_own[r] = apply_update(op[r].hdu, op[r].flag, op[r].length, held_state[r], held_length[r],
                                held_balance[r]);
       if (op_hit2[r]) begin
-        op_result[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, v2_head.live_state,
+        op_result[r] = apply_update(op[r].hdu, op[r].flag, op[r].length, v2_head.live_state,
                                     v2_head.live_length, v2_head.live_balance);
       end else if (op_hit3[r]) begin
-        op_result[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, s3.live_state, s3.live_length,
+        op_result[r] = apply_update(op[r].hdu, op[r].flag, op[r].length, s3.live_state, s3.live_length,
                                     s3.live_balance);
       end else if (op_hit4[r]) begin
-        op_result[r] = apply_update(op[r].hdu, op[r].empty, op[r].length, s4.live_state, s4.live_length,
+        op_result[r] = apply_update(op[r].hdu, op[r].flag, op[r].length, s4.live_state, s4.live_length,
                                     s4.live_balance);
       end else begin
         op_result[r] = op_own[r];
@@ -1394,14 +1469,16 @@ module txsched_bank
         else $error("bank %0d: pick of a head that is not eligible", BANK_INDEX);
       assert (!aw_q_valid || (append_loc.row != visit_row && !claim_v6[append_loc.row]))
         else $error("bank %0d: append write into a busy row", BANK_INDEX);
-      assert (!(dbu_valid && dbu_ready) || dbu_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
+      assert (!dbu_push || dbu_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
         else $error("bank %0d: doorbell update for another bank", BANK_INDEX);
-      assert (!(hdu_valid && hdu_ready) || hdu_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
+      assert (!hdu_push || hdu_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
         else $error("bank %0d: head-length update for another bank", BANK_INDEX);
       assert (!side_rd_valid || !side_rd_ready || side_rd_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
         else $error("bank %0d: side read for another bank", BANK_INDEX);
       assert (!side_wr_valid || !side_wr_ready || side_wr_conn[BANK_W-1:0] == BANK_W'(BANK_INDEX))
         else $error("bank %0d: side write for another bank", BANK_INDEX);
+      assert (!(v5_pick && s5_owed_full))
+        else $error("bank %0d: grant of a connection that owes 14 doorbells", BANK_INDEX);
       assert (!(mg_valid && removing))
         else $error("bank %0d: removal beside a merged append", BANK_INDEX);
     end

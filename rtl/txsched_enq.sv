@@ -3,7 +3,8 @@
 module txsched_enq
   import txsched_pkg::*;
 #(
-  parameter int BANKS = 8
+  parameter int BANKS = 8,
+  localparam int ROWS = 16 / BANKS
 ) (
   input  logic                         clk,
   input  logic                         core_rst_n,
@@ -24,9 +25,13 @@ module txsched_enq
   output logic [LEN_W-1:0]             app_length,
 
   output logic [BANKS-1:0]             dbu_valid,
-  input  logic [BANKS-1:0]             dbu_ready,
+  input  logic [BANKS*ROWS-1:0]        dbu_ready,
   output logic [CONN_W-1:0]            dbu_conn,
   output logic [LEN_W-1:0]             dbu_length,
+  output logic                         dbu_overtaken,
+
+  input  logic                         pick_valid,
+  input  logic [CONN_W-1:0]            pick_conn,
 
   input  logic [BANKS-1:0]             rm_valid,
   input  logic [BANKS-1:0][CONN_W-1:0] rm_conn,
@@ -38,8 +43,6 @@ module txsched_enq
 
   input  logic [CONN_W-1:0]            head_conn,
   output logic                         head_listed,
-  input  logic [HEAD_DEPTH:0][CONN_W-1:0] queued_conn,
-  output logic [HEAD_DEPTH:0]          queued_behind,
 
   input  logic                         reg_sel,
   input  logic                         reg_valid,
@@ -51,6 +54,7 @@ module txsched_enq
 );
 
   localparam int BANK_W = $clog2(BANKS);
+  localparam int ROW_BITS = $clog2(ROWS);
   localparam int ROW_W = CONN_W - BANK_W;
   localparam int CONNS = 1 << CONN_W;
   localparam int SLICE_W = 6;
@@ -66,11 +70,16 @@ module txsched_enq
   logic [CONN_W-1:0]  pin_conn;
   logic [GROUP_W-1:0] pin_group;
   logic [LEN_W-1:0]   pin_length;
+  logic               pin_overtaken;
+  logic [SKID-1:0]    skid_marked;
+  logic               intake_marked;
+  logic               sorted_marked;
 
   logic [SKID-1:0]    skid_valid;
   logic [CONN_W-1:0]  skid_conn [SKID];
   logic [GROUP_W-1:0] skid_group [SKID];
   logic [LEN_W-1:0]   skid_length [SKID];
+  logic [SKID-1:0]    skid_overtaken;
   logic               skid_pop;
   logic               skid_push;
   logic [SKID-1:0]    skid_valid_next;
@@ -82,6 +91,7 @@ module txsched_enq
   logic [CONN_W-1:0]  intake_conn;
   logic [GROUP_W-1:0] intake_group;
   logic [LEN_W-1:0]   intake_length;
+  logic               intake_overtaken;
   logic               intake_refused;
   logic               intake_take;
   logic               intake_advance;
@@ -92,11 +102,14 @@ module txsched_enq
   logic [CONN_W-1:0]  sorted_conn;
   logic [GROUP_W-1:0] sorted_group;
   logic [LEN_W-1:0]   sorted_length;
+  logic               sorted_overtaken;
   logic [BANK_W-1:0]  sorted_bank;
+  logic [ROW_BITS-1:0] sorted_row;
   logic               sorted_fire;
   logic               sorted_load;
   logic               app_fire;
   logic               dbu_fire;
+  logic               sorted_drop;
   logic               sorted_removed;
 
   logic [CONNS-1:0]   listed;
@@ -153,6 +166,21 @@ module txsched_enq
     pin_length <= db_data[DB_LENGTH_LO +: LEN_W];
   end
 
+  // Mark the doorbells of a granted connection as overtaken
+  // The pick is a cycle ahead of the grant pins, and the bank marks those
+  // that leave for it in the cycle before. A doorbell that reached the pins
+  // before the grant belongs to a packet that the engine knew at the grant.
+  assign pin_overtaken = pin_valid & pick_valid & (pin_conn == pick_conn);
+
+  always_comb begin
+    for (int i = 0; i < SKID; i++) begin
+      skid_marked[i] = skid_overtaken[i] | (pick_valid & (skid_conn[i] == pick_conn));
+    end
+  end
+
+  assign intake_marked = intake_overtaken | (pick_valid & (intake_conn == pick_conn));
+  assign sorted_marked = sorted_overtaken | (pick_valid & (sorted_conn == pick_conn));
+
   // Hold doorbells in two skid entries while the intake register stalls
   assign intake_take = ~intake_valid | intake_advance;
   assign skid_pop = intake_take & skid_valid[0];
@@ -181,15 +209,18 @@ module txsched_enq
     logic [SKID-1:0] kept;
     kept = skid_pop ? (skid_valid >> 1) : skid_valid;
     for (int i = 0; i < SKID; i++) begin
+      skid_overtaken[i] <= skid_marked[i];
       if (skid_pop && i < SKID - 1) begin
         skid_conn[i] <= skid_conn[i+1];
         skid_group[i] <= skid_group[i+1];
         skid_length[i] <= skid_length[i+1];
+        skid_overtaken[i] <= skid_marked[i+1];
       end
       if (skid_push && !kept[i] && (i == 0 || kept[(i == 0) ? 0 : i - 1])) begin
         skid_conn[i] <= pin_conn;
         skid_group[i] <= pin_group;
         skid_length[i] <= pin_length;
+        skid_overtaken[i] <= pin_overtaken;
       end
     end
   end
@@ -224,11 +255,15 @@ module txsched_enq
         intake_conn <= skid_conn[0];
         intake_group <= skid_group[0];
         intake_length <= skid_length[0];
+        intake_overtaken <= skid_marked[0];
       end else begin
         intake_conn <= pin_conn;
         intake_group <= pin_group;
         intake_length <= pin_length;
+        intake_overtaken <= pin_overtaken;
       end
+    end else begin
+      intake_overtaken <= intake_marked;
     end
   end
 
@@ -278,10 +313,13 @@ module txsched_enq
 
   // Present an append or a doorbell op
   assign sorted_bank = sorted_conn[BANK_W-1:0];
-  assign app_valid = sorted_valid & ~sorted_listed;
+  assign sorted_row = sorted_conn[CONN_W-1 -: ROW_BITS];
+  // Drop an overtaken doorbell of a connection that has left its list, since its packet was granted
+  assign app_valid = sorted_valid & ~sorted_listed & ~sorted_marked;
   assign app_fire = app_valid & app_ready;
-  assign dbu_fire = sorted_valid & sorted_listed & dbu_ready[sorted_bank];
-  assign sorted_fire = app_fire | dbu_fire;
+  assign dbu_fire = sorted_valid & sorted_listed & dbu_ready[sorted_bank * ROWS + int'(sorted_row)];
+  assign sorted_drop = sorted_valid & ~sorted_listed & sorted_marked;
+  assign sorted_fire = app_fire | dbu_fire | sorted_drop;
   assign sorted_load = ~sorted_valid | sorted_fire;
 
   always_comb begin
@@ -294,6 +332,7 @@ module txsched_enq
   assign app_length = sorted_length;
   assign dbu_conn = sorted_conn;
   assign dbu_length = sorted_length;
+  assign dbu_overtaken = sorted_marked;
 
   // A waiting doorbell op whose connection is removed in this cycle
   // becomes an append in the next one. The bank only removes when the op
@@ -314,8 +353,12 @@ module txsched_enq
       sorted_conn <= intake_conn;
       sorted_group <= intake_group;
       sorted_length <= intake_length;
-    end else if (sorted_removed) begin
-      sorted_listed <= 1'b0;
+      sorted_overtaken <= intake_marked;
+    end else begin
+      sorted_overtaken <= sorted_marked;
+      if (sorted_removed) begin
+        sorted_listed <= 1'b0;
+      end
     end
   end
 
@@ -415,17 +458,6 @@ module txsched_enq
 
   // Look up the listed bit of an arriving head-length update
   assign head_listed = listed[head_conn];
-
-  // Find doorbells past the pin register for the connections of queued head-length updates
-  always_comb begin
-    for (int i = 0; i <= HEAD_DEPTH; i++) begin
-      queued_behind[i] = (intake_valid & (intake_conn == queued_conn[i]))
-                       | (sorted_valid & (sorted_conn == queued_conn[i]));
-      for (int k = 0; k < SKID; k++) begin
-        queued_behind[i] = queued_behind[i] | (skid_valid[k] & (skid_conn[k] == queued_conn[i]));
-      end
-    end
-  end
 
   // Answer register reads
   assign reg_request = reg_valid & reg_sel & ~reg_done;

@@ -33,15 +33,13 @@ module txsched_grant
   input  logic [LEN_W-1:0]        pick_length,
 
   output logic [BANKS-1:0]        hdu_valid,
-  input  logic [BANKS-1:0]        hdu_ready,
+  input  logic [BANKS*ROWS-1:0]   hdu_ready,
   output logic [CONN_W-1:0]       hdu_conn,
   output logic [LEN_W-1:0]        hdu_length,
   output logic                    hdu_empty,
   input  logic [BANKS*ROWS-1:0]   hdu_stale,
   output logic [CONN_W-1:0]       head_conn,
   input  logic                    head_listed,
-  output logic [HEAD_DEPTH:0][CONN_W-1:0] queued_conn,
-  input  logic [HEAD_DEPTH:0]     queued_behind,
 
   output logic                    wake_hd_valid,
   output logic [GROUP_W-1:0]      wake_hd_group,
@@ -56,6 +54,7 @@ module txsched_grant
 );
 
   localparam int BANK_W = $clog2(BANKS);
+  localparam int ROW_BITS = $clog2(ROWS);
   localparam int HEAD_W = HD_EMPTY_BIT + 1;
   localparam int DEPTH = HEAD_DEPTH;
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -77,9 +76,9 @@ module txsched_grant
   logic [COUNT_W-1:0]         count_next;
   logic [DEPTH-1:0][HEAD_W-1:0] entries;
   logic [DEPTH-1:0]             entry_unlisted;
-  logic [DEPTH-1:0]             entry_held;
   logic                         dropped;
   logic [BANK_W-1:0]          head_bank;
+  logic [ROW_BITS-1:0]        head_row;
 
   logic [BANKS*ROWS-1:0]      stale;
   logic [4:0]                 stale_sum;
@@ -161,7 +160,8 @@ module txsched_grant
   // still take the word now on the pins and the one after it.
   assign push = head_in_valid & head_in_taken;
   assign head_bank = entries[0][HD_CONN_LO +: BANK_W];
-  assign pop = (count != '0) & (entry_unlisted[0] | (~entry_held[0] & hdu_ready[head_bank]));
+  assign head_row = entries[0][HD_CONN_LO + CONN_W - ROW_BITS +: ROW_BITS];
+  assign pop = (count != '0) & (entry_unlisted[0] | hdu_ready[head_bank * ROWS + int'(head_row)]);
   assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
@@ -179,13 +179,9 @@ module txsched_grant
       if (push && COUNT_W'(slot) == count - COUNT_W'(pop)) begin
         entries[slot] <= head_in_data;
         entry_unlisted[slot] <= ~head_listed;
-        entry_held[slot] <= queued_behind[DEPTH];
       end else if (pop && slot < DEPTH - 1) begin
         entries[slot] <= entries[slot + 1];
         entry_unlisted[slot] <= entry_unlisted[slot + 1];
-        entry_held[slot] <= entry_held[slot + 1] & queued_behind[slot + 1];
-      end else begin
-        entry_held[slot] <= entry_held[slot] & queued_behind[slot];
       end
     end
   end
@@ -193,20 +189,10 @@ module txsched_grant
   // Judge an update by the listed bit of its connection as it enters the queue
   assign head_conn = head_in_data[HD_CONN_LO +: CONN_W];
 
-  // Hold an update while an older doorbell of its connection is still in the doorbell intake
-  // The bank keeps the two in order once both are queued there. A doorbell
-  // in the pin register came in the same cycle as the update or later.
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      queued_conn[slot] = entries[slot][HD_CONN_LO +: CONN_W];
-    end
-    queued_conn[DEPTH] = head_conn;
-  end
-
   // Send the oldest update to its bank, or drop it when its connection is not listed
   always_comb begin
     hdu_valid = '0;
-    hdu_valid[head_bank] = (count != '0) & ~entry_unlisted[0] & ~entry_held[0];
+    hdu_valid[head_bank] = (count != '0) & ~entry_unlisted[0];
   end
 
   assign hdu_conn = entries[0][HD_CONN_LO +: CONN_W];
