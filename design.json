@@ -60,17 +60,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +also=sustained_updates",
       "+test=bist +also=bist_held",
       "+test=reset +also=head_stale",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=rate +also=rate_refresh",
       "+test=order +also=owed_doorbells",
-      "+test=lists",
-      "+test=latency",
+      "+test=lists +also=owed_many",
+      "+test=latency +also=single_connection",
       "+test=drr",
-      "+test=skew +also=skew_rows",
+      "+test=skew +also=skew_rows,one_bank",
       "+test=ring +also=init_word"
     ]
   },

@@ -179,8 +179,15 @@ module txsched_tb;
   bit     credit_enable [PORTS];
   int     credit_chunk;
   int     credit_return_delay;
+  int     credit_return_max;
   longint credit_transfer_cycle [PORTS];
   longint credit_first_transfer [PORTS];
+
+  // connection deficits, counted while a step watches them
+  localparam int LIST_QUANTUM_RESET = 16383;
+  bit     deficit_watch;
+  int     list_deficit [CONNS];
+  longint deficit_topups;
 
   // host and engine pacing
   bit     host_refill;
@@ -314,6 +321,7 @@ module txsched_tb;
       conn_grants[c] = 0;
       conn_last_grant[c] = -1;
       conn_rate_accept[c] = -1;
+      list_deficit[c] = 0;
       pace_tracked[c] = 1'b0;
       pace_first[c] = -1;
       pace_last[c] = -1;
@@ -356,6 +364,9 @@ module txsched_tb;
     slot_phase = -1;
     credit_chunk = 4;
     credit_return_delay = 12;
+    credit_return_max = -1;
+    deficit_watch = 1'b0;
+    deficit_topups = 0;
     host_refill = 1'b1;
     host_hold = 1'b0;
     refill_delay = 1;
@@ -524,6 +535,17 @@ module txsched_tb;
     end
   endfunction
 
+  // Credits returned after random delays come back out of order, so each is queued by its due cycle.
+  function automatic void return_credit(input int port, input longint due);
+    credit_entry_t entry;
+    int index;
+    entry.port = port;
+    entry.due = due;
+    index = return_fifo.size();
+    while (index > 0 && return_fifo[index - 1].due > due) index--;
+    return_fifo.insert(index, entry);
+  endfunction
+
   function automatic void check_grant();
     int c;
     int group;
@@ -597,6 +619,15 @@ module txsched_tb;
       serial_head[c]++;
     end
 
+    // A head short of its connection deficit takes LIST_QUANTUM at a visit with no grant.
+    if (deficit_watch) begin
+      while (list_deficit[c] < length) begin
+        list_deficit[c] += LIST_QUANTUM_RESET;
+        deficit_topups++;
+      end
+      list_deficit[c] -= length;
+    end
+
     // statistics
     conn_bytes[c] += length;
     conn_grants[c]++;
@@ -634,7 +665,9 @@ module txsched_tb;
     // answer
     outstanding[c] = 1'b1;
     schedule_head(c);
-    if (credit_return_delay >= 0) begin
+    if (credit_return_delay >= 0 && credit_return_max > credit_return_delay) begin
+      return_credit(port, cycle + $urandom_range(credit_return_max, credit_return_delay));
+    end else if (credit_return_delay >= 0) begin
       return_fifo.push_back('{port: port, due: cycle + credit_return_delay});
     end
     schedule_refill(c);
@@ -3968,8 +4001,354 @@ module txsched_tb;
     check_counters();
   endtask
 
+  // Empty the bench queue of a connection that an earlier test may have left behind.
+  function automatic void clear_queue(input int c);
+    serial_tail[c] = serial_head[c];
+    head_delay_fixed[c] = -1;
+    phantom_count[c] = 0;
+  endfunction
+
+  // Power up for a step with no credit in the block. After a test in the same run the engine would
+  // return its whole pool as soon as the reset ends.
+  task automatic power_up_without_credit();
+    for (int p = 0; p < PORTS; p++) credit_enable[p] = 1'b0;
+    step_power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      set_credits(p, 0);
+      credit_enable[p] = 1'b1;
+    end
+  endtask
+
+  // Ring for every backlogged connection before the first credit, and wait until the doorbells are
+  // taken. Grants refill at the doorbell port's own rate, so a fill that overlaps them never drains.
+  task automatic fill_before_credit(input string name);
+    longint start;
+    start = cycle;
+    while ((doorbell_fifo.size() > 0 || doorbell_busy) && cycle < start + 5000) @(posedge clk);
+    if (doorbell_fifo.size() > 0 || doorbell_busy) fail($sformatf("%s: fill not taken", name));
+  endtask
+
+  // sustained traffic with head-length updates and random credit returns
+
+  localparam int SUSTAINED_GROUPS = 3;
+  localparam int SUSTAINED_CONNS = 8;
+  localparam int SUSTAINED_CREDITS = 400;
+  localparam int SUSTAINED_LAG = 2;
+  localparam int SUSTAINED_WARM_UP = 4000;
+  localparam int SUSTAINED_WINDOW = 12000;
+  localparam real SUSTAINED_GRANTS_MIN = 0.995;
+
+  // Eight connections per group take bank bits 0 to 7, two in each bank at 4 banks.
+  function automatic int sustained_conn(input int port, input int group, input int index);
+    return conn_number(port, index, 40 + group);
+  endfunction
+
+  // Keep three packets of 64 bytes queued for each of 96 connections, 24 per port in three groups,
+  // ringing 2 cycles after the grant that makes room. The engine answers 1 to 4 cycles after each
+  // grant and returns each of its 400 buffers per port 1 to 100 cycles after the grant.
+  task automatic test_sustained_updates();
+    int     c;
+    longint start;
+    longint grants;
+    longint cycles;
+    power_up_without_credit();
+    phantom_allowed = 1'b1;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    refill_delay = SUSTAINED_LAG;
+    credit_return_delay = 1;
+    credit_return_max = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+        for (int index = 0; index < SUSTAINED_CONNS; index++) begin
+          c = sustained_conn(p, g, index);
+          clear_queue(c);
+          add_conn(c, group_number(p, 40 + g), RATE_MAX, 15, 64, 64);
+        end
+      end
+    end
+    fork
+      settle_rates();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+          expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 40 + g)), 100, "GROUP_QUANTUM");
+        end
+      end
+    join
+
+    // three packets per connection, then the buffers
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+        for (int index = 0; index < SUSTAINED_CONNS; index++) backlog(sustained_conn(p, g, index), 3);
+      end
+    end
+    fill_before_credit("sustained updates");
+    $display("sustained updates: every queue filled at cycle %0d", cycle);
+    for (int p = 0; p < PORTS; p++) set_credits(p, SUSTAINED_CREDITS);
+    wait_cycles(SUSTAINED_WARM_UP);
+
+    // measure
+    db_ready_low = 0;
+    head_ready_low = 0;
+    start = cycle;
+    grants = total_grants;
+    wait_cycles(SUSTAINED_WINDOW);
+    grants = total_grants - grants;
+    cycles = cycle - start;
+    $display("sustained updates: %0d grants in %0d cycles, head_ready low %0d cycles, db_ready low %0d cycles, %0d banks",
+             grants, cycles, head_ready_low, db_ready_low, banks);
+    $display("FIGURE sustained_updates_grants_per_cycle %s", ratio_text(grants, cycles));
+    if (real'(grants) < SUSTAINED_GRANTS_MIN * real'(cycles)) begin
+      fail($sformatf("sustained updates: %s grants per cycle, below %0.3f", ratio_text(grants, cycles),
+                     SUSTAINED_GRANTS_MIN));
+    end
+
+    // stop and drain
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+        for (int index = 0; index < SUSTAINED_CONNS; index++) backlogged[sustained_conn(p, g, index)] = 1'b0;
+      end
+    end
+    drain(20000);
+    credit_return_max = -1;
+    refill_delay = 1;
+    check_counters();
+  endtask
+
+  // one connection alone on its port
+
+  localparam int SINGLE_LAG_MAX = 3;
+  localparam int SINGLE_DELAY_MAX = 5;
+  localparam int SINGLE_WARM_UP = 8;
+  localparam int SINGLE_GRANTS = 96;
+  localparam real SINGLE_PERIOD_MAX = 16.1;
+  localparam real SINGLE_PERIOD_SLOW_MAX = 20.1;
+
+  // Keep three packets of 1 to 512 bytes queued for one connection of port 2. The host rings 1 to 3
+  // cycles after the grant that makes room, and the engine answers every grant after a fixed 1 to 5
+  // cycles. With the update 1 to 3 cycles after each grant the connection must be granted every 16
+  // cycles, and with 4 or 5 every 20, whatever the doorbell's lag. Each window of 96 grants holds one
+  // or two visits to a deficit-short head, so the limits carry 0.1 cycle.
+  task automatic test_single_connection();
+    int     c;
+    longint when;
+    longint first;
+    longint worst;
+    real    limit;
+    step_power_up(1'b0);
+    phantom_allowed = 1'b1;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 64);
+    credit_return_delay = 12;
+    c = conn_number(2, 1, 33);
+    clear_queue(c);
+    add_conn(c, group_number(2, 33), RATE_MAX, 15, 1, 512);
+    fork
+      settle_rates();
+      expect_write(REG_GROUP_QUANTUM + 24'(group_number(2, 33)), 16, "GROUP_QUANTUM");
+    join
+    refill_delay = 1;
+    head_delay_fixed[c] = 1;
+    backlog(c, 3);
+
+    worst = 0;
+    for (int delay = 1; delay <= SINGLE_DELAY_MAX; delay++) begin
+      for (int lag = 1; lag <= SINGLE_LAG_MAX; lag++) begin
+        refill_delay = lag;
+        head_delay_fixed[c] = delay;
+        when = -1;
+        repeat (SINGLE_WARM_UP) wait_grant(c, 200, when);
+        first = when;
+        repeat (SINGLE_GRANTS) if (when >= 0) wait_grant(c, 200, when);
+        if (first < 0 || when < 0) continue;
+        limit = (delay <= 3) ? SINGLE_PERIOD_MAX : SINGLE_PERIOD_SLOW_MAX;
+        $display("single connection: doorbell %0d and update %0d cycles after each grant, %0d grants in %0d cycles, one every %s",
+                 lag, delay, SINGLE_GRANTS, when - first, ratio_text(when - first, SINGLE_GRANTS));
+        if (delay <= 3 && when - first > worst) worst = when - first;
+        if (real'(when - first) > limit * real'(SINGLE_GRANTS)) begin
+          fail($sformatf("single connection: with the doorbell %0d and the update %0d cycles after each grant, granted every %s cycles, more than %0.1f",
+                         lag, delay, ratio_text(when - first, SINGLE_GRANTS), limit));
+        end
+      end
+    end
+    $display("FIGURE single_connection_period_cycles %s", ratio_text(worst, SINGLE_GRANTS));
+
+    backlogged[c] = 1'b0;
+    head_delay_fixed[c] = -1;
+    refill_delay = 1;
+    drain(4000);
+    check_counters();
+  endtask
+
+  // one grant per cycle with the backlog in one bank and each doorbell close to its update
+
+  localparam int ONE_BANK_CONNS = 12;
+  localparam int ONE_BANK_LAG = 2;
+  localparam int ONE_BANK_WARM_UP = 1500;
+  localparam int ONE_BANK_WINDOW = 4000;
+  localparam real ONE_BANK_GRANTS_MIN = 0.99;
+  localparam real ONE_BANK_HEAD_LOW_MAX = 0.01;
+
+  function automatic int one_bank_conn(input int port, input int index);
+    return conn_number(port, 0, 36 + index);
+  endfunction
+
+  // The traffic of skew_rows, but the host rings 2 cycles after the grant that made room instead of
+  // 1, so an update 3 cycles after its grant reaches the block in the cycle after its connection's
+  // doorbell. An update held behind that doorbell in the intake comes too late for the next visits
+  // of its group. In skew_rows the updates settle 4 cycles after their grants, well behind the
+  // doorbells. A visit to a deficit-short head cannot grant, about once in a hundred grants here,
+  // so at 4 banks the grants are compared with the cycles left by those visits. At 8 banks only
+  // doorbells, appends and rate updates may wait, so head_ready must stay high.
+  task automatic test_one_bank();
+    int     c;
+    longint start;
+    longint grants;
+    longint cycles;
+    longint topups;
+    power_up_without_credit();
+    phantom_allowed = 1'b1;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    refill_delay = ONE_BANK_LAG;
+    credit_return_delay = 12;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < ONE_BANK_CONNS; index++) begin
+        c = one_bank_conn(p, index);
+        clear_queue(c);
+        list_deficit[c] = 0;
+        add_conn(c, group_number(p, 36 + index % 3), RATE_MAX, 15, 64, 256);
+      end
+    end
+    fork
+      settle_rates();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int g = 0; g < 3; g++) expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 36 + g)), 40, "GROUP_QUANTUM");
+      end
+    join
+
+    // three or four packets per connection, then the credits
+    deficit_watch = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < ONE_BANK_CONNS; index++) backlog(one_bank_conn(p, index), 3 + index % 2);
+    end
+    fill_before_credit("one bank");
+    $display("one bank: every queue filled at cycle %0d", cycle);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 64);
+    wait_cycles(ONE_BANK_WARM_UP);
+
+    // measure
+    db_ready_low = 0;
+    head_ready_low = 0;
+    start = cycle;
+    grants = total_grants;
+    topups = deficit_topups;
+    wait_cycles(ONE_BANK_WINDOW);
+    grants = total_grants - grants;
+    cycles = cycle - start;
+    topups = deficit_topups - topups;
+    $display("one bank: %0d grants in %0d cycles with all traffic in bank 0, %0d deficit-short visits, head_ready low %0d cycles, db_ready low %0d cycles, %0d banks",
+             grants, cycles, topups, head_ready_low, db_ready_low, banks);
+    $display("FIGURE one_bank_grants_per_cycle %s", ratio_text(grants, cycles));
+    if (banks == 8) begin
+      if (real'(head_ready_low) > ONE_BANK_HEAD_LOW_MAX * real'(cycles)) begin
+        fail($sformatf("one bank: head_ready low in %0d of %0d cycles at 8 banks, more than %0.0f%%", head_ready_low,
+                       cycles, 100.0 * ONE_BANK_HEAD_LOW_MAX));
+      end
+    end else if (real'(grants) < ONE_BANK_GRANTS_MIN * real'(cycles - topups)) begin
+      fail($sformatf("one bank: %0d grants in the %0d cycles left by deficit-short visits (%s), below %0.2f", grants,
+                     cycles - topups, ratio_text(grants, cycles - topups), ONE_BANK_GRANTS_MIN));
+    end
+
+    // stop and drain
+    deficit_watch = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < ONE_BANK_CONNS; index++) backlogged[one_bank_conn(p, index)] = 1'b0;
+    end
+    drain(20000);
+    refill_delay = 1;
+    check_counters();
+  endtask
+
+  // doorbells owed beyond the limit of the balance
+
+  localparam int OWED_MANY_CONN = 1599;
+  localparam int OWED_MANY_GROUP = 197;
+  localparam int OWED_MANY_PACKETS = 24;
+  localparam int OWED_MANY_IDLE = 150;
+
+  // Make 24 packets visible at once and ring only for the first, so that the updates name more
+  // packets than the balance counts. The other doorbells are released once the connection has
+  // gone 150 cycles without a grant or after the last packet's grant, whichever comes first,
+  // because the block may hold the grants of a connection that owes 14 doorbells. Every late
+  // doorbell must then be discarded.
+  task automatic owed_many_case(input int c, input int group);
+    longint grants;
+    longint start;
+    longint idle_from;
+    longint granted;
+    int     released;
+    clear_queue(c);
+    add_conn(c, group, RATE_MAX, 15, 64, 1500);
+    fork
+      settle_rates();
+      expect_write(REG_GROUP_QUANTUM + 24'(group), 255, "GROUP_QUANTUM");
+    join
+    grants = conn_grants[c];
+    early_packet(c, $urandom_range(1500, 64), cycle);
+    for (int k = 1; k < OWED_MANY_PACKETS; k++) early_packet(c, $urandom_range(1500, 64), cycle + 1000000);
+
+    // hold the late doorbells
+    start = cycle;
+    idle_from = cycle;
+    while (conn_grants[c] - grants < OWED_MANY_PACKETS && cycle < idle_from + OWED_MANY_IDLE) begin
+      @(posedge clk);
+      if (conn_last_grant[c] > idle_from) idle_from = conn_last_grant[c];
+    end
+    granted = conn_grants[c] - grants;
+    released = 0;
+    for (int i = 0; i < doorbell_fifo.size(); i++) begin
+      if (doorbell_fifo[i].conn == c) begin
+        doorbell_fifo[i].not_before = cycle;
+        released++;
+      end
+    end
+    $display("owed many: connection %0d, %0d of %0d packets granted in %0d cycles, %0d doorbells released",
+             c, granted, OWED_MANY_PACKETS, cycle - start, released);
+
+    // let an extra grant show
+    wait_quiet(c, 4000);
+    wait_cycles(300);
+    if (doorbell_fifo.size() > 0) fail($sformatf("owed many: %0d doorbells not taken", doorbell_fifo.size()));
+    $display("owed many: connection %0d granted %0d times for %0d packets", c, conn_grants[c] - grants,
+             OWED_MANY_PACKETS);
+    if (conn_grants[c] - grants != OWED_MANY_PACKETS) begin
+      fail($sformatf("owed many: connection %0d granted %0d times for %0d packets", c, conn_grants[c] - grants,
+                     OWED_MANY_PACKETS));
+    end
+  endtask
+
+  // Run connection 1599 first, then a connection of every bank, each on its own port and group.
+  task automatic test_owed_many();
+    int c;
+    step_power_up(1'b0);
+    phantom_allowed = 1'b0;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 6;
+    owed_many_case(OWED_MANY_CONN, OWED_MANY_GROUP);
+    for (int bank = 0; bank < banks; bank++) begin
+      c = conn_number(bank % PORTS, bank, 24);
+      owed_many_case(c, group_number(bank % PORTS, 56 + bank));
+    end
+    phantom_allowed = 1'b1;
+    check_counters();
+  endtask
+
   // Each of these steps starts from its own power-up, so it can also follow a test in one run.
+  string also_list;
   string also_name;
+  int    also_start;
 
   task automatic run_step(input string name);
     case (name)
@@ -3979,6 +4358,10 @@ module txsched_tb;
       "skew_rows": test_skew_rows();
       "rate_refresh": test_rate_refresh();
       "init_word": test_init_word();
+      "sustained_updates": test_sustained_updates();
+      "single_connection": test_single_connection();
+      "one_bank": test_one_bank();
+      "owed_many": test_owed_many();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4017,10 +4400,19 @@ module txsched_tb;
       default: run_step(test_name);
     endcase
 
-    // a further step in the same run
-    if ($value$plusargs("also=%s", also_name)) begin
-      $display("step %s from cycle %0d", also_name, cycle);
-      run_step(also_name);
+    // further steps in the same run, separated by commas
+    if ($value$plusargs("also=%s", also_list)) begin
+      also_start = 0;
+      for (int i = 0; i <= also_list.len(); i++) begin
+        if (i == also_list.len() || also_list[i] == ",") begin
+          also_name = also_list.substr(also_start, i - 1);
+          also_start = i + 1;
+          if (also_name.len() > 0) begin
+            $display("step %s from cycle %0d", also_name, cycle);
+            run_step(also_name);
+          end
+        end
+      end
     end
     finish();
   end
