@@ -17,13 +17,15 @@ SIM_BENCH := tb/txsched_tb_pkg.sv tb/txsched_tb.sv
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_TOP := txsched_tb
 
-# one entry per run, as the sign-off configuration lists them
-SIM_RUNS := test=workload test=bist,also=bist_held test=reset,also=head_stale test=random,seed=1 \
-	test=random,seed=2 test=rate,also=rate_refresh test=order,also=owed_doorbells test=lists test=latency \
-	test=drr test=skew,also=skew_rows test=ring,also=init_word
+# one entry per run, as the sign-off configuration lists them, with / between plusargs
+SIM_RUNS := test=workload/also=sustained_updates test=bist/also=bist_held test=reset/also=head_stale \
+	test=random/seed=1 test=random/seed=2 test=rate/also=rate_refresh test=order/also=owed_doorbells \
+	test=lists/also=owed_many test=latency/also=single_connection test=drr \
+	test=skew/also=skew_rows,one_bank test=ring/also=init_word
 
 # steps that the runs above take on with +also, each also run alone
-SIM_STEPS := owed_doorbells bist_held head_stale skew_rows rate_refresh init_word
+SIM_STEPS := owed_doorbells bist_held head_stale skew_rows rate_refresh init_word sustained_updates \
+	single_connection one_bank owed_many
 
 .PHONY: sim sim-all verilator verilator-run verilator-all verilator-steps late-doorbell gate-assertion-negative \
 	sim-clean
@@ -41,9 +43,9 @@ sim: $(SIM_DIR)/files.f
 
 sim-all: $(SIM_DIR)/files.f
 	@status=0; for run in $(SIM_RUNS); do \
-		log=$(SIM_DIR)/poppy-$$(echo $$run | tr ',=' '__').log; \
+		log=$(SIM_DIR)/poppy-$$(echo $$run | tr '/,=' '___').log; \
 		poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --threads $(SIM_THREADS) \
-			$$(echo $$run | tr ',' '\n' | sed 's/^/+/') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+			$$(echo $$run | tr '/' '\n' | sed 's/^/+/') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 		last=$$(tail -1 $$log); echo "poppy $$run: $$last"; \
 		[ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
@@ -65,9 +67,9 @@ verilator-run: $(SIM_DIR)/verilator/$(SIM_TOP)
 
 verilator-all: $(SIM_DIR)/verilator/$(SIM_TOP)
 	@status=0; total=0; for run in $(SIM_RUNS); do \
-		log=$(SIM_DIR)/verilator-$$(echo $$run | tr ',=' '__').log; \
+		log=$(SIM_DIR)/verilator-$$(echo $$run | tr '/,=' '___').log; \
 		start=$$(date +%s%N); \
-		$(SIM_DIR)/verilator/$(SIM_TOP) $$(echo $$run | tr ',' '\n' | sed 's/^/+/') \
+		$(SIM_DIR)/verilator/$(SIM_TOP) $$(echo $$run | tr '/' '\n' | sed 's/^/+/') \
 			+period_ns=$(PERIOD_NS) > $$log 2>&1; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		verdict=$$(grep -x 'BENCH PASS\|BENCH FAIL' $$log | tail -1); \
