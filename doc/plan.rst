@@ -1174,3 +1174,11 @@ and stages' locations (each row's own number), and the V3 head length,
 which the token evaluation now takes from the bank's V3 register. The ports
 see the same values in every cycle. Cells come to 18,593.1 um2 and
 utilization to 62.0%; the outline stays.
+
+Release 1.4 changes the RTL from failing tests: head-length updates no
+longer wait for older doorbells of their connection, which overtaken
+doorbells make safe (Doorbell and head-length rules), each row queues the
+two kinds apart with head-length updates first, an update merged at V2 lets
+the visit grant at once, and a connection that owes 14 doorbells waits for
+one. The outline, pins, macro placement, power grid and scan architecture
+stay.
