@@ -356,10 +356,11 @@ Throughput is one grant per cycle while every visit finds an eligible head in
 its group and its port has credit.
 
 One connection cannot be granted again until the engine's head-length update
-for its last grant has come in and a visit has found it. With its update 1 to 5
-cycles after each grant, one connection is granted once every 16 cycles, so a
-single connection reaches 200 Gb/s only with packets of about 335 bytes or
-more. A port reaches its rate with short
+for its last grant has come in and a visit has found it. With its update 1 to 3
+cycles after each grant, one connection is granted once every 16 cycles, and
+with 4 or 5 cycles once every 16 or 20, depending on when its doorbell comes,
+so a single connection reaches 200 Gb/s only with packets of about 335 bytes
+or more. A port reaches its rate with short
 packets only when several of its connections are backlogged.
 
 Latencies
