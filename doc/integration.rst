@@ -124,11 +124,15 @@ The block counts, per connection, whether the doorbell of every packet it
 knows has arrived, so a doorbell that comes after the grant of its own packet
 gives no second grant. This balance has one limit, which the interface states
 (section Doorbells, grants and head-length updates): after a connection's
-doorbells have run ahead of its grants, and until it leaves its list, one
-extra grant of that connection is possible. The engine must answer such a
-grant as a grant of an empty queue. A doorbell that the host never sends
-leaves the connection owing it, and the packet of its next doorbell is lost,
-so the host must send every doorbell exactly once.
+doorbells have run ahead of its grants, and until it leaves its list, each
+doorbell that reaches the block after its own packet's grant can give an
+extra grant of that connection. The engine must answer such a grant as a
+grant of an empty queue when its queue is empty. A connection that owes 14
+doorbells is not granted until one of them arrives, so the host must not hold
+a doorbell back until a later packet of its connection is granted. A
+doorbell that the host never sends leaves the connection owing it, and the
+packet of its next doorbell is lost, so the host must send every doorbell
+exactly once.
 
 Memory BIST
 ===========

@@ -53,9 +53,8 @@ foreach entry [macro_clock_gates] {
 puts "cts: [expr {[llength $macro_gates] / 2}] register-file clock gates held off the tree"
 
 # build the clk and ring_clk trees
-# With the builder's own spacing between tree cells, a core tree gets a level more than release
-# 1.0's and a mean arrival about 35 ps later, which would move every port budget of the hand-off.
-# Tree cells up to 120 um apart keep the 1.0 depth.
+# Tree cells up to 120 um apart keep the core tree at the depth that the hand-off budgets assume.
+# The builder's own spacing adds a level and about 35 ps of mean arrival.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
@@ -64,12 +63,8 @@ clock_tree_synthesis \
     -max_skew 30 \
     -max_slew 50
 
-# The clk port drives the root buffer's wire itself. Release 1.1 put a buffer at the port to make
-# up for a tree a level shorter than 1.0's. With the registers of release 1.2's update stages the
-# hand-off's mean arrival at the registers lay within 6 ps of release 1.0's without that buffer,
-# and about 12 ps after it with the buffer (runs record "release 1.2 sign-off"). Release 1.3 has
-# about 2,000 registers fewer, and the arrival lies 23 ps before 1.0's (runs record "release 1.3
-# sign-off").
+# The clk port drives the root buffer's wire itself, with no buffer at the port. The integration
+# notes give the resulting mean arrival of each release.
 
 # hang each gate on the input net of its register's leaf buffer
 set index 0
@@ -151,18 +146,15 @@ foreach {gate name register} $gate_pins {
 }
 puts "cts: gate flavours [join [lmap flavour $flavours {expr {[dict exists $chosen $flavour] ? "$flavour [dict get $chosen $flavour]" : "$flavour 0"}}] {, }]"
 
-# A pin on its register's branch keeps that register's arrival, and the builder balanced this
-# placement differently from release 1.0: on the release run of the port stage, 22 pins ended this
-# stage more than 10 ps from their 1.0 arrival, 20 of them late, their registers 10 to 20 ps later
-# than in 1.0 while their offsets against the registers held. So the two gates of a macro whose
+# A pin on its register's branch keeps that register's arrival, which this tree need not give
+# as release 1.0's did. So the two gates of a macro whose
 # pins stay more than $branch_aim ps from their 1.0 arrivals at SS or FF are tried together on the
 # input nets of other clock buffers within $branch_reach um, the $branch_candidates nets first whose
 # arrival at that buffer, less the gates' present input arrival, brings the pins nearest their 1.0
 # arrivals. Macros are taken in turn, worst first, and every trial is measured on all 88 pins,
 # since a gate's wire slows the net it joins (by about 5 ps at SS on a trial): a macro moves to the
 # net, and then to the flavour, that lowers the sum over all pins of the squared excess over
-# $branch_aim ps. A second pass, with 5 nets within 80 um, left as many pins beyond 10 ps after
-# the stage's repairs (6) in 293 trials against 126, in a run without the depth rule below.
+# $branch_aim ps.
 # Only nets that the clk port reaches through buffers alone, as many buffer stages deep as the
 # gate's own net, are candidates: a gate then stays on an ungated branch, one stage above its
 # register's clock pin as on its own net, and zero-delay simulation of the netlist sees its macro

@@ -19,10 +19,8 @@ report_worst_slack -min
 # wires comes nearest that of release 1.0's final layout at SS and FF. The flavours share one
 # footprint and pin shapes, so no wire moves; the clock-tree stage chose on estimated wires.
 # A gate whose pin stays more than $size_aim ps from its 1.0 arrival in every flavour of its
-# ICGx4 cell takes the next drive, ICGx5, one site wider, where that brings the pin nearer: on the
-# release run of 9178983, u_arb.u_group_q1's rclk gate read +7.1 ps at SS and +10.1 ps at FF as an
-# SLVT ICGx4 and +4.3 and +9.4 ps as an SLVT ICGx5 on the same wires, since its register's branch
-# arrives 10 ps later at FF than in 1.0. Such a gate keeps the edge that faces its macro and grows
+# ICGx4 cell takes the next drive, ICGx5, one site wider, where that brings the pin nearer. Such a
+# gate keeps the edge that faces its macro and grows
 # away from it; the cells that it then overlaps are legalized again, and the nets of both are
 # routed again, below.
 set size_aim 9.0
@@ -150,14 +148,14 @@ set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
 # The layout constraints hold bist_mode at 0, so timing carries no slew on its net, and the
-# electrical repairs leave that net alone; sign-off checks its slew in every mode. On the release
-# run of 4d156d9 its port buffer drove 40 fF of wire to loads 150 um away, 0.42 ns against the
-# 0.32 ns limit at SS. The repairs of slew, load and fanout here therefore see bist_mode free.
+# electrical repairs would leave that net alone, while sign-off checks its slew in every mode. Its
+# port buffer drives loads up to 150 um away, so the repairs of slew, load and fanout here see
+# bist_mode free.
 unset_case_analysis [get_ports bist_mode]
 repair_design
 set_case_analysis 0 [get_ports bist_mode]
-# The repair times its changes on global routes; once routed again, a repaired path has read up
-# to 2.6 ps worse than the repair's estimate, so it aims 5 ps beyond the clock.
+# The repair times its changes on global routes, and a repaired path can read a few ps worse once
+# routed again, so it aims 5 ps beyond the clock.
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_hold
 
