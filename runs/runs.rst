@@ -283,3 +283,23 @@ capacity). DRC is the router's violation count.
      - 5,558 edges
      - 0
      - 49,014
+   * - `update path <2026-12-27-update-path.rst>`_, queues of 2 head-length updates and 4 doorbells per row (development flow)
+     - work tree after ea6dd08
+     - global routing, stopped: floorplan utilization 63.2%, over the check's 62.5%
+     - 124,633 synthesized
+     - -92.8 placed
+     - -0.26 placed
+     - not run
+     - 5,646 edges
+     - not run
+     - 49,014
+   * - `update path <2026-12-27-update-path.rst>`_ (development flow)
+     - f8e85ab
+     - final layout, then sign-off's electrical and slack: both passed
+     - 121,990 synthesized
+     - +18.9 placed, +4.8 final (sign-off +7.6)
+     - 0
+     - +5.2 ps (sign-off +4.3)
+     - 6,711 edges
+     - 0
+     - 49,014
