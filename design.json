@@ -60,7 +60,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +also=sustained_updates",
+      "+test=workload",
       "+test=bist +also=bist_held",
       "+test=reset +also=head_stale",
       "+test=random +seed=1",
@@ -69,7 +69,7 @@
       "+test=order +also=owed_doorbells",
       "+test=lists +also=owed_many",
       "+test=latency +also=single_connection",
-      "+test=drr",
+      "+test=drr +also=sustained_updates",
       "+test=skew +also=skew_rows,one_bank",
       "+test=ring +also=init_word"
     ]
