@@ -18,9 +18,9 @@ SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 SIM_TOP := txsched_tb
 
 # one entry per run, as the sign-off configuration lists them, with / between plusargs
-SIM_RUNS := test=workload/also=sustained_updates test=bist/also=bist_held test=reset/also=head_stale \
+SIM_RUNS := test=workload test=bist/also=bist_held test=reset/also=head_stale \
 	test=random/seed=1 test=random/seed=2 test=rate/also=rate_refresh test=order/also=owed_doorbells \
-	test=lists/also=owed_many test=latency/also=single_connection test=drr \
+	test=lists/also=owed_many test=latency/also=single_connection test=drr/also=sustained_updates \
 	test=skew/also=skew_rows,one_bank test=ring/also=init_word
 
 # steps that the runs above take on with +also, each also run alone
