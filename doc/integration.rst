@@ -47,16 +47,15 @@ setup uncertainty is 25 ps and the hold uncertainty 8 ps. The port budgets
 count from the mean arrival of each clock at the block's port registers, so
 you must balance the chip's clock to that mean arrival, on both sides of each
 interface. The mean arrivals that ``build/handoff/NOTES.txt`` gives are those
-of the delivered layout: in release 1.3, 218.3 ps at SS and 138.3 ps at FF for
+of the delivered layout: in release 1.4, 228.5 ps at SS and 144.9 ps at FF for
 ``clk`` (241.4 and 152.4 ps in release 1.0, 240.7 and 152.2 ps in 1.1, 235.7
-and 147.5 ps in 1.2), and 95.8 and 65.6 ps for ``ring_clk`` (67.1 and 43.4 ps
-in 1.0, 65.8 and 44.0 ps in 1.1, 77.3 and 53.7 ps in 1.2). Release 1.3 has
-about 2,000 fewer registers than 1.2, and its ``clk`` tree reaches the
-registers 17.4 ps earlier at SS. Balance the chip's clock to the figures of
-the release you take. The
-``clk`` port drives the tree's root buffer directly, where release 1.1 had a
-BUFx12f beside the port: its pin capacitance in the SS model is 11.21 fF
-(10.98 fF in 1.2, 2.49 fF in 1.1, 2.70 fF in 1.0). The
+and 147.5 ps in 1.2, 218.3 and 138.3 ps in 1.3), and 63.3 and 42.3 ps for
+``ring_clk`` (67.1 and 43.4 ps in 1.0, 65.8 and 44.0 ps in 1.1, 77.3 and 53.7
+ps in 1.2, 95.8 and 65.6 ps in 1.3). Balance the chip's clock to the figures
+of the release you take. The ``clk`` port drives the tree's root buffer
+directly, where release 1.1 had a BUFx12f beside the port: its pin
+capacitance in the SS model is 11.67 fF (11.21 fF in 1.3, 10.98 fF in 1.2,
+2.49 fF in 1.1, 2.70 fF in 1.0). The
 register-file clock pins are inside the block and appear in none of the
 hand-off Liberty models, so those models keep their pins and arcs.
 
@@ -156,9 +155,9 @@ No functional port is ready and no grant is issued in BIST mode.
 Scan
 ====
 
-The block has 24 scan chains of 935 or 936 flops, chain k running from
+The block has 24 scan chains of 933 or 934 flops, chain k running from
 ``scan_in[k]`` to ``scan_out[k]``. The 225 ``ring_clk`` flops lead one chain
-(chain 2 in release 1.3, chain 21 in 1.2: the chains are cut by place),
+(chain 21 in release 1.4, chain 2 in 1.3: the chains are cut by place),
 followed by a lockup latch and then ``clk`` flops. In shift mode ``scan_en``
 is 1 and both clocks run at 200 MHz. Drive ``clk`` and ``ring_clk`` from one
 source, in phase, while shifting. The kit's scan flop has an inverted
