@@ -303,3 +303,13 @@ capacity). DRC is the router's violation count.
      - 6,711 edges
      - 0
      - 49,014
+   * - `release 1.4 sign-off <2026-12-27-release-1v4-signoff.rst>`_
+     - b7055f9 (first run of 24a2de9 stopped on the power workload's name)
+     - GDS, full sign-off: SIGNOFF PASS; every own step passed
+     - 121,990 synthesized
+     - +18.9 placed, +4.8 final (sign-off +7.6)
+     - 0
+     - +5.2 ps (sign-off +4.3)
+     - 6,711 edges
+     - 0
+     - 49,014
