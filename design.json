@@ -67,7 +67,7 @@
       "+test=random +seed=2",
       "+test=rate +also=rate_refresh",
       "+test=order +also=owed_doorbells",
-      "+test=lists +also=owed_many",
+      "+test=lists +also=owed_many,owed_merge",
       "+test=latency +also=single_connection",
       "+test=drr +also=sustained_updates",
       "+test=skew +also=skew_rows,one_bank",

@@ -4345,6 +4345,106 @@ module txsched_tb;
     check_counters();
   endtask
 
+  // head-length updates merged into visits of a pending connection
+
+  localparam int OWED_MERGE_PACKETS = 8;
+  localparam int OWED_MERGE_BATCHES = 3;
+  localparam int OWED_MERGE_BACKLOG = 16;
+
+  // Keep the group of c under visit with backlogged companions in three other banks, so that c
+  // stays alone at the head of its bank list and every visit reads it while it waits PENDING. Its
+  // updates then merge into a visit in flight. Only the first doorbell of a batch is rung at once,
+  // and each later one comes 1 to 12 cycles after its own packet's grant and must be taken as owed.
+  task automatic owed_merge_case(input int c, input int group, input int companions [3]);
+    longint grants;
+    longint seen;
+    longint start;
+    int     serial;
+    int     released;
+    clear_queue(c);
+    add_conn(c, group, RATE_MAX, 15, 64, 1500);
+    foreach (companions[k]) begin
+      clear_queue(companions[k]);
+      add_conn(companions[k], group, RATE_MAX, 15, 64, 128);
+    end
+    fork
+      settle_rates();
+      expect_write(REG_GROUP_QUANTUM + 24'(group), 255, "GROUP_QUANTUM");
+    join
+
+    for (int batch = 0; batch < OWED_MERGE_BATCHES; batch++) begin
+      // Ring the companion backlog ahead of the batch, because the held doorbells of c block the
+      // host queue behind them.
+      foreach (companions[k]) backlog(companions[k], OWED_MERGE_BACKLOG);
+      start = cycle;
+      while ((doorbell_fifo.size() > 0 || doorbell_busy) && cycle < start + 1000) @(posedge clk);
+      if (doorbell_fifo.size() > 0 || doorbell_busy) fail("owed merge: companion doorbells not taken");
+
+      // show the batch, ring for the first packet
+      grants = conn_grants[c];
+      early_packet(c, $urandom_range(1500, 64), cycle);
+      for (int k = 1; k < OWED_MERGE_PACKETS; k++) early_packet(c, $urandom_range(1500, 64), cycle + 1000000);
+
+      // release each doorbell after its own packet's grant
+      released = 0;
+      seen = grants;
+      start = cycle;
+      while (released < OWED_MERGE_PACKETS - 1 && cycle < start + 100 * OWED_MERGE_PACKETS) begin
+        @(posedge clk);
+        if (conn_grants[c] != seen) begin
+          seen = conn_grants[c];
+          serial = serial_head[c] - 1;
+          foreach (doorbell_fifo[i]) begin
+            if (doorbell_fifo[i].conn == c && doorbell_fifo[i].early && doorbell_fifo[i].serial == serial) begin
+              doorbell_fifo[i].not_before = cycle + $urandom_range(12, 1);
+              released++;
+            end
+          end
+        end
+      end
+      if (released < OWED_MERGE_PACKETS - 1) begin
+        fail($sformatf("owed merge: connection %0d batch %0d released %0d of %0d late doorbells", c, batch, released,
+                       OWED_MERGE_PACKETS - 1));
+        foreach (doorbell_fifo[i]) begin
+          if (doorbell_fifo[i].conn == c) doorbell_fifo[i].not_before = cycle;
+        end
+      end
+
+      // let an extra grant show
+      wait_quiet(c, 1000);
+      wait_cycles(100);
+      $display("owed merge: connection %0d batch %0d, %0d grants for %0d packets in %0d cycles", c, batch,
+               conn_grants[c] - grants, OWED_MERGE_PACKETS, conn_last_grant[c] - start);
+      if (conn_grants[c] - grants != OWED_MERGE_PACKETS) begin
+        fail($sformatf("owed merge: connection %0d granted %0d times for a batch of %0d packets", c,
+                       conn_grants[c] - grants, OWED_MERGE_PACKETS));
+      end
+    end
+
+    // drain the companions
+    foreach (companions[k]) backlogged[companions[k]] = 1'b0;
+    foreach (companions[k]) wait_quiet(companions[k], 2000);
+  endtask
+
+  // Run a connection of every bank, each on its own group and the port of its bank number.
+  task automatic test_owed_merge();
+    int c;
+    int companions [3];
+    step_power_up(1'b0);
+    phantom_allowed = 1'b0;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    for (int p = 0; p < PORTS; p++) set_credits(p, 16);
+    credit_return_delay = 6;
+    for (int bank = 0; bank < banks; bank++) begin
+      c = conn_number(bank % PORTS, bank, 26);
+      foreach (companions[k]) companions[k] = conn_number(bank % PORTS, (bank + k + 1) % banks, 27);
+      owed_merge_case(c, group_number(bank % PORTS, 36 + bank), companions);
+    end
+    phantom_allowed = 1'b1;
+    check_counters();
+  endtask
+
   // Each of these steps starts from its own power-up, so it can also follow a test in one run.
   string also_list;
   string also_name;
@@ -4362,6 +4462,7 @@ module txsched_tb;
       "single_connection": test_single_connection();
       "one_bank": test_one_bank();
       "owed_many": test_owed_many();
+      "owed_merge": test_owed_merge();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
