@@ -117,6 +117,18 @@ On the release run's own layout, copied to the development checkout:
   packets, ``one_bank`` 0.433 with ``head_ready`` low in 14 of 4,000 cycles
   and ``db_ready`` in 2,241.
 
+After the release run
+---------------------
+
+Commit 0d952f8 adds the bench step ``owed_merge`` to the ``lists`` run
+(bench notes, Release 1.4 mutants). ``signoff run signoff/txsched.toml
+--only lock,design,bench,coverage,mutants`` on commit 2fdbb23 passed: bench
+16 of 16 items, the twelve runs 36.3 s together, coverage passed, and
+mutants 26 of 30 and 14 of 20, with the same survivors as the release run.
+Sign-off's gate-level check also runs the bench runs, on the routed
+netlist; it was run again on the release layout with ``--only gatesim``
+(below). The power workload, ``test=workload``, is unchanged.
+
 Continuous integration
 ----------------------
 
@@ -124,6 +136,5 @@ Continuous integration
 in about 55 minutes: every project check passed or was rejected as expected
 on its bad input, the routed-slack check read +4.78 ps and hold +5.24 ps,
 and both equivalence proofs passed. Its final DEF equals this release run's
-byte for byte. The commits after 24a2de9 change the bench list, the
-simulation make include and documents; CI was not run again on them before
-this record.
+byte for byte. ``.ci/run`` on a clean clone of commit 3c67359 (the release
+commit's bench list, with this record) passed the same way in 51 minutes.
