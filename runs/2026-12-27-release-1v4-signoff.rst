@@ -125,9 +125,11 @@ Commit 0d952f8 adds the bench step ``owed_merge`` to the ``lists`` run
 --only lock,design,bench,coverage,mutants`` on commit 2fdbb23 passed: bench
 16 of 16 items, the twelve runs 36.3 s together, coverage passed, and
 mutants 26 of 30 and 14 of 20, with the same survivors as the release run.
-Sign-off's gate-level check also runs the bench runs, on the routed
-netlist; it was run again on the release layout with ``--only gatesim``
-(below). The power workload, ``test=workload``, is unchanged.
+Sign-off's gate-level check also runs the bench runs, on the synthesized and
+the routed netlist. ``signoff run signoff/txsched.toml --only gatesim`` on
+commit 87dedd8, with a copy of the release run's layout, passed 24 of 24
+items in 612 s, the ``lists`` run with ``owed_merge`` among them from seeds
+1 to 3 and all ones. The power workload, ``test=workload``, is unchanged.
 
 Continuous integration
 ----------------------
