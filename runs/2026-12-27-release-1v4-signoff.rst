@@ -139,4 +139,6 @@ in about 55 minutes: every project check passed or was rejected as expected
 on its bad input, the routed-slack check read +4.78 ps and hold +5.24 ps,
 and both equivalence proofs passed. Its final DEF equals this release run's
 byte for byte. ``.ci/run`` on a clean clone of commit 3c67359 (the release
-commit's bench list, with this record) passed the same way in 51 minutes.
+commit's bench list, with this record) passed the same way in 51 minutes,
+and on a clean clone of commit 87dedd8 (with ``owed_merge``) in 60 minutes,
+with the same mutant figures and a final DEF equal to the release run's.
