@@ -125,6 +125,7 @@ module txsched
   logic [BANKS-1:0]                   side_rd_ready;
   logic [CONN_W-1:0]                  side_rd_conn;
   logic [BANKS-1:0]                   side_rd_done;
+  logic [BANKS-1:0]                   side_rd_now;
   logic [BANKS-1:0][WORD_W-1:0]       side_rd_a;
   logic [BANKS-1:0][WORD_W-1:0]       side_rd_b;
   logic [BANKS-1:0]                   side_wr_valid;
@@ -255,6 +256,7 @@ module txsched
     .side_rd_ready (side_rd_ready),
     .side_rd_conn  (side_rd_conn),
     .side_rd_done  (side_rd_done),
+    .side_rd_now   (side_rd_now),
     .side_rd_a     (side_rd_a),
     .side_rd_b     (side_rd_b),
     .side_wr_valid (side_wr_valid),
@@ -429,6 +431,7 @@ module txsched
       .side_rd_ready (side_rd_ready[bank]),
       .side_rd_conn  (side_rd_conn),
       .side_rd_done  (side_rd_done[bank]),
+      .side_rd_now   (side_rd_now[bank]),
       .side_rd_a     (side_rd_a[bank]),
       .side_rd_b     (side_rd_b[bank]),
       .side_wr_valid (side_wr_valid[bank]),

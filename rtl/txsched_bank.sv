@@ -66,6 +66,7 @@ module txsched_bank
   output logic                  side_rd_ready,
   input  logic [CONN_W-1:0]     side_rd_conn,
   output logic                  side_rd_done,
+  output logic                  side_rd_now,
   output logic [WORD_W-1:0]     side_rd_a,
   output logic [WORD_W-1:0]     side_rd_b,
   input  logic                  side_wr_valid,
@@ -421,14 +422,25 @@ module txsched_bank
   logic                  op_reading [ROWS];
   logic                  op_reading_hdu [ROWS];
   logic                  op_capture [ROWS];
+  logic                  op_free [ROWS];
+  logic                  op_from_wait [ROWS];
+  logic                  wait_capture [ROWS];
+  logic                  wait_valid [ROWS];
+  logic                  wait_hdu [ROWS];
+  logic                  wait_valid_next [ROWS];
+  logic                  wait_hdu_next [ROWS];
+  logic [STATE_W-1:0]    wait_state [ROWS];
+  logic [3:0]            wait_balance [ROWS];
+  logic [STATE_W-1:0]    wait_held_state [ROWS];
+  logic [3:0]            wait_held_balance [ROWS];
+  entry_t                arrive_entry [ROWS];
+  entry_t                wait_entry [ROWS];
   update_t               op_next [ROWS];
   update_t               op [ROWS];
   logic                  op_valid [ROWS];
   logic [STATE_W-1:0]    op_state [ROWS];
-  logic [LEN_W-1:0]      op_length [ROWS];
   logic [3:0]            op_balance [ROWS];
   logic [STATE_W-1:0]    held_state [ROWS];
-  logic [LEN_W-1:0]      held_length [ROWS];
   logic [3:0]            held_balance [ROWS];
   logic                  op_hit2 [ROWS];
   logic                  op_hit3 [ROWS];
@@ -441,7 +453,6 @@ module txsched_bank
   logic                  op_slot [ROWS];
   logic                  op_done [ROWS];
   logic [STATE_W-1:0]    capture_state [ROWS];
-  logic [LEN_W-1:0]      capture_length [ROWS];
   logic [3:0]            capture_balance [ROWS];
 
   // side port
@@ -1092,27 +1103,55 @@ module txsched_bank
   // ------------------------------------------------------------------
   // update stages
 
-  // Take the data of the update read last cycle when the stage is free, and
-  // read the next update behind it, for one update per cycle in each row.
-  // Head-length updates go first, so doorbells wait while the row is busy. A
-  // doorbell applied after a later head-length update gives the same result,
-  // because a grant in between marks it as overtaken.
+  // Read the next queued update on each free read slot of the row and apply
+  // one update at a time, in the order read. A read that arrives while the
+  // update ahead still waits for a write slot keeps its state and balance in
+  // a waiting register and its entry at the head of its queue, so that the
+  // row applies updates in all of its free slots. Head-length updates are
+  // read first, so doorbells wait while the row is busy. A doorbell applied
+  // after a later head-length update gives the same result, because a grant
+  // in between marks it as overtaken.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
+      int hdu_skip;
+      int dbu_skip;
       logic [HDU_COUNT_W-1:0] hdu_left;
       logic [DBU_COUNT_W-1:0] dbu_left;
+      logic op_stays;
       entry_t next_hdu;
       entry_t next_dbu;
-      op_capture[r] = op_reading[r] & (~op_valid[r] | op_done[r]);
-      hdu_pop[r] = op_capture[r] & op_reading_hdu[r];
-      dbu_pop[r] = op_capture[r] & ~op_reading_hdu[r];
-      hdu_left = hdu_count[r] - HDU_COUNT_W'(hdu_pop[r]);
-      dbu_left = dbu_count[r] - DBU_COUNT_W'(dbu_pop[r]);
-      next_hdu = hdu_queue[r][(hdu_pop[r] && HDU_DEPTH > 1) ? 1 : 0];
-      next_dbu = dbu_queue[r][dbu_pop[r] ? 1 : 0];
+
+      // Place the arriving read behind the waiting one, which goes first
+      op_free[r] = ~op_valid[r] | op_done[r];
+      op_from_wait[r] = op_free[r] & wait_valid[r];
+      op_capture[r] = op_reading[r] & op_free[r] & ~wait_valid[r];
+      wait_capture[r] = op_reading[r] & ~op_capture[r];
+      wait_valid_next[r] = wait_capture[r] | (wait_valid[r] & ~op_from_wait[r]);
+      wait_hdu_next[r] = wait_capture[r] ? op_reading_hdu[r] : wait_hdu[r];
+      wait_entry[r] = wait_hdu[r] ? hdu_queue[r][0] : dbu_queue[r][0];
+      if (op_reading_hdu[r]) begin
+        arrive_entry[r] = hdu_queue[r][(HDU_DEPTH > 1 && wait_valid[r] && wait_hdu[r]) ? 1 : 0];
+      end else begin
+        arrive_entry[r] = dbu_queue[r][(wait_valid[r] && !wait_hdu[r]) ? 1 : 0];
+      end
+
+      // An entry leaves its queue when it enters the update register
+      hdu_pop[r] = (op_capture[r] & op_reading_hdu[r]) | (op_from_wait[r] & wait_hdu[r]);
+      dbu_pop[r] = (op_capture[r] & ~op_reading_hdu[r]) | (op_from_wait[r] & ~wait_hdu[r]);
+
+      // Read the first entry that is neither leaving nor waiting
+      hdu_skip = int'(hdu_pop[r]) + int'(wait_valid_next[r] & wait_hdu_next[r]);
+      dbu_skip = int'(dbu_pop[r]) + int'(wait_valid_next[r] & ~wait_hdu_next[r]);
+      hdu_left = hdu_count[r] - HDU_COUNT_W'(hdu_skip);
+      dbu_left = dbu_count[r] - DBU_COUNT_W'(dbu_skip);
+      next_hdu = hdu_queue[r][(hdu_skip < HDU_DEPTH) ? hdu_skip : 0];
+      next_dbu = dbu_queue[r][(dbu_skip < DBU_DEPTH) ? dbu_skip : 0];
       op_issue_hdu[r] = hdu_left != '0;
       op_read_loc[r] = row_loc(r, op_issue_hdu[r] ? next_hdu.word : next_dbu.word);
-      op_issue[r] = (~op_reading[r] | op_capture[r]) & (op_issue_hdu[r] | (dbu_left != '0))
+
+      // Read only while the stage will hold at most one update
+      op_stays = (op_valid[r] & ~op_done[r]) | op_capture[r] | op_from_wait[r];
+      op_issue[r] = ~(op_stays & wait_valid_next[r]) & (op_issue_hdu[r] | (dbu_left != '0))
                   & (ROW_W'(r) != visit_row);
     end
   end
@@ -1121,61 +1160,83 @@ module txsched_bank
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic [AB_W-1:0] data;
-      entry_t entry;
-      entry = op_reading_hdu[r] ? hdu_queue[r][0] : dbu_queue[r][0];
-      op_next[r] = '{hdu: op_reading_hdu[r], word: entry.word, length: entry.length, flag: entry.flag};
-      data = overlay({rd_b[r], rd_a[r]}, last_write[r], entry.word);
-      data = overlay(data, wr_reg[r], entry.word);
+      op_next[r] = '{hdu: op_reading_hdu[r], word: arrive_entry[r].word, length: arrive_entry[r].length,
+                     flag: arrive_entry[r].flag};
+      data = overlay({rd_b[r], rd_a[r]}, last_write[r], arrive_entry[r].word);
+      data = overlay(data, wr_reg[r], arrive_entry[r].word);
       capture_state[r] = STATE_W'(data >> (WORD_W + B_STATE_LO));
-      capture_length[r] = LEN_W'(data >> (WORD_W + B_LENGTH_LO));
       capture_balance[r] = balance_of(data);
     end
   end
+
+  // A grant marks a doorbell of its connection as overtaken as it enters the update register
+  function automatic update_t mark_update(input update_t update, input int r);
+    update_t marked;
+    marked = update;
+    if (!update.hdu && v5_pick && s5.loc == row_loc(r, update.word)) begin
+      marked.flag = 1'b1;
+    end
+    return marked;
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
       if (!core_rst_n) begin
         op_reading[r] <= 1'b0;
         op_valid[r] <= 1'b0;
+        wait_valid[r] <= 1'b0;
       end else begin
         op_reading[r] <= op_issue[r];
-        op_valid[r] <= op_capture[r] | (op_valid[r] & ~op_done[r]);
+        op_valid[r] <= op_capture[r] | op_from_wait[r] | (op_valid[r] & ~op_done[r]);
+        wait_valid[r] <= wait_valid_next[r];
       end
       if (op_issue[r]) begin
         op_reading_hdu[r] <= op_issue_hdu[r];
       end
+      wait_hdu[r] <= wait_hdu_next[r];
       if (op_capture[r]) begin
-        op[r] <= op_next[r];
-        if (!op_next[r].hdu && v5_pick && s5.loc == row_loc(r, op_next[r].word)) begin
-          op[r].flag <= 1'b1;
-        end
+        op[r] <= mark_update(op_next[r], r);
         op_state[r] <= capture_state[r];
-        op_length[r] <= capture_length[r];
         op_balance[r] <= capture_balance[r];
+      end else if (op_from_wait[r]) begin
+        op[r] <= mark_update('{hdu: wait_hdu[r], word: wait_entry[r].word, length: wait_entry[r].length,
+                               flag: wait_entry[r].flag}, r);
+        op_state[r] <= wait_held_state[r];
+        op_balance[r] <= wait_held_balance[r];
       end else begin
-        if (!op[r].hdu && v5_pick && s5.loc == row_loc(r, op[r].word)) begin
-          op[r].flag <= 1'b1;
-        end
+        op[r] <= mark_update(op[r], r);
         op_state[r] <= held_state[r];
-        op_length[r] <= held_length[r];
         op_balance[r] <= held_balance[r];
+      end
+      if (wait_capture[r]) begin
+        wait_state[r] <= capture_state[r];
+        wait_balance[r] <= capture_balance[r];
+      end else begin
+        wait_state[r] <= wait_held_state[r];
+        wait_balance[r] <= wait_held_balance[r];
       end
     end
   end
 
-  // Keep the held data current with every write to its word
+  // Keep the state and balance of both registers current with every write to their words
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       logic [AB_W-1:0] base;
+      logic [AB_W-1:0] waiting;
       base = '0;
       base[WORD_W + B_STATE_LO +: STATE_W] = op_state[r];
-      base[WORD_W + B_LENGTH_LO +: LEN_W] = op_length[r];
       base = with_balance(base, op_balance[r]);
       base = overlay(base, last_write[r], op[r].word);
       base = overlay(base, wr_reg[r], op[r].word);
       held_state[r] = base[WORD_W + B_STATE_LO +: STATE_W];
-      held_length[r] = base[WORD_W + B_LENGTH_LO +: LEN_W];
       held_balance[r] = balance_of(base);
+      waiting = '0;
+      waiting[WORD_W + B_STATE_LO +: STATE_W] = wait_state[r];
+      waiting = with_balance(waiting, wait_balance[r]);
+      waiting = overlay(waiting, last_write[r], wait_entry[r].word);
+      waiting = overlay(waiting, wr_reg[r], wait_entry[r].word);
+      wait_held_state[r] = waiting[WORD_W + B_STATE_LO +: STATE_W];
+      wait_held_balance[r] = balance_of(waiting);
     end
   end
 
@@ -1187,7 +1248,7 @@ module txsched_bank
       op_hit3[r] = op_valid[r] & s3.valid & (s3.loc == row_loc(r, op[r].word));
       op_hit4[r] = op_valid[r] & s4.valid & (s4.loc == row_loc(r, op[r].word));
       op_hit5[r] = op_valid[r] & s5.valid & (s5.loc == row_loc(r, op[r].word));
-      op_own[r] = apply_update(op[r].hdu, op[r].flag, op[r].length, held_state[r], held_length[r],
+      op_own[r] = apply_update(op[r].hdu, op[r].flag, op[r].length, held_state[r], op[r].length,
                                held_balance[r]);
       if (op_hit2[r]) begin
         op_result[r] = apply_update(op[r].hdu, op[r].flag, op[r].length, v2_head.live_state,
@@ -1260,12 +1321,10 @@ module txsched_bank
     side_data = overlay(side_data, wr_reg[row], side_loc.word);
   end
 
-  always_ff @(posedge clk) begin
-    if (side_reading) begin
-      side_rd_a <= side_data[WORD_W-1:0];
-      side_rd_b <= side_data[AB_W-1:WORD_W];
-    end
-  end
+  // The rate unit registers the word in the cycle of the read data
+  assign side_rd_now = side_reading;
+  assign side_rd_a = side_data[WORD_W-1:0];
+  assign side_rd_b = side_data[AB_W-1:WORD_W];
 
   // Watch the connection last read for visits and token writes after the read
   // Links, appended words and state updates leave the tokens alone, so they
@@ -1481,6 +1540,10 @@ module txsched_bank
         else $error("bank %0d: grant of a connection that owes 14 doorbells", BANK_INDEX);
       assert (!(mg_valid && removing))
         else $error("bank %0d: removal beside a merged append", BANK_INDEX);
+      for (int r = 0; r < ROWS; r++) begin
+        assert (!(op_reading[r] && wait_valid[r] && !op_free[r]))
+          else $error("bank %0d: update read into a full stage in row %0d", BANK_INDEX, r);
+      end
     end
   end
 

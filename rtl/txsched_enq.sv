@@ -71,6 +71,8 @@ module txsched_enq
   logic [GROUP_W-1:0] pin_group;
   logic [LEN_W-1:0]   pin_length;
   logic               pin_overtaken;
+  logic               pick_last_valid;
+  logic [CONN_W-1:0]  pick_last_conn;
   logic [SKID-1:0]    skid_marked;
   logic               intake_marked;
   logic               sorted_marked;
@@ -170,7 +172,20 @@ module txsched_enq
   // The pick is a cycle ahead of the grant pins, and the bank marks those
   // that leave for it in the cycle before. A doorbell that reached the pins
   // before the grant belongs to a packet that the engine knew at the grant.
-  assign pin_overtaken = pin_valid & pick_valid & (pin_conn == pick_conn);
+  // The doorbell on the pins in the pick's cycle is in the pin register in
+  // the grant's cycle, so the pin register also compares with the pick of
+  // the cycle before.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pick_last_valid <= 1'b0;
+    end else begin
+      pick_last_valid <= pick_valid;
+    end
+    pick_last_conn <= pick_conn;
+  end
+
+  assign pin_overtaken = pin_valid & ((pick_valid & (pin_conn == pick_conn))
+                                    | (pick_last_valid & (pin_conn == pick_last_conn)));
 
   always_comb begin
     for (int i = 0; i < SKID; i++) begin

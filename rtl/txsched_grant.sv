@@ -77,8 +77,11 @@ module txsched_grant
   logic [DEPTH-1:0][HEAD_W-1:0] entries;
   logic [DEPTH-1:0]             entry_unlisted;
   logic                         dropped;
-  logic [BANK_W-1:0]          head_bank;
-  logic [ROW_BITS-1:0]        head_row;
+  logic [DEPTH-1:0]             entry_ready;
+  logic [$clog2(DEPTH)-1:0]     chosen;
+  logic [HEAD_W-1:0]            chosen_data;
+  logic                         chosen_unlisted;
+  logic [BANK_W-1:0]            chosen_bank;
 
   logic [BANKS*ROWS-1:0]      stale;
   logic [4:0]                 stale_sum;
@@ -159,9 +162,29 @@ module txsched_grant
   // The ready on the pins is registered, so it falls while the queue can
   // still take the word now on the pins and the one after it.
   assign push = head_in_valid & head_in_taken;
-  assign head_bank = entries[0][HD_CONN_LO +: BANK_W];
-  assign head_row = entries[0][HD_CONN_LO + CONN_W - ROW_BITS +: ROW_BITS];
-  assign pop = (count != '0) & (entry_unlisted[0] | hdu_ready[head_bank * ROWS + int'(head_row)]);
+
+  // Send the oldest update whose bank row has room, or drop it when its
+  // connection is not listed. Updates of different connections may pass
+  // each other, and a connection has one update at most in the queue,
+  // because it is not granted again before its update arrives.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      logic [BANK_W-1:0] bank;
+      logic [ROW_BITS-1:0] row;
+      bank = entries[slot][HD_CONN_LO +: BANK_W];
+      row = entries[slot][HD_CONN_LO + CONN_W - ROW_BITS +: ROW_BITS];
+      entry_ready[slot] = (COUNT_W'(slot) < count) & (entry_unlisted[slot] | hdu_ready[bank * ROWS + int'(row)]);
+    end
+    chosen = '0;
+    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
+      if (entry_ready[slot]) chosen = $clog2(DEPTH)'(slot);
+    end
+  end
+
+  assign chosen_data = entries[chosen];
+  assign chosen_unlisted = entry_unlisted[chosen];
+  assign chosen_bank = chosen_data[HD_CONN_LO +: BANK_W];
+  assign pop = |entry_ready;
   assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
@@ -179,7 +202,7 @@ module txsched_grant
       if (push && COUNT_W'(slot) == count - COUNT_W'(pop)) begin
         entries[slot] <= head_in_data;
         entry_unlisted[slot] <= ~head_listed;
-      end else if (pop && slot < DEPTH - 1) begin
+      end else if (pop && COUNT_W'(slot) >= COUNT_W'(chosen) && slot < DEPTH - 1) begin
         entries[slot] <= entries[slot + 1];
         entry_unlisted[slot] <= entry_unlisted[slot + 1];
       end
@@ -189,15 +212,14 @@ module txsched_grant
   // Judge an update by the listed bit of its connection as it enters the queue
   assign head_conn = head_in_data[HD_CONN_LO +: CONN_W];
 
-  // Send the oldest update to its bank, or drop it when its connection is not listed
   always_comb begin
     hdu_valid = '0;
-    hdu_valid[head_bank] = (count != '0) & ~entry_unlisted[0];
+    hdu_valid[chosen_bank] = pop & ~chosen_unlisted;
   end
 
-  assign hdu_conn = entries[0][HD_CONN_LO +: CONN_W];
-  assign hdu_length = entries[0][HD_LENGTH_LO +: LEN_W];
-  assign hdu_empty = entries[0][HD_EMPTY_BIT];
+  assign hdu_conn = chosen_data[HD_CONN_LO +: CONN_W];
+  assign hdu_length = chosen_data[HD_LENGTH_LO +: LEN_W];
+  assign hdu_empty = chosen_data[HD_EMPTY_BIT];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -209,7 +231,7 @@ module txsched_grant
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      wake_hd_group <= entries[0][HD_GROUP_LO +: GROUP_W];
+      wake_hd_group <= chosen_data[HD_GROUP_LO +: GROUP_W];
     end
   end
 
@@ -228,7 +250,7 @@ module txsched_grant
       stale_count <= '0;
     end else begin
       stale <= hdu_stale;
-      dropped <= pop & entry_unlisted[0];
+      dropped <= pop & chosen_unlisted;
       stale_count <= stale_count + 32'(stale_sum);
     end
   end

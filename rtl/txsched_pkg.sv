@@ -19,7 +19,7 @@ package txsched_pkg;
   localparam int GROUPS_PER_PORT = 64;
   localparam int MACROS = 44;
   localparam int BIST_CTL_W = 16;
-  localparam int HEAD_DEPTH = 4;
+  localparam int HEAD_DEPTH = 6;
 
   // length states of a connection
   localparam logic [STATE_W-1:0] ST_IDLE = 3'd0;

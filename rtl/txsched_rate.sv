@@ -19,6 +19,7 @@ module txsched_rate
   input  logic [BANKS-1:0]             side_rd_ready,
   output logic [CONN_W-1:0]            side_rd_conn,
   input  logic [BANKS-1:0]             side_rd_done,
+  input  logic [BANKS-1:0]             side_rd_now,
   input  logic [BANKS-1:0][WORD_W-1:0] side_rd_a,
   input  logic [BANKS-1:0][WORD_W-1:0] side_rd_b,
 
@@ -321,9 +322,11 @@ module txsched_rate
 
   // Capture the connection words
   always_ff @(posedge clk) begin
-    if (step == WAIT && read_done) begin
+    if (step == WAIT && side_rd_now[op_bank]) begin
       word_a <= side_rd_a[op_bank];
       word_b <= side_rd_b[op_bank];
+    end
+    if (step == WAIT && read_done) begin
       read_time <= now;
     end
   end
