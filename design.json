@@ -66,11 +66,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=rate +also=rate_refresh",
-      "+test=order +also=owed_doorbells",
+      "+test=order +also=owed_doorbells,doorbell_before_grant",
       "+test=lists +also=owed_many,owed_merge",
       "+test=latency +also=single_connection",
-      "+test=drr +also=sustained_updates",
-      "+test=skew +also=skew_rows,one_bank",
+      "+test=drr +also=sustained_updates,sustained_turns",
+      "+test=skew +also=skew_rows,one_bank,one_bank_busy",
       "+test=ring +also=init_word"
     ]
   },

@@ -199,6 +199,8 @@ module txsched_tb;
   int     rate_window;
   int     phantom_margin;
   bit     phantom_allowed;
+  bit     head_by_due;
+  longint last_early_cycle;
   longint db_refused_expected;
   longint cc_refused_expected;
   longint head_stale_expected;
@@ -376,6 +378,8 @@ module txsched_tb;
     rate_window = 96;
     phantom_margin = 8;
     phantom_allowed = 1'b1;
+    head_by_due = 1'b0;
+    last_early_cycle = -1;
     db_refused_expected = 0;
     cc_refused_expected = 0;
     head_stale_expected = 0;
@@ -526,7 +530,15 @@ module txsched_tb;
     entry.serial = 0;
     entry.named = 1'b0;
     entry.length = 0;
-    head_fifo.push_back(entry);
+    if (head_by_due) begin
+      int index;
+      index = head_fifo.size();
+      while (index > 0 && head_fifo[index - 1].due > entry.due) index--;
+      if (index == 0 && head_busy) index = 1;
+      head_fifo.insert(index, entry);
+    end else begin
+      head_fifo.push_back(entry);
+    end
   endfunction
 
   function automatic void schedule_refill(input int c);
@@ -760,6 +772,7 @@ module txsched_tb;
       if (entry.refuse) begin
         db_refused_expected++;
       end else if (entry.early) begin
+        last_early_cycle = cycle;
         if (entry.serial >= serial_head[entry.conn]) begin
           slot = entry.serial % QUEUE_DEPTH;
           packet_doorbell[entry.conn][slot] = cycle;
@@ -4450,6 +4463,406 @@ module txsched_tb;
   string also_name;
   int    also_start;
 
+  // a doorbell that reaches the pins in the cycles before its connection's grant
+
+  localparam int BEFORE_CONN = 94;
+  localparam int BEFORE_GROUP = 47;
+  localparam int BEFORE_LEADS = 6;
+  localparam int BEFORE_QUIET = 150;
+  localparam int BEFORE_LENGTHS [3] = '{473, 817, 485};
+
+  // Run the case through the reference model, with the third doorbell on the pins before the third
+  // grant, and return the model's grants of the connection.
+  function automatic int model_before_grant_grants(input int c, input int group);
+    txsched_model_pkg::txsched_model model;
+    txsched_model_pkg::grant_t grant;
+    int     granted;
+    longint head_due;
+    model = new(banks);
+    model.write_group_quantum(group, 255);
+    model.rate_update_word(rate_word(c, group, RATE_MAX, 15, 1'b1));
+    model.doorbell(doorbell_word(c, group, BEFORE_LENGTHS[0]));
+    model.doorbell(doorbell_word(c, group, BEFORE_LENGTHS[1]));
+    model.add_credit(conn_port(c), 2);
+    granted = 0;
+    head_due = -1;
+    while (model.now < 4000 && (model.listed[c] || head_due >= 0)) begin
+      if (head_due >= 0 && model.now >= head_due) begin
+        if (granted < 3) model.head_update(head_word(c, group, BEFORE_LENGTHS[granted], 1'b0));
+        else model.head_update(head_word(c, group, 0, 1'b1));
+        head_due = -1;
+        // the third doorbell comes with the credit of the third grant, before that grant
+        if (granted == 2) begin
+          model.add_credit(conn_port(c), 1);
+          model.doorbell(doorbell_word(c, group, BEFORE_LENGTHS[2]));
+        end
+        if (granted == 3) model.add_credit(conn_port(c), 2);
+      end
+      grant = model.step();
+      if (grant.valid && int'(grant.conn) == c) begin
+        granted++;
+        head_due = model.now + 3;
+      end
+    end
+    if (model.listed[c]) granted = -1;
+    return granted;
+  endfunction
+
+  // Ring for the first two packets of c while the port has no credit, so that the doorbells run
+  // ahead of the grants and the balance is unknown, make the third packet visible with its doorbell
+  // held, and let two credits grant the first two packets. The engine names the third packet.
+  task automatic before_grant_setup(input int c);
+    longint when;
+    new_packet(c, BEFORE_LENGTHS[0], cycle);
+    new_packet(c, BEFORE_LENGTHS[1], cycle + 40);
+    while (doorbells_queued[c] > 0) @(posedge clk);
+    wait_cycles(20);
+    early_packet(c, BEFORE_LENGTHS[2], cycle + 100000);
+    credit_free[conn_port(c)] += 2;
+    wait_grant(c, 200, when);
+    wait_grant(c, 200, when);
+    while (outstanding[c]) @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // Give one credit in the given phase of the port's slots and return the cycles of the credit and
+  // of the grant that follows. A doorbell of c still held rings lead cycles before the predicted
+  // grant, or 40 cycles after the grant when lead is 0.
+  task automatic before_grant_credit(input int c, input int phase, input int lead, input int latency,
+                                     output longint credit_cycle, output longint when);
+    while (slot_port(cycle + slot_phase) != conn_port(c)) @(posedge clk);
+    wait_cycles(phase);
+    credit_cycle = cycle + 1;
+    for (int i = 0; i < doorbell_fifo.size(); i++) begin
+      if (doorbell_fifo[i].conn == c && doorbell_fifo[i].early && lead > 0) begin
+        doorbell_fifo[i].not_before = credit_cycle + latency - lead;
+      end
+    end
+    credit_free[conn_port(c)] += 1;
+    wait_grant(c, 200, when);
+    for (int i = 0; i < doorbell_fifo.size(); i++) begin
+      if (doorbell_fifo[i].conn == c && doorbell_fifo[i].early) doorbell_fifo[i].not_before = cycle + 40;
+    end
+    while (doorbell_fifo.size() > 0 || doorbell_busy) @(posedge clk);
+  endtask
+
+  // Use up the credits that the block still holds for port 0 with a second connection.
+  task automatic before_grant_spend(input int helper);
+    int left;
+    left = credit_block[conn_port(helper)];
+    for (int i = 0; i < left; i++) new_packet(helper, 64, cycle);
+    wait_quiet(helper, 400);
+    wait_cycles(20);
+    if (credit_block[conn_port(helper)] != 0) fail("doorbell before grant: credits left in the block");
+  endtask
+
+  // Connection 94 alone on port 0, whose doorbells run ahead of its grants, so that its balance is
+  // unknown. The engine names the third packet before its doorbell, and the doorbell is taken 1 to
+  // 6 cycles before the cycle in which the third grant leaves, which a single credit sets off. The
+  // doorbell was on the pins before that grant, so it must be discarded, and two more credits must
+  // give no grant. A first round in each of the four slot phases of the credit measures the grant's
+  // latency after the credit, with the doorbell after the grant. The engine keeps the buffers in
+  // this step, so that each credit gives one grant, and a second connection of port 0 takes up the
+  // credits left over before the next case.
+  task automatic test_doorbell_before_grant();
+    int     c;
+    int     helper;
+    int     group;
+    int     model_grants;
+    int     latency [4];
+    longint when;
+    longint credit_cycle;
+    longint grants;
+    int     cases;
+    power_up_without_credit();
+    c = BEFORE_CONN;
+    helper = conn_number(conn_port(c), 1, 50);
+    group = group_number(conn_port(c), BEFORE_GROUP);
+    clear_queue(c);
+    clear_queue(helper);
+    add_conn(c, group, RATE_MAX, 15, 1, 1024);
+    add_conn(helper, group_number(conn_port(c), BEFORE_GROUP - 1), RATE_MAX, 15, 64, 64);
+    fork
+      settle_rates();
+      begin
+        expect_write(REG_GROUP_QUANTUM + 24'(group), 255, "GROUP_QUANTUM");
+        expect_write(REG_GROUP_QUANTUM + 24'(group_number(conn_port(c), BEFORE_GROUP - 1)), 255, "GROUP_QUANTUM");
+      end
+    join
+    model_grants = model_before_grant_grants(c, group);
+    $display("doorbell before grant: %0d grants of connection %0d on the reference model", model_grants, c);
+    if (model_grants != 3) fail($sformatf("doorbell before grant: the reference model gives %0d grants, not 3",
+                                          model_grants));
+    head_delay_fixed[c] = 3;
+    phantom_allowed = 1'b1;
+    credit_return_delay = -1;
+    for (int phase = 0; phase < 4; phase++) begin
+      before_grant_setup(c);
+      before_grant_credit(c, phase, 0, 0, credit_cycle, when);
+      latency[phase] = int'(when - credit_cycle);
+      credit_free[conn_port(c)] += 2;
+      wait_quiet(c, 400);
+      wait_cycles(BEFORE_QUIET);
+      before_grant_spend(helper);
+    end
+    $display("doorbell before grant: grant latencies after a credit %0d %0d %0d %0d", latency[0], latency[1],
+             latency[2], latency[3]);
+    cases = 0;
+    for (int lead = 1; lead <= BEFORE_LEADS; lead++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        phantom_allowed = 1'b1;
+        before_grant_setup(c);
+        phantom_allowed = 1'b0;
+        before_grant_credit(c, phase, lead, latency[phase], credit_cycle, when);
+        cases++;
+        if (last_early_cycle >= when) begin
+          fail($sformatf("doorbell before grant: doorbell at %0d, not before the grant at %0d", last_early_cycle, when));
+        end
+        grants = conn_grants[c];
+        credit_free[conn_port(c)] += 2;
+        wait_quiet(c, 400);
+        wait_cycles(BEFORE_QUIET);
+        $display("doorbell before grant: doorbell %0d cycles before the grant, %0d grants after it",
+                 when - last_early_cycle, conn_grants[c] - grants);
+        if (conn_grants[c] != grants) begin
+          fail($sformatf("doorbell before grant: %0d grants of connection %0d after its doorbell came %0d cycles before its grant",
+                         conn_grants[c] - grants, c, when - last_early_cycle));
+        end
+        phantom_allowed = 1'b1;
+        before_grant_spend(helper);
+      end
+    end
+    $display("doorbell before grant: %0d cases", cases);
+    head_delay_fixed[c] = -1;
+    credit_return_delay = 12;
+    check_counters();
+  endtask
+
+  // sustained workload with short DRR turns and updates sent in the order they fall due
+
+  localparam int TURNS_QUANTUM = 1;
+  localparam int TURNS_WARM_UP = 2000;
+  localparam int TURNS_WINDOW = 8000;
+
+  // The traffic of sustained_updates, with every group quantum 64 bytes, so that the port's DRR
+  // moves to the next group after each grant, and with each update sent when its own delay of 1 to 4
+  // cycles has passed, so that an update may pass the update of an earlier grant. Consecutive grants
+  // of a port then often fall in one bank, and two updates of one bank row can come in back to back.
+  task automatic test_sustained_turns();
+    int     c;
+    longint start;
+    longint grants;
+    longint cycles;
+    power_up_without_credit();
+    phantom_allowed = 1'b1;
+    head_by_due = 1'b1;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    refill_delay = SUSTAINED_LAG;
+    credit_return_delay = 1;
+    credit_return_max = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+        for (int index = 0; index < SUSTAINED_CONNS; index++) begin
+          c = sustained_conn(p, g, index);
+          clear_queue(c);
+          add_conn(c, group_number(p, 40 + g), RATE_MAX, 15, 64, 64);
+        end
+      end
+    end
+    fork
+      settle_rates();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+          expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 40 + g)), TURNS_QUANTUM, "GROUP_QUANTUM");
+        end
+      end
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+        for (int index = 0; index < SUSTAINED_CONNS; index++) backlog(sustained_conn(p, g, index), 3);
+      end
+    end
+    fill_before_credit("sustained turns");
+    $display("sustained turns: every queue filled at cycle %0d", cycle);
+    for (int p = 0; p < PORTS; p++) set_credits(p, SUSTAINED_CREDITS);
+    wait_cycles(TURNS_WARM_UP);
+
+    // measure
+    db_ready_low = 0;
+    head_ready_low = 0;
+    start = cycle;
+    grants = total_grants;
+    wait_cycles(TURNS_WINDOW);
+    grants = total_grants - grants;
+    cycles = cycle - start;
+    $display("sustained turns: %0d grants in %0d cycles, head_ready low %0d cycles, db_ready low %0d cycles, %0d banks",
+             grants, cycles, head_ready_low, db_ready_low, banks);
+    $display("FIGURE sustained_turns_grants_per_cycle %s", ratio_text(grants, cycles));
+    if (real'(grants) < SUSTAINED_GRANTS_MIN * real'(cycles)) begin
+      fail($sformatf("sustained turns: %s grants per cycle, below %0.3f", ratio_text(grants, cycles),
+                     SUSTAINED_GRANTS_MIN));
+    end
+
+    // stop and drain
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < SUSTAINED_GROUPS; g++) begin
+        for (int index = 0; index < SUSTAINED_CONNS; index++) backlogged[sustained_conn(p, g, index)] = 1'b0;
+      end
+    end
+    drain(20000);
+    head_by_due = 1'b0;
+    credit_return_max = -1;
+    refill_delay = 1;
+    check_counters();
+  endtask
+
+  // one bank busy with 24 connections per port, updates in due order and register traffic
+
+  localparam int BUSY_CONNS = 24;
+  localparam int BUSY_JOINERS = 12;
+  localparam int BUSY_CREDITS = 300;
+  localparam int BUSY_WARM_UP = 2000;
+  localparam int BUSY_WINDOW = 12000;
+  localparam int BUSY_RATE_PER_MILLE = 30;
+  localparam real BUSY_GRANTS_MIN = 0.99;
+
+  function automatic int busy_conn(input int port, input int index);
+    return conn_number(port, 0, 8 + index);
+  endfunction
+
+  // Keep three packets of 64 to 256 bytes queued for 24 connections of each port, eight in each of
+  // three groups, all in bank 0, with each doorbell rung one cycle after the grant that makes room.
+  // The engine sends each update when its own delay of 1 to 4 cycles has passed and returns each of
+  // 300 buffers per port 1 to 40 cycles after its grant. Rate updates of these connections come in
+  // 3% of the cycles, a CONN_WORD read goes out in half of the ring cycles in which the ring is
+  // idle, and every 900 cycles a further connection of bank 0 gets its init update and one packet.
+  // Visits to deficit-short heads cannot grant, so the grants are also compared with the cycles
+  // those visits leave. At 8 banks the head-length updates must keep pace.
+  task automatic test_one_bank_busy();
+    int     c;
+    int     joined;
+    longint start;
+    longint grants;
+    longint cycles;
+    longint topups;
+    bit     running;
+    power_up_without_credit();
+    phantom_allowed = 1'b1;
+    head_by_due = 1'b1;
+    head_delay_min = 1;
+    head_delay_max = 4;
+    refill_delay = 1;
+    credit_return_delay = 1;
+    credit_return_max = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < BUSY_CONNS + BUSY_JOINERS / PORTS; index++) clear_queue(busy_conn(p, index));
+      for (int index = 0; index < BUSY_CONNS; index++) begin
+        c = busy_conn(p, index);
+        list_deficit[c] = 0;
+        add_conn(c, group_number(p, 50 + index % 3), RATE_MAX, 15, 64, 256);
+      end
+    end
+    fork
+      settle_rates();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int g = 0; g < 3; g++) expect_write(REG_GROUP_QUANTUM + 24'(group_number(p, 50 + g)), 40, "GROUP_QUANTUM");
+      end
+    join
+    deficit_watch = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < BUSY_CONNS; index++) backlog(busy_conn(p, index), 3);
+    end
+    fill_before_credit("one bank busy");
+    $display("one bank busy: every queue filled at cycle %0d", cycle);
+    for (int p = 0; p < PORTS; p++) set_credits(p, BUSY_CREDITS);
+
+    running = 1'b1;
+    joined = 0;
+    fork
+      begin
+        wait_cycles(BUSY_WARM_UP);
+        db_ready_low = 0;
+        head_ready_low = 0;
+        start = cycle;
+        grants = total_grants;
+        topups = deficit_topups;
+        wait_cycles(BUSY_WINDOW);
+        grants = total_grants - grants;
+        cycles = cycle - start;
+        topups = deficit_topups - topups;
+        running = 1'b0;
+      end
+
+      // rate updates, and further connections rung once their init update is taken
+      begin
+        int     joiner;
+        longint asked;
+        joiner = -1;
+        asked = 0;
+        while (running) begin
+          @(posedge clk);
+          if ($urandom_range(999, 0) < BUSY_RATE_PER_MILLE) begin
+            c = busy_conn($urandom_range(PORTS - 1, 0), $urandom_range(BUSY_CONNS - 1, 0));
+            send_rate(c, RATE_MAX, 15, 1'b0, cycle);
+          end
+          if (joiner >= 0 && conn_rate_accept[joiner] >= asked) begin
+            new_packet(joiner, 128, cycle);
+            joiner = -1;
+          end
+          if (cycle % 900 == 0 && joined < BUSY_JOINERS && joiner < 0) begin
+            joiner = busy_conn(joined % PORTS, BUSY_CONNS + joined / PORTS);
+            list_deficit[joiner] = 0;
+            add_conn(joiner, group_number(joined % PORTS, 50 + joined % 3), RATE_MAX, 15, 64, 256);
+            asked = cycle;
+            joined++;
+          end
+        end
+      end
+
+      // register reads
+      while (running) begin
+        logic [1:0] kind;
+        logic [31:0] data;
+        if ($urandom_range(1, 0) == 1) begin
+          c = busy_conn($urandom_range(PORTS - 1, 0), $urandom_range(BUSY_CONNS - 1, 0));
+          ring_read(REG_CONN_WORD + 24'(4 * c + $urandom_range(3, 0)), kind, data);
+          if (kind != KIND_OK) fail($sformatf("one bank busy: CONN_WORD read of connection %0d answered kind %0d", c, kind));
+        end else begin
+          wait_ring_cycles(1);
+        end
+      end
+    join
+    $display("one bank busy: %0d grants in %0d cycles with all traffic in bank 0, %0d deficit-short visits, head_ready low %0d cycles, db_ready low %0d cycles, %0d banks",
+             grants, cycles, topups, head_ready_low, db_ready_low, banks);
+    $display("FIGURE one_bank_busy_grants_per_cycle %s", ratio_text(grants, cycles));
+    if (banks == 8) begin
+      if (real'(head_ready_low) > ONE_BANK_HEAD_LOW_MAX * real'(cycles)) begin
+        fail($sformatf("one bank busy: head_ready low in %0d of %0d cycles at 8 banks, more than %0.0f%%",
+                       head_ready_low, cycles, 100.0 * ONE_BANK_HEAD_LOW_MAX));
+      end
+    end else begin
+      if (real'(grants) < BUSY_GRANTS_MIN * real'(cycles)) begin
+        fail($sformatf("one bank busy: %s grants per cycle, below %0.2f", ratio_text(grants, cycles), BUSY_GRANTS_MIN));
+      end
+      if (real'(grants) < BUSY_GRANTS_MIN * real'(cycles - topups)) begin
+        fail($sformatf("one bank busy: %0d grants in the %0d cycles left by deficit-short visits, below %0.2f", grants,
+                       cycles - topups, BUSY_GRANTS_MIN));
+      end
+    end
+
+    // stop and drain
+    deficit_watch = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < BUSY_CONNS; index++) backlogged[busy_conn(p, index)] = 1'b0;
+    end
+    settle_rates();
+    drain(20000);
+    head_by_due = 1'b0;
+    credit_return_max = -1;
+    check_counters();
+  endtask
+
   task automatic run_step(input string name);
     case (name)
       "owed_doorbells": test_owed_doorbells();
@@ -4463,6 +4876,9 @@ module txsched_tb;
       "one_bank": test_one_bank();
       "owed_many": test_owed_many();
       "owed_merge": test_owed_merge();
+      "doorbell_before_grant": test_doorbell_before_grant();
+      "sustained_turns": test_sustained_turns();
+      "one_bank_busy": test_one_bank_busy();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
