@@ -433,9 +433,9 @@ block counts, per connection, the packets it knows whose doorbells have not
 come in, and takes each late doorbell as the oldest one owed. A connection
 that owes 14 doorbells is not granted again until one of them arrives, and a
 connection that owes a doorbell stays listed after the engine reports its
-queue empty, until the doorbell arrives. A doorbell that is still inside the
-block when its connection is granted is never taken as a new packet, because
-the engine knew its packet at that grant.
+queue empty, until the doorbell arrives. A doorbell transferred before the
+cycle in which its connection's grant is on ``grant_valid`` is never taken as
+a new packet, because the engine knew its packet at that grant.
 
 The balance has one limit. It is exact only while no doorbell has arrived
 ahead of the packets that the block knows. Once one has, and until the

@@ -255,14 +255,15 @@ EMPTY, doorbell overtaken            discard, balance EVEN becomes UNKNOWN
 
 The OWED row comes first. It applies in states VALID, PENDING and EMPTY.
 
-A doorbell is overtaken when it is still in the doorbell intake, in its
-bank's doorbell queue or in the update stage at a grant of its connection. It
-reached the pins before that grant, so its packet was visible to the engine
-when the engine took the grant, and the engine's updates after the grant
-account for it. Such a doorbell is never taken as a new packet. A bank marks
-the doorbells that it holds or takes in at V5 of the grant, and the enqueue
-unit marks those that it holds in the next cycle, when the arbiter's pick is
-registered.
+A doorbell is overtaken when it is transferred before the cycle in which its
+connection's grant is on ``grant_valid``. It reached the pins before that
+grant, so its packet was visible to the engine when the engine took the grant,
+and the engine's updates after the grant account for it. Such a doorbell is
+never taken as a new packet. A bank marks the doorbells that it holds or takes
+in at V5 of the grant. The enqueue unit marks those that it holds in the next
+cycle, when the arbiter's pick is registered, and in the cycle after that the
+doorbell in its pin register, which was on the pins in the pick's cycle. A
+doorbell transferred in the grant's cycle or later is not overtaken.
 
 ===================== ============================= ==========================
 state of c            update with length L          update with ``empty``
@@ -289,13 +290,24 @@ The VALID rows of the update table need a second update without a grant,
 which a correct engine never sends. They are defined so that the state stays
 consistent.
 
-Each row of connection macros in a bank has a queue of 2 head-length updates,
-a queue of 4 doorbells and an update stage of its own. The stage reads and
-applies one update at a time on the row's free slots, a head-length update
-ahead of any queued doorbell, and the doorbells in arrival order. The grant
-unit sends its oldest head-length update, and the enqueue unit its oldest
-doorbell, as soon as the queue of that kind in the connection's row has room,
-so a full queue holds back only its own kind and only while that row is busy.
+Each row of connection macros in a bank has a queue of head-length updates, a
+queue of doorbells and an update stage of its own. At 4 banks a row queues 1
+head-length update and 3 doorbells, at 8 banks 4 of each. The stage reads a
+queued update in each free read slot of its row, a head-length update ahead of
+any queued doorbell and the doorbells in arrival order, and applies the
+updates one at a time in the order read, each with a write in a free write
+slot unless it changes nothing. An update read while the one ahead still waits
+for its write slot keeps the word's state and balance in a waiting register,
+kept current with every write to the word, and its entry stays at the head of
+its queue until it is applied. The stage therefore applies an update in every
+free slot of its row, three in four cycles at 4 banks.
+
+The grant unit holds up to 6 head-length updates and sends the oldest one
+whose row has room in its queue, so updates of other rows pass one that waits.
+A connection has one update at most in the grant unit, because it is not
+granted again before its update has arrived. The enqueue unit sends its oldest
+doorbell as soon as the doorbell queue of its row has room. A full queue thus
+holds back only its own kind, and doorbells only while that row is busy.
 A head-length update can thus be applied before a doorbell of its connection
 that reached the pins first. Both orders end in the same state, because until
 the next grant the doorbell only confirms the head or, in EMPTY, becomes it,
@@ -547,12 +559,12 @@ it knows. A doorbell taken in VALID or HELD makes it UNKNOWN, because the
 count of doorbells ahead is not stored, and it stays UNKNOWN until the
 connection leaves the list, or an EMPTY connection is made VALID by a doorbell.
 With an UNKNOWN balance the block cannot tell a late doorbell from a new
-packet, so a doorbell that reaches the block after the grant of its own packet
-still gives one extra grant of that packet. One that is still in the block at
-that grant is overtaken and discarded. The engine answers it by sending nothing,
-returning the credit and sending update(empty). This needs a connection whose
-doorbells ran ahead of its grants and later fell behind them by more than the
-engine's update and a visit.
+packet, so a doorbell transferred in or after the cycle of its own packet's
+grant still gives one extra grant of that packet, which the engine answers by
+sending nothing, returning the credit and sending update(empty). One
+transferred before that cycle is overtaken and discarded. This needs a
+connection whose doorbells ran ahead of its grants and later fell behind them
+by more than the engine's update and a visit.
 
 The balance can only be wrong toward UNKNOWN, which costs at most an extra
 grant. It is never OWED for a doorbell that is not owed, because such a
@@ -683,9 +695,9 @@ If every eligible head of all four ports lies in one bank, each grant brings
 that bank a head-length update and, in steady traffic, a doorbell, both in the
 row of the granted connection. Each row applies its own updates on its own
 slots, head-length updates first. At 4 banks a row serves one port, whose
-visits take one read and one write slot in four cycles, so a row has room for
-the two updates of its port's grant, and the bank keeps one grant per cycle
-while its visits find eligible heads. At 8 banks a row serves two ports and
+visits take one read and one write slot in four cycles, so a row applies up
+to three updates in four cycles against the two of its port's grant, and the
+bank keeps one grant per cycle while its visits find eligible heads. At 8 banks a row serves two ports and
 the visits take every other cycle, which leaves one free read slot for each
 grant of the row's ports. The head-length update of every grant fits, and
 each row queues up to 4 of them. Doorbells, appends and rate updates to that
@@ -1182,3 +1194,14 @@ two kinds apart with head-length updates first, an update merged at V2 lets
 the visit grant at once, and a connection that owes 14 doorbells waits for
 one. The outline, pins, macro placement, power grid and scan architecture
 stay.
+
+Release 1.5 changes the RTL from failing tests once more: the grant unit
+holds 6 head-length updates and lets those of other rows pass one whose row
+queue is full, a row's update stage keeps a read that arrives while the update
+ahead waits for its write slot, and the enqueue unit also marks the doorbell
+that reaches its pin register in the grant's cycle. To keep the cells at 62%
+of the outline, each bank's side-read data register, which the rate unit
+copied in the next cycle, is gone: the rate unit registers the word from the
+bank's read data, and the stage no longer keeps the stored head length, which
+no update writes back. The outline, pins, macro placement, power grid and scan
+architecture stay.
