@@ -65,7 +65,7 @@
       "+test=reset +also=head_stale",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=rate +also=rate_refresh",
+      "+test=rate +also=rate_refresh,rate_idle",
       "+test=order +also=owed_doorbells,doorbell_before_grant",
       "+test=lists +also=owed_many,owed_merge",
       "+test=latency +also=single_connection",

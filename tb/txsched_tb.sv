@@ -4463,6 +4463,57 @@ module txsched_tb;
   string also_name;
   int    also_start;
 
+  // rate update of an idle connection whose bucket is low
+
+  localparam int IDLE_RATE = 1 << 18;
+  localparam int IDLE_CODE = 3;
+  localparam int IDLE_DRAIN = 16383;
+  localparam int IDLE_GAP = 200;
+  localparam int IDLE_SETTLE = 40;
+  localparam int IDLE_PACKET = 1000;
+
+  // Empty the bucket of an idle connection in each bank with one packet of 16,383 bytes, at 1 byte
+  // per cycle and a burst of 16,384 bytes. 200 cycles after its grant, when it has left its list,
+  // send a rate update with the same rate and burst, and once that is written ring for a packet of
+  // 1,000 bytes. The rate unit refreshes the tokens from the stored refresh time, to about 240
+  // bytes at the ring, so the packet waits about 760 cycles. The bench's token bound fails a grant
+  // that comes earlier.
+  task automatic test_rate_idle();
+    int     c;
+    longint when;
+    longint sent;
+    longint rung;
+    longint granted;
+    step_power_up(1'b0);
+    for (int p = 0; p < PORTS; p++) set_credits(p, 8);
+    credit_return_delay = 12;
+    for (int b = 0; b < 4; b++) begin
+      c = conn_number(b, b, 60);
+      clear_queue(c);
+      add_conn(c, group_number(b, 60), IDLE_RATE, IDLE_CODE, 1, IDLE_DRAIN);
+    end
+    settle_rates();
+    for (int b = 0; b < 4; b++) begin
+      c = conn_number(b, b, 60);
+      new_packet(c, IDLE_DRAIN, cycle);
+      wait_grant(c, 400, when);
+      wait_quiet(c, 400);
+      while (cycle < when + IDLE_GAP) @(posedge clk);
+      sent = cycle;
+      send_rate(c, IDLE_RATE, IDLE_CODE, 1'b0, cycle);
+      while (conn_rate_accept[c] < sent && cycle < sent + 2000) @(posedge clk);
+      if (conn_rate_accept[c] < sent) fail($sformatf("rate idle: update of connection %0d not taken", c));
+      wait_cycles(IDLE_SETTLE);
+      rung = cycle;
+      new_packet(c, IDLE_PACKET, cycle);
+      wait_grant(c, 3000, granted);
+      $display("rate idle: connection %0d granted %0d bytes %0d cycles after its doorbell, %0d after the grant that emptied its bucket",
+               c, IDLE_PACKET, granted - rung, granted - when);
+      wait_quiet(c, 400);
+    end
+    check_counters();
+  endtask
+
   // a doorbell that reaches the pins in the cycles before its connection's grant
 
   localparam int BEFORE_CONN = 94;
@@ -4719,6 +4770,7 @@ module txsched_tb;
 
   // one bank busy with 24 connections per port, updates in due order and register traffic
 
+  localparam int BUSY_BANK = 2;
   localparam int BUSY_CONNS = 24;
   localparam int BUSY_JOINERS = 12;
   localparam int BUSY_CREDITS = 300;
@@ -4728,15 +4780,15 @@ module txsched_tb;
   localparam real BUSY_GRANTS_MIN = 0.99;
 
   function automatic int busy_conn(input int port, input int index);
-    return conn_number(port, 0, 8 + index);
+    return conn_number(port, BUSY_BANK, 8 + index);
   endfunction
 
   // Keep three packets of 64 to 256 bytes queued for 24 connections of each port, eight in each of
-  // three groups, all in bank 0, with each doorbell rung one cycle after the grant that makes room.
+  // three groups, all in bank 2, with each doorbell rung one cycle after the grant that makes room.
   // The engine sends each update when its own delay of 1 to 4 cycles has passed and returns each of
   // 300 buffers per port 1 to 40 cycles after its grant. Rate updates of these connections come in
   // 3% of the cycles, a CONN_WORD read goes out in half of the ring cycles in which the ring is
-  // idle, and every 900 cycles a further connection of bank 0 gets its init update and one packet.
+  // idle, and every 900 cycles a further connection of bank 2 gets its init update and one packet.
   // Visits to deficit-short heads cannot grant, so the grants are also compared with the cycles
   // those visits leave. At 8 banks the head-length updates must keep pace.
   task automatic test_one_bank_busy();
@@ -4833,8 +4885,8 @@ module txsched_tb;
         end
       end
     join
-    $display("one bank busy: %0d grants in %0d cycles with all traffic in bank 0, %0d deficit-short visits, head_ready low %0d cycles, db_ready low %0d cycles, %0d banks",
-             grants, cycles, topups, head_ready_low, db_ready_low, banks);
+    $display("one bank busy: %0d grants in %0d cycles with all traffic in bank %0d, %0d deficit-short visits, head_ready low %0d cycles, db_ready low %0d cycles, %0d banks",
+             grants, cycles, BUSY_BANK, topups, head_ready_low, db_ready_low, banks);
     $display("FIGURE one_bank_busy_grants_per_cycle %s", ratio_text(grants, cycles));
     if (banks == 8) begin
       if (real'(head_ready_low) > ONE_BANK_HEAD_LOW_MAX * real'(cycles)) begin
@@ -4877,6 +4929,7 @@ module txsched_tb;
       "owed_many": test_owed_many();
       "owed_merge": test_owed_merge();
       "doorbell_before_grant": test_doorbell_before_grant();
+      "rate_idle": test_rate_idle();
       "sustained_turns": test_sustained_turns();
       "one_bank_busy": test_one_bank_busy();
       default: fail($sformatf("unknown test %s", name));
