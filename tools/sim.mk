@@ -19,14 +19,14 @@ SIM_TOP := txsched_tb
 
 # one entry per run, as the sign-off configuration lists them, with / between plusargs
 SIM_RUNS := test=workload test=bist/also=bist_held test=reset/also=head_stale \
-	test=random/seed=1 test=random/seed=2 test=rate/also=rate_refresh test=order/also=owed_doorbells,doorbell_before_grant \
+	test=random/seed=1 test=random/seed=2 test=rate/also=rate_refresh,rate_idle test=order/also=owed_doorbells,doorbell_before_grant \
 	test=lists/also=owed_many,owed_merge test=latency/also=single_connection test=drr/also=sustained_updates,sustained_turns \
 	test=skew/also=skew_rows,one_bank,one_bank_busy test=ring/also=init_word
 
 # steps that the runs above take on with +also, each also run alone
 SIM_STEPS := owed_doorbells bist_held head_stale skew_rows rate_refresh init_word sustained_updates \
 	single_connection one_bank owed_many owed_merge \
-	doorbell_before_grant sustained_turns one_bank_busy
+	doorbell_before_grant sustained_turns one_bank_busy rate_idle
 
 .PHONY: sim sim-all verilator verilator-run verilator-all verilator-steps late-doorbell gate-assertion-negative \
 	sim-clean
