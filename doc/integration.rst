@@ -155,9 +155,9 @@ No functional port is ready and no grant is issued in BIST mode.
 Scan
 ====
 
-The block has 24 scan chains of 933 or 934 flops, chain k running from
+The block has 24 scan chains of 912 flops, chain k running from
 ``scan_in[k]`` to ``scan_out[k]``. The 225 ``ring_clk`` flops lead one chain
-(chain 21 in release 1.4, chain 2 in 1.3: the chains are cut by place),
+(chain 21 in releases 1.5 and 1.4, chain 2 in 1.3: the chains are cut by place),
 followed by a lockup latch and then ``clk`` flops. In shift mode ``scan_en``
 is 1 and both clocks run at 200 MHz. Drive ``clk`` and ``ring_clk`` from one
 source, in phase, while shifting. The kit's scan flop has an inverted

@@ -860,7 +860,7 @@ Every flip-flop except the four reset synchronizer stages is a scan
 flip-flop. After a first global placement, the layout stitches them into 24
 chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. The chains
 are cut from one Hilbert curve over the die, so each covers a compact region,
-and their lengths differ by one flop at most (933 or 934 at 4 banks). The
+and their lengths differ by one flop at most (912 each at 4 banks). The
 225 ``ring_clk`` flops are too few for a chain of their own. They lead one
 chain and are followed by a lockup latch (DLLx1, transparent while
 ``ring_clk`` is low) and then ``clk`` flops. No chain ends on the first stage
