@@ -47,15 +47,17 @@ setup uncertainty is 25 ps and the hold uncertainty 8 ps. The port budgets
 count from the mean arrival of each clock at the block's port registers, so
 you must balance the chip's clock to that mean arrival, on both sides of each
 interface. The mean arrivals that ``build/handoff/NOTES.txt`` gives are those
-of the delivered layout: in release 1.4, 228.5 ps at SS and 144.9 ps at FF for
+of the delivered layout: in release 1.5, 238.6 ps at SS and 148.3 ps at FF for
 ``clk`` (241.4 and 152.4 ps in release 1.0, 240.7 and 152.2 ps in 1.1, 235.7
-and 147.5 ps in 1.2, 218.3 and 138.3 ps in 1.3), and 63.3 and 42.3 ps for
-``ring_clk`` (67.1 and 43.4 ps in 1.0, 65.8 and 44.0 ps in 1.1, 77.3 and 53.7
-ps in 1.2, 95.8 and 65.6 ps in 1.3). Balance the chip's clock to the figures
-of the release you take. The ``clk`` port drives the tree's root buffer
-directly, where release 1.1 had a BUFx12f beside the port: its pin
-capacitance in the SS model is 11.67 fF (11.21 fF in 1.3, 10.98 fF in 1.2,
-2.49 fF in 1.1, 2.70 fF in 1.0). The
+and 147.5 ps in 1.2, 218.3 and 138.3 ps in 1.3, 228.5 and 144.9 ps in 1.4),
+and 65.7 and 42.8 ps for ``ring_clk`` (67.1 and 43.4 ps in 1.0, 65.8 and 44.0
+ps in 1.1, 77.3 and 53.7 ps in 1.2, 95.8 and 65.6 ps in 1.3, 63.3 and 42.3 ps
+in 1.4). Balance the chip's clock to the figures of the release you take. The
+``clk`` port drives the tree's root buffer directly, where release 1.1 had a
+BUFx12f beside the port. In release 1.5 the root buffer stands at the south
+edge beside the pin, and the pin capacitance in the SS model is 2.61 fF
+(11.67 fF in 1.4 and 11.21 fF in 1.3, where the root buffer stood 77 um into
+the die, 10.98 fF in 1.2, 2.49 fF in 1.1, 2.70 fF in 1.0). The
 register-file clock pins are inside the block and appear in none of the
 hand-off Liberty models, so those models keep their pins and arcs.
 

@@ -754,7 +754,7 @@ root, with tree cells up to 120 um apart. Clock wires are estimated on M5, and
 the tree builder bounds skew to 30 ps. The ``clk`` port drives the tree's
 root buffer. The port budgets count from the hand-off's mean arrival at the
 registers (East edge), which the integration notes give for each release:
-in release 1.4 it lies 12.9 ps before release 1.0's at SS. The register-file clock gates are kept off the tree builder: each
+in release 1.5 it lies 2.8 ps before release 1.0's at SS. The register-file clock gates are kept off the tree builder: each
 stands beside its macro's clock pin from the floorplan on (Floorplan), and
 after the tree is built it hangs on the input net of the leaf buffer of the
 register nearest the pin, where release 1.0 put a copy of that leaf buffer.

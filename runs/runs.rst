@@ -313,3 +313,23 @@ capacity). DRC is the router's violation count.
      - 6,711 edges
      - 0
      - 49,014
+   * - `row stage <2026-12-27-row-stage.rst>`_ (development flow)
+     - 1f0abae
+     - GDS
+     - 123,406 synthesized
+     - +18.0 placed, +5.6 final
+     - 0
+     - +4.5 ps
+     - 8,803 edges
+     - 0
+     - 49,014
+   * - `release 1.5 sign-off <2026-12-27-release-1v5-signoff.rst>`_
+     - f77442b (first run of 39911af ended SIGNOFF FAIL on the mutant bar)
+     - GDS, full sign-off: SIGNOFF OPEN (the mutant check, a tool row); every own step passed
+     - 123,406 synthesized
+     - +18.0 placed, +5.6 final (sign-off +1.2)
+     - 0
+     - +4.5 ps (sign-off +4.0)
+     - 8,803 edges
+     - 0
+     - 49,014
