@@ -299,15 +299,16 @@ updates one at a time in the order read, each with a write in a free write
 slot unless it changes nothing. An update read while the one ahead still waits
 for its write slot keeps the word's state and balance in a waiting register,
 kept current with every write to the word, and its entry stays at the head of
-its queue until it is applied. The stage therefore applies an update in every
-free slot of its row, three in four cycles at 4 banks.
+its queue until it moves into the update register. The stage therefore applies
+an update in every free slot of its row, three in four cycles at 4 banks.
 
 The grant unit holds up to 6 head-length updates and sends the oldest one
 whose row has room in its queue, so updates of other rows pass one that waits.
 A connection has one update at most in the grant unit, because it is not
 granted again before its update has arrived. The enqueue unit sends its oldest
-doorbell as soon as the doorbell queue of its row has room. A full queue thus
-holds back only its own kind, and doorbells only while that row is busy.
+doorbell as soon as the doorbell queue of its row has room, so a full doorbell
+queue holds back the doorbells behind it while that row is busy. Neither kind
+waits for the other.
 A head-length update can thus be applied before a doorbell of its connection
 that reached the pins first. Both orders end in the same state, because until
 the next grant the doorbell only confirms the head or, in EMPTY, becomes it,
