@@ -115,3 +115,12 @@ release run's):
   ``head_ready`` never low (``skew_rows`` fails its 0.95 as in every
   release), and ``one_bank_busy`` 0.353 with ``head_ready`` low in 279 of
   12,000 cycles, which fails its 1%.
+
+After the release run
+---------------------
+
+CI (``.ci/run`` with ``HOME`` empty) passed on clean clones of f77442b, beside
+the release run (69 min), and of e0271d1, which adds only records and
+documents (61 min). Both reached the same final DEF as the release run, byte
+for byte, and both passed ``make mutants`` on the tool row in
+``signoff/pending`` (SIGNOFF OPEN, exit 0).
